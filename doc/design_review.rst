@@ -1,0 +1,154 @@
+=================
+MOU design review
+=================
+
+The plan was reviewed against the requirements. Each finding is a failing case
+worked by hand through the plan, and the plan was changed as the fix column
+says. Rows R1 to R10 are the findings of that review, and rows C1 to C6 are
+further failing cases found in the plan afterwards. The last column names the
+bench run or flow run that covers each case. No run had been made when the
+table was written, and the results are kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a two-entry channel request buffer and grants from registered
+       state, each channel grants two operations in three cycles, so the block
+       issues 2.67 a cycle. Counting only held entries overflows the buffer
+       when ready is low.
+     - high
+     - Three-entry buffer with a credit counter. A grant takes a credit and an
+       acceptance returns it.
+     - workload, backpressure
+   * - R2
+     - Four lanes finish for queue 0 in one cycle through one write port, and
+       the head is written last, so ``rsp0_valid`` rises 8 cycles after
+       acceptance. Random queues give about 3.3 responses a cycle.
+     - high
+     - A head result always wins its queue's write port, losers wait in a
+       shared write pool (see C5), and the drain reads the head from the macro
+       a cycle after its write.
+     - latency, workload
+   * - R3
+     - Seven ports stream to channel 2, and the woken waiter on port 7 loses
+       round robin seven times. It issues 10 cycles after its predecessor
+       against a bound of 5.
+     - high
+     - Woken heads are granted ahead of heads that did not wait, with round
+       robin inside each class. The bound is stated for one woken waiter per
+       channel per cycle.
+     - turnaround
+   * - R4
+     - A load holds slot 3 of bank 0, the core alone is reset, a new load takes
+       slot 3, and the old response with tag 3 completes the new load with the
+       wrong data.
+     - high
+     - ``rst_n`` must also reset the cache-bank side of the channels, as an
+       integration rule that the channel models follow. A response to a slot
+       that is not outstanding is dropped and counted. An epoch in
+       ``tag[9:7]`` was not taken, because no core register survives a core
+       reset to hold it.
+     - core_reset, errors
+   * - R5
+     - With one feed point per bump, the macros alone give about 3.2% drop at
+       1.25 times their power, and 4 to 5% with the logic. A single M9 strap
+       through a checkerboard column would join VDD to VSS.
+     - high
+     - Each bump feeds every strap of its net under its pad. M9 carries VDD
+       and VSS pairs beside each bump column, M8 dense straps. A resistive
+       estimate of the grid is made before the first placement.
+     - IR run
+   * - R6
+     - A store to 0x1040 goes to channel 1 under ``INTERLEAVE`` 6. The
+       register changes to 7, and the waiting load to 0x1040 goes to channel
+       0 and passes the store.
+     - medium
+     - A new value goes pending, the request ports close, and it is applied
+       once the queues, channel buffers and completion banks are empty.
+       Software drains posted stores first.
+     - apb
+   * - R7
+     - After two writes the toggles of the configuration crossing are equal,
+       so a core reset alone leaves the core copy at its reset value while the
+       register reads back the written value.
+     - medium
+     - The core asks for its configuration after ``rst_n``, and the APB side
+       reloads from the core after ``presetn``.
+     - core_reset, apb_reset
+   * - R8
+     - A reserve select stage, if built, would grant a new head from the bit
+       registered for the old head after a pop, so an operation could pass the
+       release it waits for.
+     - medium
+     - The stage is not built. It may be added only after the issue-pipeline
+       model covers it, with the bits of the two front entries registered and
+       masking of heads whose bit was not read in place.
+     - tokens
+   * - R9
+     - The north band needs about 5,400 um2 of rows for its cells at 53%,
+       while a 33.6 um band beside eight macros has 3,400 to 4,500 um2. The
+       platform's 10 um halo does not fit a 25 um slice.
+     - medium
+     - The band is sized from its area to about 45 um, with the ingress queues
+       below and beside the macros, and halos are set explicitly below half
+       the gap.
+     - placement run
+   * - R10
+     - With one mux per channel above its slice, 976 head wires and 300 lane
+       wires cross every vertical cut, about 84% of M4 and M6 in the centre
+       band, while the macros block M1 to M4.
+     - medium
+     - Two-level crossbar with a 4-to-1 pre-mux per channel in each half, and
+       M6 straps at the platform's density or lighter.
+     - global route run
+   * - C1
+     - After a core reset alone, the request ports open while the core still
+       holds the reset ``INTERLEAVE`` value, so traffic is routed with it
+       before the resent value arrives.
+     - high
+     - ``reqN_ready`` and ``tokN_ready`` stay low until the resent
+       configuration is applied (``CONFIG_VALID``).
+     - core_reset
+   * - C2
+     - An APB reset alone resends the reset ``INTERLEAVE`` value to a running
+       core and redirects its traffic.
+     - high
+     - Nothing is sent after ``presetn``. The APB copy is reloaded from the
+       core, with ``apb_pready`` low until the reload is done.
+     - apb_reset
+   * - C3
+     - An asynchronously asserted reset feeding synchronous reset logic is
+       untimed and can clear only part of a register group.
+     - high
+     - Each reset is asserted and released through two plain flops of its own
+       clock, and the synchronizer cycles are added to the minimum reset
+       lengths.
+     - reset_min
+   * - C4
+     - Priority for woken heads lets a steady stream of woken heads starve a
+       non-woken head on the same channel for good.
+     - medium
+     - An anti-starvation count of 8 per channel gives the next grant to the
+       non-woken class, which costs a woken waiter one cycle at most.
+     - turnaround
+   * - C5
+     - A flooded consumer queue fills its write buffer, the lanes behind it
+       hold, and a head load of another queue passes 7 cycles.
+     - high
+     - One shared write pool replaces the per-queue write buffers, and a
+       credit-based ``chN_rsp_ready`` keeps every lane from holding.
+     - latency
+   * - C6
+     - Stores are posted and return no response, so the mixed workload cannot
+       reach 3.95 responses a cycle.
+     - medium
+     - The workload run has two measured phases, loads only for the issue and
+       response rates, then mixed traffic for the issue rate and power.
+     - workload

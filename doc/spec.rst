@@ -1,0 +1,948 @@
+=================
+MOU specification
+=================
+
+The memory ordering unit (MOU) sits at the south edge of a compute-array
+quadrant. It takes loads and stores from eight array request ports, holds each
+operation until the ordering token it waits for is present, sends it to one of
+four address-interleaved cache-bank channels, and returns load data in order on
+eight consumer ports. The quadrant's 576-bit DMA fill bus crosses the block
+with two register stages.
+
+The block is built in ASAP7 for a 900 MHz core clock (``clk``, 1.111 ns) as one
+flat level of about 48,000 cells and 12 SRAM macros. Configuration and
+counters sit behind APB on its own 100 MHz clock (``pclk``), asynchronous to
+``clk``. We keep the block flat because the token loop touches every unit, and
+a partition boundary would only add budgets to the one path that cannot be
+pipelined.
+
+Ports, registers and the outcome of colliding requests are given in the
+*MOU interface* document. This document covers the function behind them, the
+pipelines and their bounds, and the physical plan.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Count
+     - Function
+   * - ``mou_ingress``
+     - 8
+     - Request port and its ingress queue (``DEPTH`` 4, 2 to 6 allowed)
+   * - ``mou_scoreboard``
+     - 1
+     - 256 token bits, two token ports, four releases and four consumes a cycle
+   * - ``mou_issue``
+     - 1
+     - Head selection, per-channel arbiters, two-level 8-by-4 crossbar, channel
+       request buffers
+   * - ``mou_completion``
+     - 1
+     - Four completion banks, one per channel, with an outstanding bit per slot
+   * - ``mou_response``
+     - 4
+     - Response lane of one channel: input register, completion lookup,
+       alignment
+   * - ``mou_write_pool``
+     - 1
+     - Shared write pool and the write-port arbitration of the reorder buffers
+   * - ``mou_reorder``
+     - 8
+     - Reorder buffer of one consumer queue, valid bits, in-order drain and
+       output FIFO
+   * - ``mou_fill``
+     - 1
+     - Two register stages of the fill bus
+   * - ``mou_apb``, ``mou_counters``
+     - 1 each
+     - APB registers and every clock crossing, event counters and sticky error
+       bits
+   * - ``mou_sram_2p``, ``mou_clock_gate``, ``mou_sync``, ``mou_reset_sync``
+     - many
+     - Wrappers of the macro, the ICG cell and the synchronizers
+
+Operations and tokens
+=====================
+
+Requests
+--------
+
+A request carries ``store``, ``addr[39:0]``, ``data[63:0]``, ``mask[7:0]``,
+``wait_en`` with ``wait_token[7:0]``, and ``rel_en`` with ``rel_token[7:0]``.
+The enables let all 256 token IDs be used.
+
+The channel of an operation is ``addr[s+1:s]``, where ``s`` is the core's
+applied ``INTERLEAVE`` value (reset value 6, so each 64-byte line goes to one
+channel).
+
+- A store is posted. Its channel receives ``store`` = 1 with the address, data
+  and mask unchanged and a tag of 0. It takes no completion or reorder slot,
+  and the channel returns no response.
+- A load goes out with ``store`` = 0, the address and mask unchanged, data 0,
+  and tag ``{3'b000, slot}``, where ``slot`` is its completion slot in the
+  bank of its channel.
+
+The mask selects bytes within the doubleword at ``addr[39:3]``, and
+``addr[2:0]`` plays no part in alignment. The legal load masks are the
+naturally aligned ones:
+
+- 1 byte: ``8'h01 << k`` for k = 0 to 7
+- 2 bytes: ``8'h03 << 2k`` for k = 0 to 3
+- 4 bytes: ``8'h0F << 4k`` for k = 0 or 1
+- 8 bytes: ``8'hFF``
+
+The byte offset is the index of the lowest set mask bit. The unit returns
+bytes offset to offset + size - 1 of the channel's doubleword, right-aligned
+and zero-extended to 64 bits. A load with any other mask (zero included) is
+still issued and ordered normally, but with mask ``8'hFF`` on the channel,
+size 8 and offset 0, so the whole doubleword comes back. Its channel
+acceptance sets ``MASK_ERROR`` and increments ``MASK_ERRORS``. Store masks are
+not checked.
+
+Tokens
+------
+
+Each token ID is one bit in the scoreboard, and all bits are clear after
+``rst_n``. A bit is set by a token message from the array (``tok0``,
+``tok1``) or by the release of an operation (``rel_en``). It is cleared when a
+head that waits on it (``wait_en``) is granted, so each set is consumed at
+most once.
+
+An operation releases its token when its channel accepts it. The release is
+registered at the acceptance edge and sets the bit one edge later. A token
+message is registered in the same way, so it also sets its bit one edge after
+its acceptance. Ordering between a store and a later access to the same
+address rests on this, because both go to the same channel and a channel keeps
+its own order.
+
+Up to six sets (two messages and four releases) and four consumes can reach
+the scoreboard in one cycle. The same-cycle rules are:
+
+- A set and a consume of one bit in one cycle leave the bit set. This is not
+  an error.
+- A set that finds its bit present, and not consumed in that cycle, is an
+  error. The bit stays set, ``TOKEN_ERROR`` is set and ``TOKEN_ERRORS``
+  counts one.
+- When k sets reach one bit in one cycle, all k are errors if the bit is
+  present and not consumed, and k - 1 are errors otherwise.
+- When several heads wait on one present token, only the lowest-numbered port
+  among them may be granted in that cycle. This holds even when that port's
+  head cannot issue for another reason, and the other heads keep waiting for
+  the next set.
+
+Order
+-----
+
+Consumer queue ``q`` belongs to request port ``q``. A port's operations leave
+its queue in order, so its loads take reorder slots in order and their results
+leave ``rspq`` in request order. Operations of one port to one address reach
+the cache in request order, because they go to one channel in order. Between
+ports, order exists only through tokens.
+
+Issue pipeline and the token loop
+=================================
+
+Edges are rising edges of ``clk``. Predecessor ``P`` releases token ``T`` and
+is accepted on its channel at edge E0. Waiter ``W`` waits on ``T``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - Accept
+     - The channel takes ``P`` (``chN_req_valid`` and ``chN_req_ready``).
+       ``P``'s release is registered.
+   * - E1
+     - Release
+     - The scoreboard sets ``T``.
+   * - E2
+     - Select
+     - Each head reads its token bit, eligibility and arbitration give at most
+       one grant per channel, granted heads clear their tokens, take their
+       completion and reorder slots and leave their queues.
+   * - E3
+     - Send
+     - The crossbar loads the granted operation into the channel request
+       buffer, and ``chN_req_valid`` is high after E3.
+
+A waiter therefore issues three cycles after its predecessor's acceptance.
+
+Eligibility
+-----------
+
+A head is eligible at a select edge when all of these hold:
+
+- the head is valid
+- ``wait_en`` is low, or its token bit is present
+- its channel has a credit
+- for a load, the completion bank of its channel has a free slot and its own
+  reorder buffer has a free slot
+- no lower-numbered port's head waits on the same token
+
+Grants are computed from registered state only, so ``chN_req_ready`` never
+reaches the arbiter, and the token bit read is the only late input.
+
+Arbitration
+-----------
+
+Each head has a woken flag. It is set at a select edge where the head is
+valid, waits, and finds its token absent, and it is cleared when that head is
+granted. A head that arrives to find its token already present is never woken.
+
+Each channel grants one eligible head a cycle from two classes. Woken heads go
+first, with round robin inside each class (one pointer per class per channel,
+moved to the port after the one granted). To keep a stream of woken heads from
+starving the other class, each channel has an anti-starvation count:
+
+- A grant to a woken head while an eligible non-woken head of that channel
+  lost increments the count.
+- A grant to a non-woken head clears it.
+- Any other cycle leaves it unchanged.
+- While the count is 8, the non-woken class goes first. Woken heads are still
+  granted in cycles without an eligible non-woken head.
+
+The forced grant delays a woken waiter by one cycle at most.
+
+Channel request buffers
+-----------------------
+
+Each channel has a three-entry request buffer, and ``chN_req_*`` is driven
+from its head entry. A grant takes a credit and an acceptance returns it. A
+streaming channel holds three operations in flight: the one at the channel,
+the one between select and send, and the new grant. With two entries a channel
+would grant only two operations in three cycles.
+
+The crossbar has two levels. For each channel, a 4-to-1 pre-mux in each half
+of the block takes that half's four heads, and a 2-to-1 above the channel
+slice picks between the two halves.
+
+Turnaround bound
+----------------
+
+The specification's bound is 5 cycles. We measure the turnaround from the
+edge that accepts ``P`` (E0) to the edge after which ``W``'s
+``chN_req_valid`` is first high. It is 3 nominally. A testbench that samples
+at rising edges sees the valid one edge later and subtracts one.
+
+The bound holds for a waiter that meets all of these:
+
+- it is at the head of its queue with its token absent at E0
+- its channel is ready at every edge from E0 until it is sent
+- for a load, its completion bank and reorder buffer have a free slot at E2
+- no lower-numbered port's head waits on the same token
+- no other woken head wants the same channel at E2
+
+Under these conditions the worst case is 4 cycles, with the anti-starvation
+cycle. The spare cycle allows one more register stage in select if timing
+needs it. That stage would read token bits before the grants that it has not
+seen, and a bit registered for one head belongs to the old head after a pop.
+It is therefore not added before the issue-pipeline model covers it (see
+Model checking). It would have to register the bits of the two front entries
+of each queue, use the second after a pop, and mask for one cycle every head
+whose bit was not read in place or whose token was consumed in the cycle
+before.
+
+Interleave changes
+------------------
+
+A new ``INTERLEAVE`` value received by the core is held pending. While it is
+pending every ``reqN_ready`` is low, queued operations keep issuing with the
+old value, and token messages are still accepted. The value is applied once
+every ingress queue, channel request buffer and completion bank is empty, and
+``INTERLEAVE_PENDING`` then clears. Every accepted write goes through this,
+even one of the value already applied.
+
+Note that the unit cannot see when a posted store has been performed, so
+software must drain the cache banks of posted stores before the write.
+Software must also not leave a queued operation waiting on a token that only a
+later request would release, because the unit would never empty.
+
+Response pipeline
+=================
+
+Completion table
+----------------
+
+Each channel ``c`` owns completion bank ``c`` of 128 slots. A load's entry is
+written into the bank at its grant and holds the consumer queue (3 bits),
+reorder slot (7 bits), size code (2 bits) and byte offset (3 bits). The slot
+is any free one, and the testbench must not assume which. An outstanding bit
+per slot (128 flops per bank) marks the slots in use.
+
+The tag is 10 bits. ``tag[6:0]`` is the slot, and ``tag[9:7]`` is driven 0
+and must return 0. A response whose upper bits are not 0, or whose slot is not
+outstanding, is dropped, ``RESPONSE_ERROR`` is set and ``RESPONSE_ERRORS``
+counts one. A response with nonzero upper bits frees nothing.
+
+Lane pipeline
+-------------
+
+Edge E0 is the acceptance of the response on ``chN_rsp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - Accept
+     - Tag and data into the lane's input register (A)
+   * - E1
+     - Lookup
+     - Completion bank read at ``tag[6:0]``, outstanding bit cleared (B)
+   * - E2
+     - Align
+     - Entry and aligned data registered (C), bad responses dropped
+   * - E3
+     - Write
+     - C written into the reorder macro of its queue, or placed in the write
+       pool, and the slot's valid bit set
+   * - E4
+     - Drain
+     - Head slot valid, so the macro is read, the valid bit cleared and the head
+       pointer advanced
+   * - E5
+     - Out
+     - Read data into the output FIFO, ``rspN_valid`` high after E5
+
+Shared write pool
+-----------------
+
+Each reorder macro has one write port, but four lanes can finish for one queue
+in one cycle. Each macro's write port is given out every cycle in this order:
+
+#. a lane result that holds its queue's head slot
+#. a pool entry that holds its queue's head slot, unless the lowest valid lane
+   also targets that queue
+#. the lowest-numbered lane that targets the queue
+#. a pool entry of the queue, in a cycle where no lane targets it
+
+Lane results that lose go into the pool at E3. The pool holds 16 entries of
+queue, slot and data, and writes out two a cycle, one for queues 0 to 3 and
+one for queues 4 to 7, heads first.
+
+One pool shared by all queues replaces a write buffer per queue. With a buffer
+per queue, a lane had to hold when the buffer of its target was full. A
+flooded consumer queue then held lanes, and a later head response for another
+queue waited behind them for more than 7 cycles. With the shared pool no lane
+ever holds, so back-pressure appears only at ``chN_rsp_ready``, before
+acceptance. The pool's room also goes to whichever queue is busy.
+
+The credit rule keeps lanes from holding. ``chN_rsp_ready`` is a register, and
+it is high for the next cycle only while the free pool entries cover the worst
+case of every response in flight:
+
+- a stage of n lane results (A, B or C) can leave at most n - 1 in the pool,
+  because the lowest valid lane always gets its write port
+- the responses that may be accepted at the next edge can leave up to three
+- the pool allocates an entry to each result before arbitration, which needs
+  four more free entries
+- entries that leave the pool at the same edge count as free
+
+If the workload run misses 3.95 responses a cycle with 16 entries, the pool is
+raised to 24 entries, and this section is updated.
+
+Reorder buffers and drain
+-------------------------
+
+Reorder buffer ``q`` holds 128 slots in its macro, with a valid bit per slot
+in flops, a head pointer and a ring of slots taken in order at grant. A slot
+is free again when it drains. The drain reads the head slot when its valid bit
+is set and the output FIFO has room for the data even if nothing leaves the
+port. Because a valid bit is set at the write edge, the drain reads a slot one
+cycle after its write at the earliest and never depends on the macro's
+read-during-write behaviour.
+
+``rspN_valid`` and ``rspN_data`` come from the output register, which with two
+skid entries forms a three-entry output FIFO. The drain thereby reads from
+registered state only and sustains one response a cycle.
+
+Latency bound
+-------------
+
+The specification's bound is 7 cycles. We measure the latency from the edge
+that accepts the response on ``chN_rsp`` (E0) to the edge after which
+``rspN_valid`` is first high for it. It is 5 nominally (write at E3, read at
+E4, output at E5). The bound holds for a load whose reorder slot is the head
+of its queue when the response is accepted, with ``rspN_ready`` high from then
+on. Because lanes never hold and a head result always wins its write port,
+traffic to other queues cannot delay it.
+
+A channel must not return a response in the cycle of its request's
+acceptance. This is an integration rule, and the unit does not check it.
+
+Memories
+========
+
+All 12 macros are ``fakeregfile_128x64`` from the ASAP7 platform, each 8.36 x
+33.6 um with one read port (``rclk``) and one write port (``wclk``) with a bit
+mask, every signal pin on the left edge on M4. The four completion banks and
+the eight reorder buffers take one each. Both clocks of every macro are
+``clk``, and ``mou_sram_2p`` wraps the macro.
+
+The platform ships a Verilog model with other ports and only a typical Liberty
+view. We therefore use our own model (``sim/fakeregfile_128x64.sv``) with the
+macro's real pins:
+
+- A read with ``ren_in`` high registers the word at ``raddr_in`` on ``rclk``.
+  ``rdata_out`` holds its value while ``ren_in`` is low.
+- A write with ``wen_in`` high stores the bits selected by ``wmask_in`` on
+  ``wclk``.
+- A read of the address written at the same edge returns the old word.
+
+The RTL never depends on the last rule. Every timing figure through a macro
+rests on the typical-only view, which sign-off derates by 10%, and is an
+estimate. The typical view gives 218 ps from clock to read data and 50 ps of
+setup and of hold at the inputs.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+``clk`` (1.111 ns) and ``pclk`` (10 ns) enter on the west edge and are
+asynchronous to each other. In the ``shift`` mode both run at 10 ns. The
+twelve macros are on the ``clk`` tree, and their 50 ps hold time needs hold
+buffering at the macro pins.
+
+Reset synchronizers
+-------------------
+
+No ASAP7 scan flop has an asynchronous clear, and an asynchronously asserted
+reset feeding synchronous reset logic is untimed and could clear only part of
+a register group. Each reset pin therefore passes through ``mou_reset_sync``,
+two plain flops of its own clock, for both assertion and release, and every
+functional register uses a synchronous reset.
+
+For the edges R1, R2, R3 after the pin changes, the first flop samples it at
+R1, the internal reset changes after R2, and registers first act on it at R3.
+A transfer completed at R1, R2 or R3 after ``rst_n`` falls is lost, and every
+``ready`` of the domain is low after R3. After the pin rises, R3 is the first
+edge at which the logic runs.
+
+A register group with a reset behind a clock gate has reset in the gate's
+enable, because a synchronous reset needs the clock.
+
+Each reset alone
+----------------
+
+While ``rst_n`` alone is low:
+
+- Every ``clk`` register is cleared: queues, token bits, woken flags,
+  arbiters, channel buffers and credits, outstanding bits, lanes, the pool,
+  reorder valid bits and pointers, output FIFOs, counters, sticky error bits,
+  and the core copy of the configuration (``INTERLEAVE`` 6, not valid, nothing
+  pending). Macro contents are left as they are, because valid and
+  outstanding bits guard them.
+- Every ``reqN_ready``, ``tokN_ready`` and ``chN_rsp_ready`` is low, and every
+  ``chN_req_valid`` and ``rspN_valid`` is low.
+- The fill bus keeps passing data. Its registers have no reset.
+- The APB registers keep their values. Reads of ``ID`` and ``INTERLEAVE``
+  complete, and every access that needs the core (an ``INTERLEAVE`` write,
+  ``STATUS`` and the counters) waits until the core has left reset and
+  answers.
+
+All tokens and operations in flight are lost, so the array must restart its
+graph. ``rst_n`` must also reset the cache-bank side of the four channels,
+because the unit cannot tell a response to a request sent before the reset
+from one sent after it. This is an integration rule, and the testbench's
+channel models follow it.
+
+While ``presetn`` alone is low:
+
+- The APB registers and the ``pclk`` side of every crossing are cleared,
+  ``apb_pready`` is low, and nothing is sent to the core. The core's
+  configuration, counters and sticky bits are unchanged.
+- The core runs on. Its ports behave as if nothing happened.
+
+Configuration resend and reload
+-------------------------------
+
+The two copies of the configuration are kept equal across a reset of one
+domain alone:
+
+- After a core reset, the core asks the APB side for its configuration, the
+  APB side sends its held ``INTERLEAVE`` value, and the core applies it at
+  once, because the unit is empty. ``CONFIG_VALID`` then sets, and only then
+  do ``reqN_ready`` and ``tokN_ready`` rise. ``chN_rsp_ready`` may rise at R3,
+  because no response is outstanding after a reset.
+- After an APB reset, the APB side reloads ``INTERLEAVE`` from the core
+  (the newest value the core has received, pending or applied) and sends
+  nothing. ``apb_pready`` stays low for every access until the reload is done.
+  A software write is the only way to change the core's value.
+- After both resets, the APB side reloads the reset value and sends it back, so
+  both copies hold 6. The core answers a reload in any state outside reset,
+  including while it waits for its configuration, so the two requests cannot
+  wait on each other.
+
+``CONFIG_VALID`` must be set within 16 ``pclk`` cycles after the later of the
+two resets ends.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - ``clk`` cycles
+     - ``pclk`` cycles
+   * - ``rst_n``
+     - at least 40
+     - at least 4
+   * - ``presetn``
+     - at least 4
+     - at least 4
+
+Both counts of a row must hold. They come from the synchronizers that see
+each reset:
+
+- A synchronizer needs the pin low at two edges in a row to be sure of
+  asserting its output for one edge. Four cycles of its own clock cover that
+  with a cycle of margin at each end.
+- A reset also forces its side of every crossing to idle. The other domain
+  samples those levels through two flops of its own clock, so they must be
+  held for four cycles of that clock (two to pass the synchronizer, one for
+  sampling uncertainty and one for its logic to act). The handshake then always
+  passes through idle.
+- For ``rst_n`` that is 4 ``pclk`` cycles, or 36 ``clk`` cycles at the
+  nominal clocks. The forced levels follow the pin through the ``clk``
+  synchronizer, which can shorten them by one cycle at each end. We add those
+  two cycles and two of margin, which gives 40 ``clk`` cycles.
+- For ``presetn`` the ``pclk`` count already gives 36 ``clk`` cycles at the
+  nominal clocks. The ``clk`` count of 4 binds in the ``shift`` mode, where
+  both clocks run at 10 ns.
+
+The ``clk`` pipelines need only one edge in reset, because every stage
+resets at the same edge.
+
+Crossings
+---------
+
+Every crossing is in ``mou_apb``. The APB side sends one command at a time
+(configuration word, register read, sticky-bit clear or reload) as a held
+word with a request level, and the core answers with an acknowledge level and
+a held snapshot for reads. The core also has a configuration request level,
+which its reset raises and the next configuration word clears. Each level
+passes through a ``mou_sync``.
+
+The handshake is four-phase on levels rather than on toggles, so a reset of
+one side alone can never be read as a new command. A reset forces its own
+request and acknowledge levels low, which drops a command not yet taken or
+repeats one still in flight. Repeating a command is harmless. The held command word and snapshot
+have no reset, so neither can change while the other side samples it.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period with ``set_false_path -hold``, and the reset pins are
+asynchronous inputs bounded the same way.
+
+Test
+====
+
+Every register is a scan flop except the first stage of each synchronizer.
+Chains are kept per clock domain, stitched in placement order, and shift at
+100 MHz. With about 12,300 flops we plan 32 chains on ``clk`` and one on
+``pclk`` (``scan_in[32]`` and ``scan_out[32]``), about 400 flops each. The
+chains are inserted by our own odb script after global placement, because
+``scan_replace`` fails on ASAP7. Until then ``scan_out`` is tied low, and
+simulation and equivalence hold ``scan_en`` low.
+
+Register groups with an enable are clocked through ``mou_clock_gate``, an
+``ICGx1_ASAP7_75t_R`` whose ``SE`` pin takes ``scan_en`` so that gated
+registers shift. The fill bus registers load every cycle and are not gated.
+Because internal resets come from the second synchronizer flop, which is a
+scan flop, the reset pins need no special handling during shift.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first estimate is about 12,300 flops and 48,000 cells, or 7,500 um2 of
+cells after scan insertion. The twelve macros take 12 x 8.36 x 33.6 =
+3,371 um2. At 53% starting utilization (cells and macros over the core) the
+core needs 10,871 / 0.53 = 20,500 um2, which at 2:1 is a core of about 200 x
+100 um with the long edges north and south. The first synthesis replaces these
+figures.
+
+Bands and slices
+----------------
+
+- **North band.** Eight port slices of 25 um, port 0 at the west. Reorder
+  buffer ``q`` stands flush with the north core edge in slice ``q``, pins
+  toward its logic. The ingress queues, reorder valid bits, output FIFOs and
+  fill stage 2 need about 2,900 um2 of cells, or 5,500 um2 of rows at 53%.
+  Beside eight macros (2,250 um2), a band 33.6 um tall would offer only 3,400
+  to 4,500 um2, so the band is about 45 um tall with the ingress queues below
+  and beside the macros.
+- **Centre band.** The scoreboard and select logic at the die centre, APB and
+  counters at the west end. The pre-muxes of the crossbar sit in the west and
+  east halves, so only the pre-muxed buses cross the middle.
+- **South band.** Four channel slices of 50 um, channel 0 at the west.
+  Completion bank ``c`` stands flush with the south core edge in slice ``c``,
+  with channel ``c``'s request buffer, final 2-to-1 mux and response lane.
+
+The macros block M1 to M4 over their area, so horizontal wires across a macro
+row use M6. The first global route confirms the horizontal capacity of M4 and
+M6 in the centre band.
+
+Fill bus
+--------
+
+Bit ``i`` of the fill bus has its south and north pins at the same x, spread
+evenly over the width (about 0.35 um apart over 200 um). Its stage-1 register
+is placed in the lower third of the core and its stage-2 register in the upper
+third at that x, so the bus runs straight.
+
+Pins
+----
+
+Array ports sit on the north edge, cache-bank channels on the south, and APB,
+both clocks, resets and scan on the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Edge
+     - Pins
+     - Layers
+     - Contents
+   * - North
+     - 2,188
+     - M5, M7
+     - ``req0`` to ``req7`` (8 x 133), ``rsp0`` to ``rsp7`` (8 x 66),
+       ``tok0``, ``tok1`` (2 x 10), ``fill_out`` (576)
+   * - South
+     - 1,380
+     - M5, M7
+     - ``ch0`` to ``ch3`` requests (4 x 125) and responses (4 x 76),
+       ``fill_in`` (576)
+   * - West
+     - 152
+     - M4, M6
+     - clocks, resets, ``scan_*`` (67), ``apb_*`` (81)
+
+Port ``q``'s pins sit above its slice, and ``tok0`` and ``tok1`` at the
+middle. Split evenly over M5 (48 nm pitch, about 4,170 tracks over 200 um) and
+M7 (64 nm, about 3,130 tracks), the north pins use about 26% of the M5 tracks
+and 35% of the M7 tracks at the edge. The fill bus takes another 576 vertical
+tracks over the full height, which is why the vertical straps are kept light
+at the north edge.
+
+Halos
+-----
+
+Macro halos are set explicitly and kept below half the gap between
+neighbouring macros, which is (25 - 8.36) / 2 = 8.3 um in the north band. The
+platform default of 10 um does not fit a 25 um slice.
+
+Power grid
+==========
+
+Bumps
+-----
+
+VDD and VSS bumps alternate on a 50 um grid aligned to the die's lower-left
+corner, as a checkerboard with VDD at that corner (VDD where the sum of the
+column and row indices is even). Every site inside or on the outline is a bump
+of this block. We take each pad as 16 um square, and a bump feeds every strap
+of its net under the part of its pad that lies on the die. For a 200 x 100 um
+die that is 15 sites, eight VDD and seven VSS, or four full pads' worth of
+each net once edge and corner pads are counted by the part on the die.
+
+Straps
+------
+
+- M1 and M2 carry the standard-cell rails.
+- M5 and M7 carry vertical straps, kept light at the north edge so that the
+  pins, the fill bus and the crossbar keep their tracks.
+- M6 carries horizontal straps at the platform's density or lighter, because
+  the crossbar crosses the macro rows on M6.
+- M8 carries dense horizontal straps.
+- M9 carries VDD and VSS strap pairs beside each bump column, because a
+  single strap through a checkerboard column would join the two nets.
+- M8 and M9 carry nothing else. Macros join the grid on M5 over their M4
+  supply pins.
+
+IR drop
+-------
+
+The specification's limit is 3% of VDD on each rail at 1.25 times the peak
+workload's power. Static drop is linear in current, so the limit at the
+measured peak is 3 / 1.25 = 2.4%. The drop is counted from the bumps.
+
+The peak workload is estimated at about 60 mW, half of it in the twelve
+macros at 2.5 mW each. Every IR result rests on that macro figure and is an
+estimate. Feeding each bump at one point is not enough: the macros alone, at
+1.25 times 30 mW over about 0.02 mm2, give about 3.2% by a hand estimate. A
+resistive estimate of the grid is therefore made before the first placement.
+
+Timing budgets
+==============
+
+At 1,111 ps less 33 ps of setup uncertainty, a register-to-register path in
+``clk`` has 1,078 ps. The port delays come off that for the port paths. Sign-off
+applies 5% OCV derates to cells and nets, so the delay inside, before derating, must
+fit in the budget divided by 1.05. Port budgets count from the mean clock
+arrival at the registers, so the skew of each port register from that mean
+also comes out of its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 20 30
+
+   * - Path
+     - Outside (ps)
+     - Inside (ps)
+     - Inside at 5% OCV (ps)
+   * - ``clk`` register to register
+     - 0
+     - 1,078
+     - 1,027
+   * - Array ports (``req``, ``tok``, ``rsp``)
+     - 445
+     - 633
+     - 603
+   * - Cache-bank channels (``ch``)
+     - 610
+     - 468
+     - 446
+   * - Fill bus
+     - 555
+     - 523
+     - 498
+   * - APB (``pclk``, 10 ns)
+     - 4,500
+     - 5,467
+     - 5,207
+
+Every output comes straight from a register (``scan_out`` aside), and every
+input goes to a register through at most an enable or a select of that
+register. The inside budget then holds the clock-to-output delay and the
+wire to the pin, or the wire, one mux and the setup time.
+
+Through a macro the 10% derate of the typical view applies. A read from a
+completion or reorder macro (218 ps, 240 ps derated) leaves about 840 ps for
+the wire, logic and setup behind it, and this figure is an estimate.
+
+SLVT cells stay at or below 32% of all cells. LVT and RVT are unrestricted.
+
+Verification
+============
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - Figure
+     - Target
+     - Run
+     - Printed as
+   * - Issues a cycle
+     - at least 3.95
+     - workload
+     - ``FIGURE issue_rate``, ``FIGURE mixed_issue_rate``
+   * - Responses a cycle
+     - at least 3.95
+     - workload
+     - ``FIGURE response_rate``
+   * - Token turnaround
+     - at most 5 cycles
+     - turnaround
+     - ``FIGURE token_turnaround_cycles``
+   * - Load latency
+     - at most 7 cycles
+     - latency
+     - ``FIGURE load_latency_cycles``
+
+Only the named run prints each figure, because sign-off takes a figure from
+the workload run or else from the first run that prints it, and the random
+runs do not meet the conditions of the two bounds. Results are recorded in
+``runs/`` and the README, not here.
+
+The workload run has two measured phases, because posted stores return no
+response and mixed traffic cannot reach 3.95 responses a cycle. In both, ports
+``p`` and ``p + 4`` feed one channel, every channel and consumer port is ready
+every cycle, channel models return loads out of order, and the fill bus
+carries random data every cycle.
+
+#. Loads only, 300 cycles to fill the queues, then a window of 1,000 cycles
+   for the issue and response rates.
+#. Half loads and half stores at random, 200 cycles to settle, then a window
+   of 2,000 cycles in which the channel assignment rotates every 250 cycles.
+   It gives the issue rate of mixed traffic and the activity for power, and
+   marks its window with ``FIGURE mixed_start_ns`` and
+   ``FIGURE mixed_end_ns``.
+
+The rates count channel acceptances (issues) and consumer-port transfers
+(responses) over the window.
+
+Test plan
+---------
+
+Every run is self-checking against a scoreboard written from this document
+and the *MOU interface* document. It checks the order rules, load data
+against a memory model of the cache banks, in-order results, and the counters
+and sticky bits at the end. The reference model in ``model/`` follows the
+rules of Operations and tokens at transaction level. The runs are fixed in
+``design.json``, and the last column names the findings of the *MOU design
+review* that each one covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+   * - ``+test=random +seed=1``
+     - Random loads and stores with token chains, illegal masks and stray
+       responses, random ready on every port, channel holds, random channel
+       latency. Counters read in mid-traffic.
+     - R4
+   * - ``+test=workload``
+     - The two phases above. Issue and response rates, power window.
+     - R1, R2, C6
+   * - ``+test=turnaround``
+     - One waiter against seven ports streaming to its channel, and woken
+       chains that compete every cycle with a port that never waits.
+       Turnaround of every qualifying waiter, and the longest wait of the
+       non-woken port.
+     - R3, C4
+   * - ``+test=latency``
+     - Four lanes finishing for one queue in one cycle with the head last. A
+       head response behind lanes busy with a flooded queue. Latency of every
+       head response.
+     - R2, C5
+   * - ``+test=tokens``
+     - Every same-cycle token rule: two heads on one present token, set and
+       consume together, double release, double token message, message and
+       release together, release within one queue.
+     - R8
+   * - ``+test=errors``
+     - Illegal load masks, bad tags, responses to free slots. Data, dropping,
+       sticky bits, counters and write-1-to-clear.
+     - R4
+   * - ``+test=backpressure``
+     - ``chN_req_ready`` low for many cycles, ``rspN_ready`` low, pool credit
+       lowering ``chN_rsp_ready``. Nothing lost or duplicated.
+     - R1
+   * - ``+test=apb``
+     - Register map, reset values, ``pslverr`` cases, wait states, and an
+       ``INTERLEAVE`` write with traffic in flight (pending, ready low,
+       applied when empty, order kept).
+     - R6
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic with the channel models reset, after odd
+       and even numbers of writes. Ready held low until the resent value is
+       applied, traffic routed with it, an access in the first cycle after the
+       reset, an ``INTERLEAVE`` write during the reset.
+     - R4, R7, C1
+   * - ``+test=apb_reset``
+     - ``presetn`` alone in mid-traffic. Core traffic and configuration
+       unchanged, register reloaded from the core, an access in the first
+       cycle after the reset.
+     - R7, C2
+   * - ``+test=reset_min``
+     - Each reset alone and both together at the minimum lengths, from a
+       random traffic state, asserted in each cycle of a transfer between the
+       clocks.
+     - C3
+   * - ``+test=random +seed=2 +interleave=12``
+     - As seed 1, with channels chosen by ``addr[13:12]``.
+     -
+
+The other runs take seeds 3 to 12 in the order of the table. A run passes
+when its last line is ``BENCH PASS``.
+
+Model checking
+==============
+
+The token protocol is model-checked in Murphi at the smallest size at which requests collide: two ports, two
+channels and two tokens. ``make model`` runs both models with ``rumur``
+outside CI (C compiled with ``-O2 -mcx16``). Idle fields are undefined to keep
+the state count down. A model that runs past five minutes is cut down, and
+this section then says what it leaves out.
+
+Token-message model
+-------------------
+
+This model covers the messages between the array, the scoreboard and the
+channels: token messages, releases at acceptance and consumes at grant. A
+message that a state does not expect is an error. It checks:
+
+- ownership: each set of a token is held by exactly one party (its
+  releaser, the scoreboard or the waiter that consumes it)
+- order: a waiter issues only after the release it waits for
+- data: a load ordered after a store to one address by a token returns the
+  store's data
+- deadlock: a well-formed program always completes when channels are
+  eventually ready
+
+It leaves out addresses beyond the channel choice, timing, the response path,
+slots, ``INTERLEAVE`` changes, resets and APB.
+
+Issue-pipeline model
+--------------------
+
+This model follows the issue pipeline cycle by cycle with all its tables. It
+holds the token bits, the token message register, the queue heads and their
+woken flags, both round-robin pointers and the anti-starvation count of each
+channel, the send stage, the three-entry request buffers with their credits,
+and the release registers.
+It has only the stalls and bypasses stated above: channel ready is free at
+every edge, and a set and a consume in one cycle leave the bit set. It checks:
+
+- no token consumed twice or while absent
+- no grant without a credit and no buffer overflow
+- same-token priority
+- the turnaround bound of 5 for a waiter that meets the conditions above
+- a bound on how long an eligible non-woken head can lose
+- deadlock
+
+It leaves out ports 2 to 7, queue entries behind the head, the completion and reorder slots (taken as always
+free), data, addresses beyond the channel, the response path, ``INTERLEAVE``
+changes, resets and APB. Its anti-starvation limit is 2 instead of 8 to keep
+the state count down, which exercises the same forced grant sooner.
+
+Results
+-------
+
+Both models are pending a run. Their results, the state counts and run
+times, any further cut-downs, and the decisions their writer had to take go
+here once they have run. Each counterexample becomes a case in the tokens or
+turnaround run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Token-message model
+     - pending
+     - pending
+     - pending a run
+   * - Issue-pipeline model
+     - pending
+     - pending
+     - pending a run
