@@ -1,0 +1,2830 @@
+// Self-checking testbench of the memory ordering unit.
+module mou_tb;
+
+  // SIZES AND REGISTER MAP
+  localparam int PORTS = 8;
+  localparam int CHANNELS = 4;
+  localparam int TOKENS = 256;
+  localparam int SLOTS = 128;
+  localparam int OPS_MAX = 65536;
+  localparam int HOT_WORDS = 12;
+  localparam int COLD_WORDS = 32;
+  localparam int HISTORY = 512;
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_INTERLEAVE = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_COUNTERS = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h4D4F_5501;
+  localparam int INTERLEAVE_RESET = 6;
+  localparam int TURNAROUND_LIMIT = 5;
+  localparam int LATENCY_LIMIT = 7;
+  localparam real RATE_LIMIT = 3.95;
+  localparam int STATUS_PENDING = 0;
+  localparam int STATUS_CONFIG_VALID = 1;
+  localparam int STATUS_TOKEN_ERROR = 4;
+  localparam int STATUS_RESPONSE_ERROR = 5;
+  localparam int STATUS_MASK_ERROR = 6;
+  localparam int COUNT_ISSUED = 0;
+  localparam int COUNT_LOADS = 1;
+  localparam int COUNT_RESPONSES = 2;
+  localparam int COUNT_MESSAGES = 3;
+  localparam int COUNT_TOKEN_ERRORS = 4;
+  localparam int COUNT_RESPONSE_ERRORS = 5;
+  localparam int COUNT_MASK_ERRORS = 6;
+  localparam int COUNTERS = 7;
+  string counter_name [COUNTERS] = '{"ISSUED", "LOADS_ISSUED", "RESPONSES", "TOKEN_MESSAGES",
+                                      "TOKEN_ERRORS", "RESPONSE_ERRORS", "MASK_ERRORS"};
+
+  // DUT PORTS
+  // Every signal at the DUT is public, because the simulator does not see the bench class
+  // reading and writing it and would otherwise optimise the connections away.
+  logic clk /*verilator public_flat_rw*/ = 1'b0;
+  logic pclk /*verilator public_flat_rw*/ = 1'b0;
+  logic rst_n /*verilator public_flat_rw*/ = 1'b0;
+  logic presetn /*verilator public_flat_rw*/ = 1'b0;
+  logic scan_en /*verilator public_flat_rw*/ = 1'b0;
+  logic [32:0] scan_in /*verilator public_flat_rw*/ = '0;
+  wire [32:0] scan_out /*verilator public_flat_rw*/;
+  logic [PORTS-1:0] req_valid /*verilator public_flat_rw*/ = '0;
+  wire [PORTS-1:0] req_ready /*verilator public_flat_rw*/;
+  logic [PORTS-1:0] req_store /*verilator public_flat_rw*/ = '0;
+  logic [39:0] req_addr [PORTS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic [63:0] req_data [PORTS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic [7:0] req_mask [PORTS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic [PORTS-1:0] req_wait_en /*verilator public_flat_rw*/ = '0;
+  logic [7:0] req_wait_token [PORTS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic [PORTS-1:0] req_rel_en /*verilator public_flat_rw*/ = '0;
+  logic [7:0] req_rel_token [PORTS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic [1:0] tok_valid /*verilator public_flat_rw*/ = '0;
+  wire [1:0] tok_ready /*verilator public_flat_rw*/;
+  logic [7:0] tok_id [2] /*verilator public_flat_rw*/ = '{default: '0};
+  wire [PORTS-1:0] rsp_valid /*verilator public_flat_rw*/;
+  logic [PORTS-1:0] rsp_ready /*verilator public_flat_rw*/ = '0;
+  wire [63:0] rsp_data [PORTS] /*verilator public_flat_rw*/;
+  logic [575:0] fill_in /*verilator public_flat_rw*/ = '0;
+  wire [575:0] fill_out /*verilator public_flat_rw*/;
+  wire [CHANNELS-1:0] ch_req_valid /*verilator public_flat_rw*/;
+  logic [CHANNELS-1:0] ch_req_ready /*verilator public_flat_rw*/ = '0;
+  wire [CHANNELS-1:0] ch_req_store /*verilator public_flat_rw*/;
+  wire [9:0] ch_req_tag [CHANNELS] /*verilator public_flat_rw*/;
+  wire [39:0] ch_req_addr [CHANNELS] /*verilator public_flat_rw*/;
+  wire [63:0] ch_req_data [CHANNELS] /*verilator public_flat_rw*/;
+  wire [7:0] ch_req_mask [CHANNELS] /*verilator public_flat_rw*/;
+  logic [CHANNELS-1:0] ch_rsp_valid /*verilator public_flat_rw*/ = '0;
+  wire [CHANNELS-1:0] ch_rsp_ready /*verilator public_flat_rw*/;
+  logic [9:0] ch_rsp_tag [CHANNELS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic [63:0] ch_rsp_data [CHANNELS] /*verilator public_flat_rw*/ = '{default: '0};
+  logic apb_psel /*verilator public_flat_rw*/ = 1'b0;
+  logic apb_penable /*verilator public_flat_rw*/ = 1'b0;
+  logic apb_pwrite /*verilator public_flat_rw*/ = 1'b0;
+  logic [11:0] apb_paddr /*verilator public_flat_rw*/ = '0;
+  logic [31:0] apb_pwdata /*verilator public_flat_rw*/ = '0;
+  wire [31:0] apb_prdata /*verilator public_flat_rw*/;
+  wire apb_pready /*verilator public_flat_rw*/;
+  wire apb_pslverr /*verilator public_flat_rw*/;
+  mou dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req0_valid(req_valid[0]), .req0_ready(req_ready[0]), .req0_store(req_store[0]), .req0_addr(req_addr[0]), .req0_data(req_data[0]),
+    .req0_mask(req_mask[0]), .req0_wait_en(req_wait_en[0]), .req0_wait_token(req_wait_token[0]), .req0_rel_en(req_rel_en[0]), .req0_rel_token(req_rel_token[0]),
+    .req1_valid(req_valid[1]), .req1_ready(req_ready[1]), .req1_store(req_store[1]), .req1_addr(req_addr[1]), .req1_data(req_data[1]),
+    .req1_mask(req_mask[1]), .req1_wait_en(req_wait_en[1]), .req1_wait_token(req_wait_token[1]), .req1_rel_en(req_rel_en[1]), .req1_rel_token(req_rel_token[1]),
+    .req2_valid(req_valid[2]), .req2_ready(req_ready[2]), .req2_store(req_store[2]), .req2_addr(req_addr[2]), .req2_data(req_data[2]),
+    .req2_mask(req_mask[2]), .req2_wait_en(req_wait_en[2]), .req2_wait_token(req_wait_token[2]), .req2_rel_en(req_rel_en[2]), .req2_rel_token(req_rel_token[2]),
+    .req3_valid(req_valid[3]), .req3_ready(req_ready[3]), .req3_store(req_store[3]), .req3_addr(req_addr[3]), .req3_data(req_data[3]),
+    .req3_mask(req_mask[3]), .req3_wait_en(req_wait_en[3]), .req3_wait_token(req_wait_token[3]), .req3_rel_en(req_rel_en[3]), .req3_rel_token(req_rel_token[3]),
+    .req4_valid(req_valid[4]), .req4_ready(req_ready[4]), .req4_store(req_store[4]), .req4_addr(req_addr[4]), .req4_data(req_data[4]),
+    .req4_mask(req_mask[4]), .req4_wait_en(req_wait_en[4]), .req4_wait_token(req_wait_token[4]), .req4_rel_en(req_rel_en[4]), .req4_rel_token(req_rel_token[4]),
+    .req5_valid(req_valid[5]), .req5_ready(req_ready[5]), .req5_store(req_store[5]), .req5_addr(req_addr[5]), .req5_data(req_data[5]),
+    .req5_mask(req_mask[5]), .req5_wait_en(req_wait_en[5]), .req5_wait_token(req_wait_token[5]), .req5_rel_en(req_rel_en[5]), .req5_rel_token(req_rel_token[5]),
+    .req6_valid(req_valid[6]), .req6_ready(req_ready[6]), .req6_store(req_store[6]), .req6_addr(req_addr[6]), .req6_data(req_data[6]),
+    .req6_mask(req_mask[6]), .req6_wait_en(req_wait_en[6]), .req6_wait_token(req_wait_token[6]), .req6_rel_en(req_rel_en[6]), .req6_rel_token(req_rel_token[6]),
+    .req7_valid(req_valid[7]), .req7_ready(req_ready[7]), .req7_store(req_store[7]), .req7_addr(req_addr[7]), .req7_data(req_data[7]),
+    .req7_mask(req_mask[7]), .req7_wait_en(req_wait_en[7]), .req7_wait_token(req_wait_token[7]), .req7_rel_en(req_rel_en[7]), .req7_rel_token(req_rel_token[7]),
+    .tok0_valid(tok_valid[0]), .tok0_ready(tok_ready[0]), .tok0_id(tok_id[0]),
+    .tok1_valid(tok_valid[1]), .tok1_ready(tok_ready[1]), .tok1_id(tok_id[1]),
+    .rsp0_valid(rsp_valid[0]), .rsp0_ready(rsp_ready[0]), .rsp0_data(rsp_data[0]),
+    .rsp1_valid(rsp_valid[1]), .rsp1_ready(rsp_ready[1]), .rsp1_data(rsp_data[1]),
+    .rsp2_valid(rsp_valid[2]), .rsp2_ready(rsp_ready[2]), .rsp2_data(rsp_data[2]),
+    .rsp3_valid(rsp_valid[3]), .rsp3_ready(rsp_ready[3]), .rsp3_data(rsp_data[3]),
+    .rsp4_valid(rsp_valid[4]), .rsp4_ready(rsp_ready[4]), .rsp4_data(rsp_data[4]),
+    .rsp5_valid(rsp_valid[5]), .rsp5_ready(rsp_ready[5]), .rsp5_data(rsp_data[5]),
+    .rsp6_valid(rsp_valid[6]), .rsp6_ready(rsp_ready[6]), .rsp6_data(rsp_data[6]),
+    .rsp7_valid(rsp_valid[7]), .rsp7_ready(rsp_ready[7]), .rsp7_data(rsp_data[7]),
+    .fill_in(fill_in), .fill_out(fill_out),
+    .ch0_req_valid(ch_req_valid[0]), .ch0_req_ready(ch_req_ready[0]), .ch0_req_store(ch_req_store[0]), .ch0_req_tag(ch_req_tag[0]),
+    .ch0_req_addr(ch_req_addr[0]), .ch0_req_data(ch_req_data[0]), .ch0_req_mask(ch_req_mask[0]),
+    .ch0_rsp_valid(ch_rsp_valid[0]), .ch0_rsp_ready(ch_rsp_ready[0]), .ch0_rsp_tag(ch_rsp_tag[0]), .ch0_rsp_data(ch_rsp_data[0]),
+    .ch1_req_valid(ch_req_valid[1]), .ch1_req_ready(ch_req_ready[1]), .ch1_req_store(ch_req_store[1]), .ch1_req_tag(ch_req_tag[1]),
+    .ch1_req_addr(ch_req_addr[1]), .ch1_req_data(ch_req_data[1]), .ch1_req_mask(ch_req_mask[1]),
+    .ch1_rsp_valid(ch_rsp_valid[1]), .ch1_rsp_ready(ch_rsp_ready[1]), .ch1_rsp_tag(ch_rsp_tag[1]), .ch1_rsp_data(ch_rsp_data[1]),
+    .ch2_req_valid(ch_req_valid[2]), .ch2_req_ready(ch_req_ready[2]), .ch2_req_store(ch_req_store[2]), .ch2_req_tag(ch_req_tag[2]),
+    .ch2_req_addr(ch_req_addr[2]), .ch2_req_data(ch_req_data[2]), .ch2_req_mask(ch_req_mask[2]),
+    .ch2_rsp_valid(ch_rsp_valid[2]), .ch2_rsp_ready(ch_rsp_ready[2]), .ch2_rsp_tag(ch_rsp_tag[2]), .ch2_rsp_data(ch_rsp_data[2]),
+    .ch3_req_valid(ch_req_valid[3]), .ch3_req_ready(ch_req_ready[3]), .ch3_req_store(ch_req_store[3]), .ch3_req_tag(ch_req_tag[3]),
+    .ch3_req_addr(ch_req_addr[3]), .ch3_req_data(ch_req_data[3]), .ch3_req_mask(ch_req_mask[3]),
+    .ch3_rsp_valid(ch_rsp_valid[3]), .ch3_rsp_ready(ch_rsp_ready[3]), .ch3_rsp_tag(ch_rsp_tag[3]), .ch3_rsp_data(ch_rsp_data[3]),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
+  );
+
+  // RUN SETTINGS
+  string test_name = "random";
+  int seed = 1;
+  int interleave_start = INTERLEAVE_RESET;
+  real clk_period_ns = 1.111;
+  real watchdog_ns = 100000.0;
+  int cycle = 0;
+  int errors = 0;
+  int last_progress = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  int pclk_edges = 0;
+  int core_reset_cycle = 0;
+  int interleave_now = INTERLEAVE_RESET;   // core copy as the bench expects it
+  int apb_interleave = INTERLEAVE_RESET;   // register copy as the bench expects it
+  bit transfer_started = 1'b0;
+  int reset_release_pclk = 0;
+  bit first_access_due = 1'b0;               // a request must be taken as soon as ready rises
+
+  // RANDOM NUMBERS
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // OPERATIONS
+  int op_count = 0;
+  int op_port [OPS_MAX];
+  bit op_store [OPS_MAX];
+  logic [39:0] op_addr [OPS_MAX];
+  logic [63:0] op_data [OPS_MAX];
+  logic [7:0] op_mask [OPS_MAX];
+  bit op_wait_en [OPS_MAX];
+  logic [7:0] op_wait_token [OPS_MAX];
+  bit op_rel_en [OPS_MAX];
+  logic [7:0] op_rel_token [OPS_MAX];
+  bit op_auto_token [OPS_MAX];              // token checked and recycled by the scoreboard
+  logic [63:0] op_expected [OPS_MAX];
+  int op_ingress [OPS_MAX];
+  int op_seen [OPS_MAX];
+  int op_accept [OPS_MAX];
+  int op_response [OPS_MAX];
+  int op_first_valid [OPS_MAX];
+  int op_due [OPS_MAX];
+  int op_latency [OPS_MAX];
+  int latency_start [OPS_MAX];
+  logic [63:0] op_word [OPS_MAX];
+  logic [9:0] op_tag [OPS_MAX];
+
+  // DRIVERS
+  int port_pending [PORTS][$];
+  int port_presented [PORTS];
+  bit generate_enable [PORTS];
+  int port_gap_percent = 20;
+  int tok_pending [2][$];
+  bit tok_presented [2];
+  int tok_accept_cycle [2];
+  int tok_gap_percent = 20;
+  int sink_ready_percent [PORTS];
+
+  // TRAFFIC GENERATOR
+  int store_percent = 40;
+  int hot_percent = 25;
+  int message_percent = 10;
+  int adopt_percent = 30;
+  int release_percent = 10;
+  int illegal_percent = 3;
+  bit pairing = 1'b0;
+  int pairing_rotate = 0;
+  logic [39:0] hot_addr [HOT_WORDS];
+  logic [39:0] cold_addr [PORTS][COLD_WORDS];
+  int chain_token [logic [36:0]];          // release of the last access to a shared doubleword
+  int adoptable [$];                       // released tokens that no operation waits on yet
+
+  // MEMORIES
+  logic [63:0] program_memory [logic [36:0]];
+  logic [63:0] bank_memory [logic [36:0]];
+
+  // SCOREBOARD
+  int in_flight [PORTS*CHANNELS][$];
+  int result_queue [PORTS][$];
+  int token_free [$];
+  int token_set_cycle [TOKENS];
+  int count [COUNTERS];
+  int history [COUNTERS][HISTORY];
+  bit sticky_token = 1'b0;
+  bit sticky_response = 1'b0;
+  bit sticky_mask = 1'b0;
+  bit result_held [PORTS];
+  logic [63:0] result_data [PORTS];
+  int worst_turnaround = -1;
+  string worst_case = "";
+  int worst_latency = -1;
+  int latency_samples = 0;
+  int most_outstanding [CHANNELS];
+  int most_results [PORTS];
+  int response_ready_low = 0;               // cycles with a chN_rsp_ready low outside reset
+
+  // CHANNEL MODELS
+  int channel_ready_percent [CHANNELS];
+  bit channel_pulse [CHANNELS];
+  bit channel_hold [CHANNELS];
+  int latency_min = 0;
+  int latency_max = 8;
+  int inject_permille = 0;
+  int response_order [CHANNELS][$];
+  int channel_waiting [CHANNELS][$];
+  int channel_presented [CHANNELS];        // operation, -1 idle, -2 injected
+  bit inject_request [CHANNELS];
+  logic [9:0] inject_tag [CHANNELS];
+  logic [63:0] inject_data [CHANNELS];
+  bit slot_busy [CHANNELS][SLOTS];
+  int presented_request [CHANNELS];
+  logic [9:0] presented_tag [CHANNELS];
+
+  // FILL BUS
+  logic [575:0] fill_previous = '0;
+  logic [575:0] fill_before = '0;
+
+  // REPORTING
+  bit stop_requested = 1'b0;
+
+  // SERVICE REQUESTS
+  localparam int SERVICE_APB = 1;
+  localparam int SERVICE_IDLE = 2;
+  localparam int SERVICE_ACCEPTED = 3;
+  localparam int SERVICE_SEEN = 4;
+  bit service_request = 1'b0;
+  int service_command = 0;
+  int service_id = 0;
+  int service_limit = 0;
+  bit service_write = 1'b0;
+  logic [11:0] service_address = '0;
+  logic [31:0] service_data = '0;
+  logic [31:0] service_result = '0;
+  bit service_slave_error = 1'b0;
+  bit service_done = 1'b0;
+  bit service_immediate = 1'b0;             // start in this cycle, at a falling edge of pclk
+
+  // RESET CASES
+  localparam int TRANSFER_WRITE = 0;
+  localparam int TRANSFER_READ = 1;
+  localparam int TRANSFER_CLEAR = 2;
+  localparam int TRANSFER_CORE_CONFIG = 3;
+  localparam int TRANSFER_APB_RELOAD = 4;
+  localparam int HIT_CORE = 0;
+  localparam int HIT_APB = 1;
+  localparam int HIT_BOTH = 2;
+
+  // Functions are static methods of one class, so that each is compiled once. The simulator
+  // copies a module's functions into every caller, and the bench then takes many minutes to
+  // compile. Tasks stay in the module, because the simulator does not keep local variables of
+  // a class task reliably across waits.
+  class bench;
+
+    // RANDOM NUMBERS
+    static function int unsigned random_word();
+      random_state = random_state * 64'h5851_F42D_4C95_7F2D + 64'h1405_7B7E_F767_814F;
+      return random_state[63:32];
+    endfunction
+
+    static function int random_below(int limit);
+      return int'(random_word() % 32'(limit));
+    endfunction
+
+    static function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    static function logic [63:0] random_double();
+      logic [63:0] value;
+      value[63:32] = random_word();
+      value[31:0] = random_word();
+      return value;
+    endfunction
+
+    // A random order of 0 to size - 1, four bits an entry. The simulator's own shuffle would
+    // follow its seed rather than the run's.
+    static function logic [31:0] permutation(int size);
+      logic [31:0] order;
+      logic [3:0] entry;
+      int pick;
+      for (int index = 0; index < size; index++) order[4*index +: 4] = 4'(index);
+      for (int index = size - 1; index > 0; index--) begin
+        pick = random_below(index + 1);
+        entry = order[4*index +: 4];
+        order[4*index +: 4] = order[4*pick +: 4];
+        order[4*pick +: 4] = entry;
+      end
+      return order;
+    endfunction
+
+    static function logic [39:0] random_address();
+      logic [63:0] value;
+      value = random_double();
+      return value[39:0];
+    endfunction
+
+    // REPORTING
+    static function void finish_run();
+      $display("%0d operations made, %0d issued, %0d results and %0d token messages since the last core reset", op_count,
+               count[COUNT_ISSUED], count[COUNT_RESPONSES], count[COUNT_MESSAGES]);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    endfunction
+
+    static function void error(string message);
+      errors++;
+      if (errors <= 25) $display("ERROR at %0t, cycle %0d: %s", $time, cycle, message);
+      if (errors >= 40) stop_requested = 1'b1;
+    endfunction
+
+    static function void fatal(string message);
+      error(message);
+      stop_requested = 1'b1;
+    endfunction
+
+    static function string op_text(int id);
+      return $sformatf("op %0d (port %0d %s addr %010h mask %02h%s%s)", id, op_port[id], operation_name(op_store[id]),
+                       op_addr[id], op_mask[id],
+                       op_wait_en[id] ? $sformatf(" waits %0d", op_wait_token[id]) : "",
+                       op_rel_en[id] ? $sformatf(" releases %0d", op_rel_token[id]) : "");
+    endfunction
+
+    // DATA RULES
+    static function bit mask_legal(logic [7:0] mask);
+      case (mask)
+        8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80,
+        8'h03, 8'h0C, 8'h30, 8'hC0, 8'h0F, 8'hF0, 8'hFF: return 1'b1;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    static function logic [63:0] align(logic [63:0] word, logic [7:0] mask);
+      int offset;
+      int size;
+      if (!mask_legal(mask)) return word;
+      offset = 0;
+      while (!mask[offset]) offset++;
+      size = $countones(mask);
+      word = word >> (8 * offset);
+      if (size < 8) word = word & ((64'd1 << (8 * size)) - 64'd1);
+      return word;
+    endfunction
+
+    static function logic [63:0] merge(logic [63:0] word, logic [63:0] data, logic [7:0] mask);
+      logic [63:0] bytes;
+      bytes = {{8{mask[7]}}, {8{mask[6]}}, {8{mask[5]}}, {8{mask[4]}}, {8{mask[3]}}, {8{mask[2]}}, {8{mask[1]}}, {8{mask[0]}}};
+      return (word & ~bytes) | (data & bytes);
+    endfunction
+
+    static function logic [63:0] initial_word(logic [36:0] doubleword);
+      return {doubleword[31:0], doubleword[36:5]} ^ 64'hC3A5_5A3C_96E1_1E69;
+    endfunction
+
+    static function logic [63:0] program_read(logic [36:0] doubleword);
+      return program_memory.exists(doubleword) ? program_memory[doubleword] : initial_word(doubleword);
+    endfunction
+
+    static function logic [63:0] bank_read(logic [36:0] doubleword);
+      return bank_memory.exists(doubleword) ? bank_memory[doubleword] : initial_word(doubleword);
+    endfunction
+
+    static function int channel_of(logic [39:0] address, int shift);
+      return int'((address >> shift) & 40'd3);
+    endfunction
+
+    static function logic [7:0] legal_load_mask();
+      int bytes;
+      int offset;
+      bytes = 1 << random_below(4);
+      offset = random_below(8 / bytes) * bytes;
+      return 8'(((1 << bytes) - 1) << offset);
+    endfunction
+
+    static function logic [7:0] illegal_load_mask();
+      logic [7:0] mask;
+      do mask = 8'(random_word()); while (mask_legal(mask));
+      return mask;
+    endfunction
+
+    // Private addresses carry the port in bits 34:32 and bit 35 low, shared ones bit 35 high.
+    // Bits 2:0 carry the port as well, which identifies every operation on a channel.
+    static function logic [39:0] with_channel(logic [39:0] address, int channel);
+      address[interleave_now +: 2] = 2'(channel);
+      return address;
+    endfunction
+
+    static function logic [39:0] private_address(int port, int channel);
+      logic [39:0] address;
+      address = random_address();
+      address[35:32] = {1'b0, 3'(port)};
+      address[2:0] = 3'(port);
+      if (channel >= 0) address = with_channel(address, channel);
+      return address;
+    endfunction
+
+    // TOKEN POOL
+    static function void reset_tokens();
+      token_free.delete();
+      for (int token = 0; token < TOKENS; token++) begin
+        token_free.push_back(token);
+        token_set_cycle[token] = -1;
+      end
+    endfunction
+
+    static function int allocate_token();
+      int token;
+      if (token_free.size() == 0) begin
+        fatal("token pool exhausted");
+        return 0;
+      end
+      token = token_free.pop_front();
+      token_set_cycle[token] = -1;
+      return token;
+    endfunction
+
+    // OPERATION BUILDING
+    static function int new_op(int port, bit store, logic [39:0] address, logic [7:0] mask, logic [63:0] data);
+      int id;
+      if (op_count >= OPS_MAX) begin
+        fatal("operation table full");
+        return 0;
+      end
+      id = op_count;
+      op_count++;
+      op_port[id] = port;
+      op_store[id] = store;
+      op_addr[id] = address;
+      op_data[id] = store ? data : 64'd0;
+      op_mask[id] = mask;
+      op_wait_en[id] = 1'b0;
+      op_wait_token[id] = 8'(random_word());
+      op_rel_en[id] = 1'b0;
+      op_rel_token[id] = 8'(random_word());
+      op_auto_token[id] = 1'b1;
+      op_ingress[id] = -1;
+      op_seen[id] = -1;
+      op_accept[id] = -1;
+      op_response[id] = -1;
+      op_first_valid[id] = -1;
+      op_due[id] = 0;
+      op_latency[id] = -1;
+      latency_start[id] = -1;
+      op_word[id] = '0;
+      op_tag[id] = '0;
+      if (store) program_memory[address[39:3]] = merge(program_read(address[39:3]), data, mask);
+      else op_expected[id] = program_read(address[39:3]);
+      return id;
+    endfunction
+
+    static function void set_wait(int id, int token, bit automatic_check);
+      op_wait_en[id] = 1'b1;
+      op_wait_token[id] = 8'(token);
+      op_auto_token[id] = automatic_check;
+    endfunction
+
+    static function void set_release(int id, int token);
+      op_rel_en[id] = 1'b1;
+      op_rel_token[id] = 8'(token);
+    endfunction
+
+    static function void queue_op(int id);
+      port_pending[op_port[id]].push_back(id);
+    endfunction
+
+    static function int directed_op(int port, int channel, bit store);
+      logic [7:0] mask;
+      mask = store ? (chance(50) ? 8'hFF : 8'(random_word())) : legal_load_mask();
+      return new_op(port, store, private_address(port, channel), mask, random_double());
+    endfunction
+
+    static function int random_op(int port);
+      bit store;
+      bit shared;
+      logic [39:0] address;
+      logic [7:0] mask;
+      int id;
+      int token;
+
+      store = chance(store_percent);
+      shared = !pairing && chance(hot_percent) && token_free.size() > 16;
+      if (shared) begin
+        address = hot_addr[random_below(HOT_WORDS)];
+        address[2:0] = 3'(port);
+      end else if (chance(60)) begin
+        address = cold_addr[port][random_below(COLD_WORDS)];
+      end else begin
+        address = private_address(port, -1);
+      end
+      if (pairing) address = with_channel(address, (port + pairing_rotate) % CHANNELS);
+
+      if (store) mask = chance(50) ? 8'hFF : 8'(random_word());
+      else mask = chance(illegal_percent) ? illegal_load_mask() : legal_load_mask();
+      id = new_op(port, store, address, mask, random_double());
+
+      // Every access to a shared doubleword waits on the release of the access before it.
+      if (shared) begin
+        if (chain_token.exists(address[39:3])) set_wait(id, chain_token[address[39:3]], 1'b1);
+        token = allocate_token();
+        set_release(id, token);
+        chain_token[address[39:3]] = token;
+      end else if (!pairing) begin
+        if (adoptable.size() > 0 && chance(adopt_percent)) begin
+          set_wait(id, adoptable.pop_front(), 1'b1);
+        end else if (chance(message_percent) && token_free.size() > 16) begin
+          token = allocate_token();
+          set_wait(id, token, 1'b1);
+          tok_pending[random_below(2)].push_back(token);
+        end
+        if (chance(release_percent) && token_free.size() > 16) begin
+          token = allocate_token();
+          set_release(id, token);
+          adoptable.push_back(token);
+        end
+      end
+      return id;
+    endfunction
+
+    // One load for every token still set, so that every bit ends clear.
+    static function void queue_drain_ops();
+      int port;
+      int id;
+      foreach (chain_token[doubleword]) begin
+        port = random_below(PORTS);
+        id = new_op(port, 1'b0, {doubleword, 3'(port)}, 8'hFF, 64'd0);
+        set_wait(id, chain_token[doubleword], 1'b1);
+        queue_op(id);
+      end
+      chain_token.delete();
+      while (adoptable.size() > 0) begin
+        port = random_below(PORTS);
+        id = new_op(port, 1'b0, private_address(port, -1), 8'hFF, 64'd0);
+        set_wait(id, adoptable.pop_front(), 1'b1);
+        queue_op(id);
+      end
+    endfunction
+
+    // CORE RESET OF THE BENCH
+    // The channel models are reset with rst_n, so every transfer in flight is lost and the
+    // memory that the banks hold becomes the program order from here on.
+    static function void core_reset_begin();
+      core_reset_cycle = cycle;
+      for (int port = 0; port < PORTS; port++) begin
+        port_pending[port].delete();
+        result_queue[port].delete();
+        port_presented[port] = -1;
+        result_held[port] = 1'b0;
+      end
+      for (int key = 0; key < PORTS * CHANNELS; key++) in_flight[key].delete();
+      for (int index = 0; index < 2; index++) begin
+        tok_pending[index].delete();
+        tok_presented[index] = 1'b0;
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        channel_waiting[channel].delete();
+        response_order[channel].delete();
+        channel_presented[channel] = -1;
+        inject_request[channel] = 1'b0;
+        presented_request[channel] = -1;
+        for (int slot = 0; slot < SLOTS; slot++) slot_busy[channel][slot] = 1'b0;
+      end
+      program_memory = bank_memory;
+      chain_token.delete();
+      adoptable.delete();
+      reset_tokens();
+      for (int index = 0; index < COUNTERS; index++) count[index] = 0;
+      sticky_token = 1'b0;
+      sticky_response = 1'b0;
+      sticky_mask = 1'b0;
+      interleave_now = apb_interleave;
+    endfunction
+
+    // SAMPLING
+    static function void sample_results();
+      int id;
+      for (int port = 0; port < PORTS; port++) begin
+        if (rsp_valid[port]) begin
+          if (result_queue[port].size() == 0) begin
+            fatal($sformatf("rsp%0d_valid with data %016h and no load outstanding", port, rsp_data[port]));
+            return;
+          end
+          id = result_queue[port][0];
+          if (result_held[port] && rsp_data[port] != result_data[port])
+            error($sformatf("rsp%0d_data changed from %016h to %016h while rsp%0d_ready was low", port, result_data[port],
+                            rsp_data[port], port));
+          if (op_first_valid[id] < 0) begin
+            op_first_valid[id] = cycle;
+            if (latency_start[id] >= 0) record_latency(id, cycle - 1 - latency_start[id]);
+          end
+          if (rsp_ready[port]) begin
+            deliver(port, id);
+            result_held[port] = 1'b0;
+          end else begin
+            result_held[port] = 1'b1;
+            result_data[port] = rsp_data[port];
+          end
+        end else begin
+          if (result_held[port]) error($sformatf("rsp%0d_valid fell before rsp%0d_ready", port, port));
+          result_held[port] = 1'b0;
+          if (result_queue[port].size() > 0) begin
+            id = result_queue[port][0];
+            if (latency_start[id] >= 0 && cycle > latency_start[id]) begin
+              if (!rsp_ready[port]) begin
+                latency_start[id] = -1;
+              end else if (cycle - 1 - latency_start[id] > LATENCY_LIMIT) begin
+                error($sformatf("%s: head response accepted at cycle %0d has not reached rsp%0d after %0d cycles",
+                                op_text(id), latency_start[id], port, cycle - 1 - latency_start[id]));
+                latency_start[id] = -1;
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    static function void record_latency(int id, int latency);
+      op_latency[id] = latency;
+      latency_start[id] = -1;
+      latency_samples++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        error($sformatf("%s: load latency %0d cycles, the limit is %0d", op_text(id), latency, LATENCY_LIMIT));
+    endfunction
+
+    static function void deliver(int port, int id);
+      logic [63:0] expected;
+      void'(result_queue[port].pop_front());
+      count[COUNT_RESPONSES]++;
+      last_progress = cycle;
+      expected = align(op_word[id], op_mask[id]);
+      if (op_response[id] < 0 || op_response[id] >= cycle)
+        error($sformatf("%s: result on rsp%0d before its channel response", op_text(id), port));
+      else if (rsp_data[port] != expected)
+        error($sformatf("%s: rsp%0d_data %016h, expected %016h (doubleword %016h)", op_text(id), port, rsp_data[port],
+                        expected, op_word[id]));
+    endfunction
+
+    static function void sample_channel_responses();
+      int id;
+      int port;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (ch_rsp_valid[channel] && ch_rsp_ready[channel]) begin
+          last_progress = cycle;
+          if (channel_presented[channel] >= 0) begin
+            id = channel_presented[channel];
+            op_response[id] = cycle;
+            slot_busy[channel][op_tag[id][6:0]] = 1'b0;
+            port = op_port[id];
+            if (result_queue[port].size() > 0 && result_queue[port][0] == id) latency_start[id] = cycle;
+          end else begin
+            count[COUNT_RESPONSE_ERRORS]++;
+            sticky_response = 1'b1;
+            inject_request[channel] = 1'b0;
+          end
+          channel_presented[channel] = -1;
+        end
+      end
+    endfunction
+
+    static function void sample_tokens();
+      int token;
+      for (int index = 0; index < 2; index++) begin
+        if (tok_valid[index] && tok_ready[index]) begin
+          token = tok_pending[index].pop_front();
+          tok_presented[index] = 1'b0;
+          tok_accept_cycle[index] = cycle;
+          token_set_cycle[token] = cycle;
+          count[COUNT_MESSAGES]++;
+          last_progress = cycle;
+        end
+      end
+    endfunction
+
+    static function void sample_requests();
+      int id;
+      int channel;
+      if (first_access_due && req_ready != '0) begin
+        if ((req_valid & req_ready) == '0) error("no request was presented when reqN_ready first rose after the reset");
+        first_access_due = 1'b0;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (req_valid[port] && req_ready[port]) begin
+          id = port_pending[port].pop_front();
+          port_presented[port] = -1;
+          channel = channel_of(op_addr[id], interleave_now);
+          op_ingress[id] = cycle;
+          in_flight[port * CHANNELS + channel].push_back(id);
+          if (!op_store[id]) begin
+          result_queue[port].push_back(id);
+          if (result_queue[port].size() > most_results[port]) most_results[port] = result_queue[port].size();
+        end
+          last_progress = cycle;
+        end
+      end
+    endfunction
+
+    static function bit request_matches(int channel, int id);
+      logic [7:0] mask;
+      logic [63:0] data;
+      mask = (op_store[id] || mask_legal(op_mask[id])) ? op_mask[id] : 8'hFF;
+      data = op_store[id] ? op_data[id] : 64'd0;
+      return ch_req_store[channel] == op_store[id] && ch_req_addr[channel] == op_addr[id] && ch_req_data[channel] == data
+             && ch_req_mask[channel] == mask && (op_store[id] ? ch_req_tag[channel] == 10'd0 : ch_req_tag[channel][9:7] == 3'd0);
+    endfunction
+
+    static function string request_text(int channel);
+      return $sformatf("%s addr %010h data %016h mask %02h tag %03h", operation_name(ch_req_store[channel]),
+                       ch_req_addr[channel], ch_req_data[channel], ch_req_mask[channel], ch_req_tag[channel]);
+    endfunction
+
+    // Where a request that did not match belongs, for the error message.
+    static function string request_origin(int channel);
+      for (int key = 0; key < PORTS * CHANNELS; key++)
+        for (int index = 0; index < in_flight[key].size(); index++)
+          if (request_matches(channel, in_flight[key][index]))
+            return $sformatf("; it is %s, expected on channel %0d at position %0d", op_text(in_flight[key][index]),
+                             key % CHANNELS, index);
+      return "; it matches no accepted request";
+    endfunction
+
+    static function void sample_channel_requests();
+      int port;
+      int key;
+      int id;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (ch_req_valid[channel]) begin
+          port = int'(ch_req_addr[channel][2:0]);
+          key = port * CHANNELS + channel;
+          if (in_flight[key].size() == 0) begin
+            fatal($sformatf("ch%0d sends %s%s", channel, request_text(channel), request_origin(channel)));
+            return;
+          end
+          id = in_flight[key][0];
+          if (!request_matches(channel, id)) begin
+            fatal($sformatf("ch%0d sends %s, expected %s first%s", channel, request_text(channel), op_text(id),
+                            request_origin(channel)));
+            return;
+          end
+          if (presented_request[channel] == id && ch_req_tag[channel] != presented_tag[channel])
+            error($sformatf("ch%0d_req_tag changed while ch%0d_req_ready was low", channel, channel));
+          if (op_seen[id] < 0) first_seen(id);
+          if (ch_req_ready[channel]) begin
+            accept(id, channel);
+            presented_request[channel] = -1;
+          end else begin
+            presented_request[channel] = id;
+            presented_tag[channel] = ch_req_tag[channel];
+          end
+        end else begin
+          if (presented_request[channel] >= 0)
+            error($sformatf("ch%0d_req_valid fell before ch%0d_req_ready", channel, channel));
+          presented_request[channel] = -1;
+        end
+      end
+    endfunction
+
+    // A set reaches the token bit one edge after its release or message, the waiter is granted
+    // one edge later at the earliest and sent the edge after that, so it is seen four edges on.
+    static function void first_seen(int id);
+      int token;
+      op_seen[id] = cycle;
+      if (op_wait_en[id] && op_auto_token[id]) begin
+        token = op_wait_token[id];
+        if (token_set_cycle[token] < 0)
+          error($sformatf("%s issued, but token %0d was never released or sent", op_text(id), token));
+        else if (cycle < token_set_cycle[token] + 4)
+          error($sformatf("%s issued %0d cycles after token %0d was set", op_text(id), cycle - token_set_cycle[token], token));
+        token_set_cycle[token] = -1;
+        token_free.push_back(token);
+      end
+    endfunction
+
+    static function void accept(int id, int channel);
+      logic [36:0] doubleword;
+      int slot;
+      int outstanding;
+      void'(in_flight[op_port[id] * CHANNELS + channel].pop_front());
+      op_accept[id] = cycle;
+      count[COUNT_ISSUED]++;
+      last_progress = cycle;
+      doubleword = op_addr[id][39:3];
+      if (op_store[id]) begin
+        bank_memory[doubleword] = merge(bank_read(doubleword), op_data[id], op_mask[id]);
+      end else begin
+        count[COUNT_LOADS]++;
+        if (!mask_legal(op_mask[id])) begin
+          count[COUNT_MASK_ERRORS]++;
+          sticky_mask = 1'b1;
+        end
+        slot = int'(ch_req_tag[channel][6:0]);
+        if (slot_busy[channel][slot])
+          error($sformatf("%s takes tag %0d on ch%0d while that slot is still outstanding", op_text(id), slot, channel));
+        slot_busy[channel][slot] = 1'b1;
+        op_tag[id] = ch_req_tag[channel];
+        op_word[id] = bank_read(doubleword);
+        if (op_word[id] != op_expected[id])
+          error($sformatf("%s reads %016h, program order gives %016h", op_text(id), op_word[id], op_expected[id]));
+        op_due[id] = cycle + latency_min + random_below(latency_max - latency_min + 1);
+        channel_waiting[channel].push_back(id);
+        outstanding = channel_waiting[channel].size();
+        if (outstanding > most_outstanding[channel]) most_outstanding[channel] = outstanding;
+      end
+      if (op_rel_en[id]) token_set_cycle[op_rel_token[id]] = cycle;
+    endfunction
+
+    // RESET AND FILL CHECKS
+    static function void check_core_reset_outputs();
+      if (core_low_edges >= 4 || (rst_n && core_high_edges <= 3)) begin
+        if (req_ready != '0) error($sformatf("reqN_ready %08b while the core is in reset", req_ready));
+        if (tok_ready != '0) error($sformatf("tokN_ready %02b while the core is in reset", tok_ready));
+        if (ch_rsp_ready != '0) error($sformatf("chN_rsp_ready %04b while the core is in reset", ch_rsp_ready));
+        if (ch_req_valid != '0) error($sformatf("chN_req_valid %04b while the core is in reset", ch_req_valid));
+        if (rsp_valid != '0) error($sformatf("rspN_valid %08b while the core is in reset", rsp_valid));
+      end
+    endfunction
+
+    static function void check_fill();
+      if (cycle > 3 && fill_out != fill_before)
+        error("fill_out is not fill_in of two cycles before");
+      fill_before = fill_previous;
+      fill_previous = fill_in;
+    endfunction
+
+    static function bit work_outstanding();
+      for (int port = 0; port < PORTS; port++)
+        if (port_pending[port].size() > 0 || result_queue[port].size() > 0) return 1'b1;
+      for (int key = 0; key < PORTS * CHANNELS; key++)
+        if (in_flight[key].size() > 0) return 1'b1;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (channel_waiting[channel].size() > 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function string state_text();
+      string text;
+      text = "";
+      for (int port = 0; port < PORTS; port++) begin
+        text = {text, $sformatf("\n  port %0d: %0d waiting, %0d results due", port, port_pending[port].size(),
+                                result_queue[port].size())};
+        if (port_pending[port].size() > 0) text = {text, ", head ", op_text(port_pending[port][0])};
+      end
+      for (int key = 0; key < PORTS * CHANNELS; key++)
+        if (in_flight[key].size() > 0)
+          text = {text, $sformatf("\n  port %0d to ch%0d: %0d accepted, oldest %s", key / CHANNELS, key % CHANNELS,
+                                  in_flight[key].size(), op_text(in_flight[key][0]))};
+      for (int channel = 0; channel < CHANNELS; channel++)
+        text = {text, $sformatf("\n  ch%0d: %0d responses due", channel, channel_waiting[channel].size())};
+      return text;
+    endfunction
+
+    // DRIVING
+    static function void drive_requests();
+      int id;
+      for (int port = 0; port < PORTS; port++) begin
+        if (port_presented[port] < 0) begin
+          if (generate_enable[port] && port_pending[port].size() < 2) queue_op(random_op(port));
+          if (port_pending[port].size() > 0 && !chance(port_gap_percent))
+            port_presented[port] = port_pending[port][0];
+        end
+        id = port_presented[port];
+        if (id >= 0) begin
+          req_valid[port] <= 1'b1;
+          req_store[port] <= op_store[id];
+          req_addr[port] <= op_addr[id];
+          req_data[port] <= op_store[id] ? op_data[id] : random_double();
+          req_mask[port] <= op_mask[id];
+          req_wait_en[port] <= op_wait_en[id];
+          req_wait_token[port] <= op_wait_token[id];
+          req_rel_en[port] <= op_rel_en[id];
+          req_rel_token[port] <= op_rel_token[id];
+        end else begin
+          req_valid[port] <= 1'b0;
+          req_store[port] <= random_word() % 2 == 1;
+          req_addr[port] <= random_address();
+          req_data[port] <= random_double();
+          req_mask[port] <= 8'(random_word());
+          req_wait_en[port] <= random_word() % 2 == 1;
+          req_wait_token[port] <= 8'(random_word());
+          req_rel_en[port] <= random_word() % 2 == 1;
+          req_rel_token[port] <= 8'(random_word());
+        end
+      end
+    endfunction
+
+    static function void drive_tokens();
+      for (int index = 0; index < 2; index++) begin
+        if (!tok_presented[index] && tok_pending[index].size() > 0 && !chance(tok_gap_percent)) tok_presented[index] = 1'b1;
+        tok_valid[index] <= tok_presented[index];
+        tok_id[index] <= tok_presented[index] ? 8'(tok_pending[index][0]) : 8'(random_word());
+      end
+    endfunction
+
+    static function void pick_response(int channel);
+      int id;
+      int size;
+      int start;
+      int index;
+      if (inject_request[channel]) begin
+        channel_presented[channel] = -2;
+        return;
+      end
+      if (channel_hold[channel]) return;
+      if (response_order[channel].size() > 0) begin
+        id = response_order[channel][0];
+        for (int position = 0; position < channel_waiting[channel].size(); position++)
+          if (channel_waiting[channel][position] == id) begin
+            channel_waiting[channel].delete(position);
+            void'(response_order[channel].pop_front());
+            channel_presented[channel] = id;
+            return;
+          end
+        return;
+      end
+      if (inject_permille > 0 && random_below(1000) < inject_permille) begin
+        inject_request[channel] = 1'b1;
+        inject_tag[channel] = {3'(1 + random_below(7)), 7'(random_word())};
+        inject_data[channel] = random_double();
+        channel_presented[channel] = -2;
+        return;
+      end
+      size = channel_waiting[channel].size();
+      if (size == 0) return;
+      start = random_below(size);
+      for (int step = 0; step < size; step++) begin
+        index = (start + step) % size;
+        id = channel_waiting[channel][index];
+        if (op_due[id] <= cycle) begin
+          channel_waiting[channel].delete(index);
+          channel_presented[channel] = id;
+          return;
+        end
+      end
+    endfunction
+
+    static function void drive_channels();
+      int id;
+      bit ready;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (!rst_n) begin
+          ch_req_ready[channel] <= 1'b0;
+          ch_rsp_valid[channel] <= 1'b0;
+          ch_rsp_tag[channel] <= 10'(random_word());
+          ch_rsp_data[channel] <= random_double();
+          channel_pulse[channel] = 1'b0;
+        end else begin
+          ready = channel_pulse[channel] || channel_ready_percent[channel] >= 100 || chance(channel_ready_percent[channel]);
+          channel_pulse[channel] = 1'b0;
+          ch_req_ready[channel] <= ready;
+          if (channel_presented[channel] == -1) pick_response(channel);
+          id = channel_presented[channel];
+          if (id >= 0) begin
+            ch_rsp_valid[channel] <= 1'b1;
+            ch_rsp_tag[channel] <= op_tag[id];
+            ch_rsp_data[channel] <= op_word[id];
+          end else if (id == -2) begin
+            ch_rsp_valid[channel] <= 1'b1;
+            ch_rsp_tag[channel] <= inject_tag[channel];
+            ch_rsp_data[channel] <= inject_data[channel];
+          end else begin
+            ch_rsp_valid[channel] <= 1'b0;
+            ch_rsp_tag[channel] <= 10'(random_word());
+            ch_rsp_data[channel] <= random_double();
+          end
+        end
+      end
+    endfunction
+
+    static function void drive_sinks();
+      for (int port = 0; port < PORTS; port++)
+        rsp_ready[port] <= sink_ready_percent[port] >= 100 || chance(sink_ready_percent[port]);
+    endfunction
+
+    static function void drive_fill();
+      logic [575:0] value;
+      for (int word = 0; word < 18; word++) value[32*word +: 32] = random_word();
+      fill_in <= value;
+    endfunction
+
+    // CORE CLOCK MONITOR
+    static function void core_clock_edge();
+      cycle = cycle + 1;
+      if (!rst_n) begin
+        core_low_edges++;
+        core_high_edges = 0;
+        if (core_low_edges == 1) core_reset_begin();
+      end else begin
+        core_high_edges++;
+        core_low_edges = 0;
+        if (core_high_edges > 3 && ch_rsp_ready != '1) response_ready_low++;
+        sample_results();
+        sample_channel_responses();
+        sample_tokens();
+        sample_requests();
+        sample_channel_requests();
+      end
+      check_core_reset_outputs();
+      check_fill();
+      for (int index = 0; index < COUNTERS; index++) history[index][cycle % HISTORY] = count[index];
+      if (cycle - last_progress > 5000 && work_outstanding())
+        fatal({"no transfer for 5000 cycles with work outstanding:", state_text()});
+      drive_requests();
+      drive_tokens();
+      drive_channels();
+      drive_sinks();
+      drive_fill();
+    endfunction
+
+    // APB CLOCK MONITOR
+    static function void apb_clock_edge();
+      pclk_edges++;
+      if (!presetn) begin
+        apb_low_edges++;
+        apb_high_edges = 0;
+      end else begin
+        apb_high_edges++;
+        apb_low_edges = 0;
+      end
+      if ((apb_low_edges >= 4 || (presetn && apb_high_edges <= 3)) && apb_pready)
+        error("apb_pready high while the APB logic is in reset");
+    endfunction
+
+    static function bit idle();
+      for (int port = 0; port < PORTS; port++)
+        if (port_pending[port].size() > 0 || result_queue[port].size() > 0) return 1'b0;
+      for (int key = 0; key < PORTS * CHANNELS; key++)
+        if (in_flight[key].size() > 0) return 1'b0;
+      for (int index = 0; index < 2; index++)
+        if (tok_pending[index].size() > 0) return 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (channel_waiting[channel].size() > 0 || channel_presented[channel] != -1 || inject_request[channel]
+            || response_order[channel].size() > 0) return 1'b0;
+      return ch_req_valid == '0 && rsp_valid == '0;
+    endfunction
+
+    static function string register_name(logic [11:0] address);
+      case (address)
+        REG_ID: return "ID";
+        REG_INTERLEAVE: return "INTERLEAVE";
+        REG_STATUS: return "STATUS";
+        default: return counter_name[(address - REG_COUNTERS) / 4];
+      endcase
+    endfunction
+
+    static function string access_name(bit write);
+      if (write) return "write";
+      return "read";
+    endfunction
+
+    static function string operation_name(bit store);
+      if (store) return "store";
+      return "load";
+    endfunction
+
+    static function logic [31:0] expected_status();
+      logic [31:0] status;
+      status = '0;
+      status[STATUS_CONFIG_VALID] = 1'b1;
+      status[STATUS_TOKEN_ERROR] = sticky_token;
+      status[STATUS_RESPONSE_ERROR] = sticky_response;
+      status[STATUS_MASK_ERROR] = sticky_mask;
+      return status;
+    endfunction
+
+    // FIGURES
+    static function void record_turnaround(int waiter, int producer, string what);
+      int turnaround;
+      turnaround = op_seen[waiter] - 1 - op_accept[producer];
+      if (turnaround > worst_turnaround) begin
+        worst_turnaround = turnaround;
+        worst_case = $sformatf("%s, %s after %s accepted at cycle %0d", what, op_text(waiter), op_text(producer),
+                               op_accept[producer]);
+      end
+      if (turnaround > TURNAROUND_LIMIT)
+        error($sformatf("%s: %s issued %0d cycles after %s was accepted, the limit is %0d", what, op_text(waiter), turnaround,
+                        op_text(producer), TURNAROUND_LIMIT));
+    endfunction
+
+    static function void expect_measured(int id, string what);
+      if (op_latency[id] < 0) error($sformatf("%s: latency of %s was not measured", what, op_text(id)));
+    endfunction
+
+  endclass
+
+  // TEST HELPERS
+  task automatic cycles(input int count_of_cycles);
+    repeat (count_of_cycles) @(negedge clk);
+  endtask
+
+  task automatic send_message(input int index, input int token);
+    tok_pending[index].push_back(token);
+  endtask
+
+  task automatic set_generation(input bit enable);
+    for (int port = 0; port < PORTS; port++) generate_enable[port] = enable;
+  endtask
+
+  task automatic set_channels(input int ready_percent);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_ready_percent[channel] = ready_percent;
+      channel_hold[channel] = 1'b0;
+    end
+  endtask
+
+  task automatic set_sinks(input int ready_percent);
+    for (int port = 0; port < PORTS; port++) sink_ready_percent[port] = ready_percent;
+  endtask
+
+  // SERVICE PROCESS
+  // The APB master and the waiting loops run in one process, and the tests post requests
+  // to it, which keeps each caller small.
+  task automatic call_service(input int command);
+    service_command = command;
+    service_request = 1'b1;
+    wait (!service_request);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    service_limit = limit;
+    call_service(SERVICE_IDLE);
+  endtask
+
+  task automatic wait_until_accepted(input int id, input int limit);
+    service_id = id;
+    service_limit = limit;
+    call_service(SERVICE_ACCEPTED);
+  endtask
+
+  task automatic wait_until_seen(input int id, input int limit);
+    service_id = id;
+    service_limit = limit;
+    call_service(SERVICE_SEEN);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit slave_error, output bit done);
+    service_write = write;
+    service_address = address;
+    service_data = write_data;
+    call_service(SERVICE_APB);
+    read_data = service_result;
+    slave_error = service_slave_error;
+    done = service_done;
+  endtask
+
+  // The master drives at the falling edge of pclk. A process that wakes on the rising edge
+  // would have its assignments seen by the unit at that same edge.
+  task automatic serve_apb();
+    int waited;
+    service_result = '0;
+    service_slave_error = 1'b0;
+    service_done = 1'b0;
+    if (!service_immediate) @(negedge pclk);
+    service_immediate = 1'b0;
+    while (!presetn) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = service_write;
+    apb_paddr = service_address;
+    apb_pwdata = service_write ? service_data : bench::random_word();
+    @(negedge pclk);
+    if (presetn) begin
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) break;
+        if (apb_pready && waited == 0) bench::error($sformatf("APB access to %03h has no wait state", service_address));
+        if (apb_pready) begin
+          service_result = apb_prdata;
+          service_slave_error = apb_pslverr;
+          service_done = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > 400) begin
+          bench::error($sformatf("APB %s of %03h: no apb_pready in 400 cycles", bench::access_name(service_write),
+                                 service_address));
+          break;
+        end
+      end
+      @(negedge pclk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwdata = bench::random_word();
+  endtask
+
+  task automatic serve_wait();
+    int quiet;
+    int waited;
+    string what;
+    quiet = 0;
+    waited = 0;
+    forever begin
+      case (service_command)
+        SERVICE_IDLE: if (quiet >= 20) break;
+        SERVICE_ACCEPTED: if (op_accept[service_id] >= 0) break;
+        default: if (op_seen[service_id] >= 0) break;
+      endcase
+      @(negedge clk);
+      waited++;
+      quiet = bench::idle() ? quiet + 1 : 0;
+      if (waited > service_limit) begin
+        case (service_command)
+          SERVICE_IDLE: what = "traffic did not drain";
+          SERVICE_ACCEPTED: what = {bench::op_text(service_id), " not accepted by a channel"};
+          default: what = {bench::op_text(service_id), " not on a channel"};
+        endcase
+        bench::fatal({$sformatf("%s in %0d cycles:", what, service_limit), bench::state_text()});
+        break;
+      end
+    end
+  endtask
+
+  task automatic service();
+    forever begin
+      wait (service_request);
+      if (service_command == SERVICE_APB) serve_apb();
+      else serve_wait();
+      service_request = 1'b0;
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    bit done;
+    apb_access(1'b0, address, '0, data, slave_error, done);
+    @(negedge clk);
+    if (!done) bench::error($sformatf("APB read of %03h did not complete", address));
+    else if (slave_error) bench::error($sformatf("APB read of %03h gave apb_pslverr", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    logic [31:0] unused;
+    bit slave_error;
+    bit done;
+    apb_access(1'b1, address, data, unused, slave_error, done);
+    @(negedge clk);
+    if (!done) bench::error($sformatf("APB write of %03h did not complete", address));
+    else if (slave_error != expect_error)
+      bench::error($sformatf("APB write of %08h to %03h: apb_pslverr %0d, expected %0d", data, address, slave_error, expect_error));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data != expected) bench::error($sformatf("%s reads %08h, expected %08h", bench::register_name(address), data, expected));
+  endtask
+
+  task automatic check_status();
+    expect_register(REG_STATUS, bench::expected_status());
+  endtask
+
+  task automatic check_counters();
+    cycles(30);
+    for (int index = 0; index < COUNTERS; index++)
+      expect_register(REG_COUNTERS + 12'(4 * index), count[index]);
+    check_status();
+  endtask
+
+  // A counter read in traffic returns a snapshot taken between the start and the end of the
+  // access. Events reach the counter a few cycles late, so the window opens three cycles early.
+  task automatic check_counter_in_traffic(input int index);
+    logic [31:0] data;
+    int first;
+    int low;
+    first = cycle;
+    read_register(REG_COUNTERS + 12'(4 * index), data);
+    if (core_reset_cycle > first - 3 || cycle - first >= HISTORY - 4) return;
+    low = history[index][(first - 3) % HISTORY];
+    if (int'(data) < low || int'(data) > count[index])
+      bench::error($sformatf("%s reads %0d in traffic, expected %0d to %0d", counter_name[index], data, low, count[index]));
+  endtask
+
+  task automatic clear_status(input int bit_index);
+    write_register(REG_STATUS, 32'd1 << bit_index, 1'b0);
+    case (bit_index)
+      STATUS_TOKEN_ERROR: sticky_token = 1'b0;
+      STATUS_RESPONSE_ERROR: sticky_response = 1'b0;
+      STATUS_MASK_ERROR: sticky_mask = 1'b0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic wait_config();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(REG_STATUS, status);
+      if (status[STATUS_CONFIG_VALID] && !status[STATUS_PENDING]) return;
+      cycles(10);
+    end
+    bench::fatal("STATUS never showed the configuration valid and applied");
+  endtask
+
+  task automatic configure_interleave(input int value);
+    write_register(REG_INTERLEAVE, value, 1'b0);
+    apb_interleave = value;
+    wait_config();
+    interleave_now = value;
+    expect_register(REG_INTERLEAVE, value);
+  endtask
+
+  task automatic pulse_core_reset(input int extra);
+    int pclk_start;
+    @(negedge clk);
+    rst_n = 1'b0;
+    pclk_start = pclk_edges;
+    repeat (40 + extra) @(negedge clk);
+    while (pclk_edges - pclk_start < 4) @(negedge clk);
+    rst_n = 1'b1;
+    reset_release_pclk = pclk_edges;
+  endtask
+
+  task automatic pulse_apb_reset(input int extra);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4 + extra) @(negedge pclk);
+    presetn = 1'b1;
+    reset_release_pclk = pclk_edges;
+  endtask
+
+  // A read that starts 16 pclk cycles after the later reset ended must find CONFIG_VALID set.
+  task automatic expect_config_after_reset();
+    logic [31:0] status;
+    int start;
+    forever begin
+      start = pclk_edges;
+      read_register(REG_STATUS, status);
+      if (status[STATUS_CONFIG_VALID]) break;
+      if (start >= reset_release_pclk + 16) begin
+        bench::error("CONFIG_VALID not set 16 pclk cycles after the later reset ended");
+        break;
+      end
+    end
+    wait_config();
+  endtask
+
+  task automatic pulse_both_resets(input int core_delay, input int apb_delay);
+    fork
+      begin
+        cycles(core_delay);
+        pulse_core_reset(0);
+      end
+      begin
+        cycles(apb_delay);
+        pulse_apb_reset(0);
+      end
+    join
+  endtask
+
+  task automatic check_memory();
+    foreach (program_memory[doubleword])
+      if (bench::bank_read(doubleword) != program_memory[doubleword])
+        bench::error($sformatf("doubleword %010h holds %016h in the banks, program order gives %016h", {doubleword, 3'b000},
+                        bench::bank_read(doubleword), program_memory[doubleword]));
+  endtask
+
+  task automatic finish_traffic();
+    set_generation(1'b0);
+    bench::queue_drain_ops();
+    inject_permille = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_hold[channel] = 1'b0;
+      if (channel_ready_percent[channel] < 50) channel_ready_percent[channel] = 50;
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (sink_ready_percent[port] < 50) sink_ready_percent[port] = 50;
+    wait_idle(20000);
+    check_memory();
+    check_counters();
+  endtask
+
+  task automatic random_settings();
+    store_percent = 20 + bench::random_below(41);
+    hot_percent = 15 + bench::random_below(21);
+    message_percent = 5 + bench::random_below(11);
+    adopt_percent = 20 + bench::random_below(31);
+    release_percent = 5 + bench::random_below(16);
+    illegal_percent = 2 + bench::random_below(3);
+    port_gap_percent = bench::random_below(40);
+    tok_gap_percent = bench::random_below(40);
+    latency_min = bench::random_below(3);
+    latency_max = latency_min + 2 + bench::random_below(12);
+  endtask
+
+  task automatic random_backpressure();
+    int choices [4] = '{100, 90, 60, 30};
+    for (int channel = 0; channel < CHANNELS; channel++) channel_ready_percent[channel] = choices[bench::random_below(4)];
+    for (int port = 0; port < PORTS; port++) sink_ready_percent[port] = choices[bench::random_below(4)];
+  endtask
+
+  task automatic start_up();
+    int gap;
+    gap = bench::random_below(20);
+    cycles(45);
+    while (pclk_edges < 5) @(negedge clk);
+    if (bench::chance(50)) begin
+      @(negedge pclk);
+      presetn = 1'b1;
+      cycles(gap);
+      rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      cycles(gap);
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+    end
+    reset_release_pclk = pclk_edges;
+    expect_config_after_reset();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_INTERLEAVE, INTERLEAVE_RESET);
+    if (interleave_start != INTERLEAVE_RESET) configure_interleave(interleave_start);
+  endtask
+
+  // RUN: RANDOM
+  task automatic run_random();
+    random_settings();
+    inject_permille = 1 + bench::random_below(3);
+    set_generation(1'b1);
+    for (int segment = 0; segment < 8; segment++) begin
+      random_backpressure();
+      if (bench::chance(25)) channel_hold[bench::random_below(CHANNELS)] = 1'b1;
+      cycles(250);
+      for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b0;
+      cycles(250);
+      if (segment == 4) begin
+        check_counter_in_traffic(COUNT_ISSUED);
+        check_counter_in_traffic(COUNT_RESPONSES);
+        check_counter_in_traffic(COUNT_MESSAGES);
+      end
+    end
+    finish_traffic();
+  endtask
+
+  // RUN: WORKLOAD
+  // Ports p and p+4 feed one channel, so every channel has a head to grant in every cycle.
+  task automatic run_workload();
+    int issued;
+    int responses;
+    real issue_rate;
+    real response_rate;
+    real mixed_rate;
+    realtime mixed_start;
+
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 0;
+    latency_max = 6;
+    port_gap_percent = 0;
+    store_percent = 0;
+    illegal_percent = 0;
+    pairing = 1'b1;
+    set_generation(1'b1);
+    cycles(300);
+
+    issued = count[COUNT_ISSUED];
+    responses = count[COUNT_RESPONSES];
+    cycles(1000);
+    issue_rate = real'(count[COUNT_ISSUED] - issued) / 1000.0;
+    response_rate = real'(count[COUNT_RESPONSES] - responses) / 1000.0;
+    $display("FIGURE issue_rate %.3f", issue_rate);
+    $display("FIGURE response_rate %.3f", response_rate);
+    if (issue_rate < RATE_LIMIT) bench::error($sformatf("issue rate %.3f, the limit is %.2f", issue_rate, RATE_LIMIT));
+    if (response_rate < RATE_LIMIT) bench::error($sformatf("response rate %.3f, the limit is %.2f", response_rate, RATE_LIMIT));
+
+    store_percent = 50;
+    cycles(200);
+    mixed_start = $realtime;
+    issued = count[COUNT_ISSUED];
+    for (int block = 0; block < 8; block++) begin
+      pairing_rotate = block;
+      cycles(250);
+    end
+    mixed_rate = real'(count[COUNT_ISSUED] - issued) / 2000.0;
+    $display("FIGURE mixed_issue_rate %.3f", mixed_rate);
+    $display("FIGURE mixed_start_ns %.1f", mixed_start);
+    $display("FIGURE mixed_end_ns %.1f", $realtime);
+    finish_traffic();
+    pairing = 1'b0;
+  endtask
+
+  // RUN: TURNAROUND
+  task automatic turnaround_against_streams();
+    int waiter_port;
+    int producer_port;
+    int channel;
+    int other;
+    int token;
+    int waiter;
+    int producer;
+    int id;
+    for (int round = 0; round < 24; round++) begin
+      waiter_port = round % 3 == 0 ? 7 : bench::random_below(PORTS);
+      producer_port = (waiter_port + 1 + bench::random_below(PORTS - 1)) % PORTS;
+      channel = bench::random_below(CHANNELS);
+      other = (channel + 1 + bench::random_below(CHANNELS - 1)) % CHANNELS;
+      token = bench::allocate_token();
+      waiter = bench::directed_op(waiter_port, channel, bench::chance(50));
+      bench::set_wait(waiter, token, 1'b1);
+      bench::queue_op(waiter);
+      cycles(6);
+      for (int port = 0; port < PORTS; port++) begin
+        if (port == waiter_port) continue;
+        for (int index = 0; index < 10; index++) begin
+          if (port == producer_port && index == 3) begin
+            producer = bench::directed_op(port, other, 1'b1);
+            bench::set_release(producer, token);
+            bench::queue_op(producer);
+          end else begin
+            id = bench::directed_op(port, channel, bench::chance(60));
+            bench::queue_op(id);
+          end
+        end
+      end
+      wait_idle(3000);
+      bench::record_turnaround(waiter, producer, "waiter against seven streams");
+    end
+  endtask
+
+  // Ports of the chain wait on the port before them, the first on the last, so a newly
+  // woken head competes for the channel in most cycles while a port that never waits streams
+  // to the same channel.
+  task automatic turnaround_chain();
+    localparam int LENGTH = 24;
+    int chain_ports [4];
+    int free_port;
+    int channel;
+    int released [4][LENGTH];
+    int ops [4][LENGTH];
+    int stream [$];
+    int start;
+    int gap;
+    int last;
+    int producer;
+    int previous;
+    int other_producer;
+    int qualified;
+    bit competing;
+    logic [31:0] order;
+
+    order = bench::permutation(4);
+    free_port = 4 + bench::random_below(4);
+    for (int index = 0; index < 4; index++) chain_ports[index] = (int'(order[4*index +: 4]) + free_port + 1) % PORTS;
+    channel = bench::random_below(CHANNELS);
+
+    for (int link = 0; link < 4; link++)
+      for (int index = 0; index < LENGTH; index++) released[link][index] = bench::allocate_token();
+    for (int link = 0; link < 4; link++)
+      for (int index = 0; index < LENGTH; index++) begin
+        ops[link][index] = bench::directed_op(chain_ports[link], channel, bench::chance(70));
+        bench::set_release(ops[link][index], released[link][index]);
+        if (link > 0) bench::set_wait(ops[link][index], released[link-1][index], 1'b1);
+        else if (index >= 4) bench::set_wait(ops[link][index], released[3][index-4], 1'b1);
+      end
+    for (int link = 0; link < 4; link++)
+      for (int index = 0; index < LENGTH; index++) bench::queue_op(ops[link][index]);
+    for (int index = 0; index < 48; index++) begin
+      stream.push_back(bench::directed_op(free_port, channel, 1'b1));
+      bench::queue_op(stream[index]);
+    end
+    start = cycle;
+    wait_idle(4000);
+
+    // Tokens released by the last link of the final rounds have no waiter, so send their
+    // waiters now to leave every bit clear.
+    for (int index = LENGTH - 4; index < LENGTH; index++) begin
+      last = bench::directed_op(chain_ports[0], channel, 1'b0);
+      bench::set_wait(last, released[3][index], 1'b1);
+      bench::queue_op(last);
+    end
+    wait_idle(2000);
+
+    // A waiter counts when it was at its queue head as its producer was accepted, and no
+    // other waiter whose token had arrived was still waiting for the channel at its select.
+    qualified = 0;
+    for (int link = 0; link < 4; link++)
+      for (int index = 0; index < LENGTH; index++) begin
+        if (link == 0 && index < 4) continue;
+        producer = link > 0 ? ops[link-1][index] : ops[3][index-4];
+        previous = index > 0 ? ops[link][index-1] : -1;
+        if (previous >= 0 && op_seen[previous] > op_accept[producer]) continue;
+        competing = 1'b0;
+        for (int other_link = 0; other_link < 4; other_link++)
+          for (int other = 0; other < LENGTH; other++) begin
+            if ((other_link == link && other == index) || (other_link == 0 && other < 4)) continue;
+            other_producer = other_link > 0 ? ops[other_link-1][other] : ops[3][other-4];
+            if (op_accept[other_producer] <= op_accept[producer] && op_seen[ops[other_link][other]] >= op_accept[producer] + 4)
+              competing = 1'b1;
+          end
+        if (competing) continue;
+        qualified++;
+        bench::record_turnaround(ops[link][index], producer, "chain");
+      end
+    $display("chain on ch%0d: %0d of %0d waiters met the conditions of the turnaround bound", channel, qualified, 4 * LENGTH - 4);
+    if (qualified == 0) bench::error("no waiter of the chain met the conditions of the turnaround bound");
+
+    gap = op_accept[stream[0]] - start;
+    for (int index = 1; index < stream.size(); index++)
+      if (op_accept[stream[index]] - op_accept[stream[index-1]] > gap) gap = op_accept[stream[index]] - op_accept[stream[index-1]];
+    $display("chain on ch%0d: longest gap between grants to the port that never waits is %0d cycles", channel, gap);
+    if (gap > 48) bench::error($sformatf("port %0d waited %0d cycles for ch%0d while the chain held it", free_port, gap, channel));
+  endtask
+
+  task automatic run_turnaround();
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 1;
+    latency_max = 4;
+    port_gap_percent = 0;
+    tok_gap_percent = 0;
+    turnaround_against_streams();
+    turnaround_chain();
+    $display("worst turnaround: %s", worst_case);
+    $display("FIGURE token_turnaround_cycles %0d", worst_turnaround);
+    check_counters();
+  endtask
+
+  // RUN: LATENCY
+  task automatic release_holds();
+    for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b0;
+  endtask
+
+  task automatic latency_four_lanes();
+    int port;
+    int order [4];
+    int loads [4];
+    logic [31:0] shuffled;
+    for (int round = 0; round < 8; round++) begin
+      port = bench::random_below(PORTS);
+      shuffled = bench::permutation(4);
+      for (int index = 0; index < 4; index++) order[index] = int'(shuffled[4*index +: 4]);
+      if (round % 2 == 0) begin
+        order[0] = 3;
+        for (int index = 1; index < 4; index++) order[index] = index - 1;
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        loads[index] = bench::directed_op(port, order[index], 1'b0);
+        bench::queue_op(loads[index]);
+      end
+      for (int index = 0; index < 4; index++) wait_until_accepted(loads[index], 200);
+      for (int index = 0; index < 4; index++) response_order[order[index]].push_back(loads[index]);
+      if (round % 4 == 3) begin
+        for (int index = 1; index < 4; index++) channel_hold[order[index]] = 1'b0;
+        cycles(1);
+        channel_hold[order[0]] = 1'b0;
+      end else begin
+        release_holds();
+      end
+      wait_idle(500);
+      if (round % 4 != 3)
+        for (int index = 1; index < 4; index++)
+          if (op_response[loads[index]] != op_response[loads[0]])
+            bench::error("four responses for one queue were not accepted in one cycle");
+      bench::expect_measured(loads[0], "four lanes to one queue");
+    end
+  endtask
+
+  task automatic latency_busy_lane();
+    int head_port;
+    int busy_port;
+    int channel;
+    int head;
+    int burst [$];
+    for (int round = 0; round < 4; round++) begin
+      head_port = bench::random_below(PORTS);
+      busy_port = (head_port + 1 + bench::random_below(PORTS - 1)) % PORTS;
+      channel = bench::random_below(CHANNELS);
+      channel_hold[channel] = 1'b1;
+      sink_ready_percent[busy_port] = 0;
+      burst.delete();
+      for (int index = 0; index < 16; index++) begin
+        burst.push_back(bench::directed_op(busy_port, channel, 1'b0));
+        bench::queue_op(burst[index]);
+      end
+      head = bench::directed_op(head_port, channel, 1'b0);
+      bench::queue_op(head);
+      wait_until_accepted(head, 300);
+      foreach (burst[index]) begin
+        wait_until_accepted(burst[index], 300);
+        if (index == 4 * round + 3 && round < 3) response_order[channel].push_back(head);
+        response_order[channel].push_back(burst[index]);
+      end
+      if (round == 3) response_order[channel].push_back(head);
+      channel_hold[channel] = 1'b0;
+      cycles(40);
+      bench::expect_measured(head, "head response behind a busy lane");
+      sink_ready_percent[busy_port] = 100;
+      wait_idle(1000);
+    end
+  endtask
+
+  task automatic latency_flooded_queue();
+    int head_port;
+    int flood_port;
+    int channel;
+    int head;
+    int flood [CHANNELS][$];
+    for (int round = 0; round < 3; round++) begin
+      head_port = bench::random_below(PORTS);
+      flood_port = (head_port + 1 + bench::random_below(PORTS - 1)) % PORTS;
+      channel = bench::random_below(CHANNELS);
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        channel_hold[lane] = 1'b1;
+        flood[lane].delete();
+      end
+      sink_ready_percent[flood_port] = 60;
+      for (int index = 0; index < 64; index++) begin
+        flood[index % CHANNELS].push_back(bench::directed_op(flood_port, index % CHANNELS, 1'b0));
+        bench::queue_op(flood[index % CHANNELS][index / CHANNELS]);
+      end
+      head = bench::directed_op(head_port, channel, 1'b0);
+      bench::queue_op(head);
+      wait_until_accepted(head, 400);
+      for (int lane = 0; lane < CHANNELS; lane++)
+        for (int index = 0; index < flood[lane].size(); index++) begin
+          wait_until_accepted(flood[lane][index], 400);
+          if (lane == channel && index == 6) response_order[lane].push_back(head);
+          response_order[lane].push_back(flood[lane][index]);
+        end
+      release_holds();
+      wait_idle(1000);
+      bench::expect_measured(head, "head response while another queue is flooded");
+      sink_ready_percent[flood_port] = 100;
+    end
+  endtask
+
+  task automatic run_latency();
+    int id;
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 1;
+    latency_max = 6;
+    port_gap_percent = 0;
+    for (int round = 0; round < 16; round++) begin
+      id = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), 1'b0);
+      bench::queue_op(id);
+      wait_idle(300);
+      bench::expect_measured(id, "single load");
+    end
+    latency_four_lanes();
+    latency_busy_lane();
+    latency_flooded_queue();
+    $display("%0d head responses measured", latency_samples);
+    $display("FIGURE load_latency_cycles %0d", worst_latency);
+    check_counters();
+  endtask
+
+  // RUN: TOKENS
+  task automatic expect_token_error();
+    count[COUNT_TOKEN_ERRORS]++;
+    sticky_token = 1'b1;
+  endtask
+
+  // Two waiters on one token: the lower port takes the only instance.
+  task automatic tokens_priority();
+    int low;
+    int high;
+    int token;
+    int first;
+    int second;
+    for (int round = 0; round < 6; round++) begin
+      low = bench::random_below(PORTS - 1);
+      high = low + 1 + bench::random_below(PORTS - 1 - low);
+      token = bench::allocate_token();
+      first = bench::directed_op(low, bench::random_below(CHANNELS), bench::chance(50));
+      second = bench::directed_op(high, bench::random_below(CHANNELS), bench::chance(50));
+      bench::set_wait(first, token, 1'b0);
+      bench::set_wait(second, token, 1'b0);
+      if (round % 2 == 1) begin
+        bench::queue_op(second);
+        cycles(3);
+        bench::queue_op(first);
+      end else begin
+        bench::queue_op(first);
+        bench::queue_op(second);
+      end
+      cycles(12);
+      if (op_seen[first] >= 0 || op_seen[second] >= 0) bench::error($sformatf("waiter on token %0d issued before it was sent", token));
+      send_message(bench::random_below(2), token);
+      cycles(25);
+      if (op_seen[first] < 0) bench::error($sformatf("%s did not issue on its token", bench::op_text(first)));
+      if (op_seen[second] >= 0) bench::error($sformatf("%s and %s both issued on one message", bench::op_text(first), bench::op_text(second)));
+      send_message(bench::random_below(2), token);
+      wait_idle(500);
+      token_free.push_back(token);
+    end
+  endtask
+
+  // Two releases of one token around the consume of a waiter. The consume edge follows from
+  // the waiter: granted one edge before its request is loaded, two before it is seen.
+  task automatic tokens_release_and_consume();
+    int ports [8];
+    int channels [4];
+    int token;
+    int first;
+    int second;
+    int waiter;
+    int late;
+    int consume;
+    int same_cycle;
+    int swap;
+    logic [31:0] shuffled;
+    same_cycle = 0;
+    for (int round = 0; round < 8; round++) begin
+      shuffled = bench::permutation(PORTS);
+      foreach (ports[index]) ports[index] = int'(shuffled[4*index +: 4]);
+      if (ports[2] > ports[3]) begin
+        swap = ports[2];
+        ports[2] = ports[3];
+        ports[3] = swap;
+      end
+      shuffled = bench::permutation(CHANNELS);
+      foreach (channels[index]) channels[index] = int'(shuffled[4*index +: 4]);
+      token = bench::allocate_token();
+      first = bench::directed_op(ports[0], channels[0], 1'b1);
+      second = bench::directed_op(ports[1], channels[1], 1'b1);
+      waiter = bench::directed_op(ports[2], channels[2], bench::chance(50));
+      late = bench::directed_op(ports[3], channels[3], bench::chance(50));
+      bench::set_release(first, token);
+      bench::set_release(second, token);
+      bench::set_wait(waiter, token, 1'b0);
+      bench::set_wait(late, token, 1'b0);
+      channel_ready_percent[channels[0]] = 0;
+      channel_ready_percent[channels[1]] = 0;
+      bench::queue_op(waiter);
+      bench::queue_op(late);
+      bench::queue_op(first);
+      bench::queue_op(second);
+      wait_until_seen(first, 200);
+      wait_until_seen(second, 200);
+      cycles(2);
+      channel_pulse[channels[0]] = 1'b1;
+      if (round % 4 > 0) cycles(round % 4);
+      channel_pulse[channels[1]] = 1'b1;
+      cycles(30);
+      channel_ready_percent[channels[0]] = 100;
+      channel_ready_percent[channels[1]] = 100;
+      wait_until_accepted(first, 50);
+      wait_until_accepted(second, 50);
+      wait_until_seen(waiter, 50);
+      consume = op_seen[waiter] - 2;
+      if (op_accept[first] == op_accept[second] || op_accept[second] + 1 < consume) begin
+        expect_token_error();
+        if (op_seen[late] >= 0) bench::error($sformatf("%s issued on a token that was consumed", bench::op_text(late)));
+        else send_message(0, token);
+      end else begin
+        if (op_accept[second] + 1 == consume) same_cycle++;
+        if (op_seen[late] < 0)
+          bench::error($sformatf("release of token %0d at cycle %0d was lost against the consume at cycle %0d", token,
+                          op_accept[second] + 1, consume));
+      end
+      wait_idle(500);
+      expect_register(REG_COUNTERS + 4 * COUNT_TOKEN_ERRORS, count[COUNT_TOKEN_ERRORS]);
+      token_free.push_back(token);
+    end
+    if (same_cycle == 0) bench::error("no release met a consume in one cycle");
+  endtask
+
+  // The second waiter must find the token consumed, then get a fresh message.
+  task automatic tokens_one_instance(input int token);
+    int first;
+    int second;
+    first = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(50));
+    bench::set_wait(first, token, 1'b0);
+    bench::queue_op(first);
+    wait_idle(200);
+    second = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(50));
+    bench::set_wait(second, token, 1'b0);
+    bench::queue_op(second);
+    cycles(25);
+    if (op_seen[second] >= 0) bench::error($sformatf("%s issued on a token that a double set should not have doubled", bench::op_text(second)));
+    send_message(bench::random_below(2), token);
+    wait_idle(200);
+  endtask
+
+  task automatic tokens_double_sets();
+    int token;
+    int first;
+    int second;
+
+    token = bench::allocate_token();
+    send_message(0, token);
+    cycles(10);
+    send_message(1, token);
+    cycles(10);
+    expect_token_error();
+    tokens_one_instance(token);
+
+    tok_gap_percent = 0;
+    send_message(0, token);
+    send_message(1, token);
+    cycles(10);
+    if (tok_accept_cycle[0] != tok_accept_cycle[1]) bench::error("the two token ports did not take one token in one cycle");
+    expect_token_error();
+    tokens_one_instance(token);
+
+    first = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), 1'b1);
+    bench::set_release(first, token);
+    bench::queue_op(first);
+    wait_idle(200);
+    second = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), 1'b0);
+    bench::set_release(second, token);
+    bench::queue_op(second);
+    wait_idle(200);
+    expect_token_error();
+    tokens_one_instance(token);
+    token_free.push_back(token);
+    expect_register(REG_COUNTERS + 4 * COUNT_TOKEN_ERRORS, count[COUNT_TOKEN_ERRORS]);
+  endtask
+
+  task automatic tokens_same_queue();
+    int port;
+    int token;
+    int releaser;
+    int waiter;
+    for (int round = 0; round < 8; round++) begin
+      port = bench::random_below(PORTS);
+      token = bench::allocate_token();
+      releaser = bench::directed_op(port, bench::random_below(CHANNELS), bench::chance(50));
+      waiter = bench::directed_op(port, bench::random_below(CHANNELS), bench::chance(50));
+      bench::set_release(releaser, token);
+      bench::set_wait(waiter, token, 1'b1);
+      if (round % 2 == 1) channel_ready_percent[bench::channel_of(op_addr[releaser], interleave_now)] = 30;
+      bench::queue_op(releaser);
+      bench::queue_op(waiter);
+      wait_idle(500);
+      set_channels(100);
+    end
+  endtask
+
+  // The lowest waiter holds the token back from the others even while it has no credit.
+  task automatic tokens_priority_blocked();
+    int low;
+    int high;
+    int filler;
+    int blocked_channel;
+    int token;
+    int first;
+    int second;
+    for (int round = 0; round < 4; round++) begin
+      low = bench::random_below(PORTS - 2);
+      high = low + 1 + bench::random_below(PORTS - 2 - low);
+      filler = PORTS - 1;
+      blocked_channel = bench::random_below(CHANNELS);
+      channel_ready_percent[blocked_channel] = 0;
+      for (int index = 0; index < 6; index++) bench::queue_op(bench::directed_op(filler, blocked_channel, 1'b1));
+      cycles(15);
+      token = bench::allocate_token();
+      first = bench::directed_op(low, blocked_channel, bench::chance(50));
+      second = bench::directed_op(high, (blocked_channel + 1 + bench::random_below(CHANNELS - 1)) % CHANNELS, bench::chance(50));
+      bench::set_wait(first, token, 1'b0);
+      bench::set_wait(second, token, 1'b0);
+      bench::queue_op(first);
+      bench::queue_op(second);
+      cycles(10);
+      send_message(0, token);
+      cycles(25);
+      if (op_seen[first] >= 0 || op_seen[second] >= 0)
+        bench::error($sformatf("a waiter on token %0d issued while the lowest waiter had no credit", token));
+      channel_ready_percent[blocked_channel] = 100;
+      wait_until_seen(first, 200);
+      cycles(20);
+      if (op_seen[second] >= 0) bench::error($sformatf("%s issued on a token consumed by a lower port", bench::op_text(second)));
+      send_message(1, token);
+      wait_idle(500);
+      token_free.push_back(token);
+    end
+  endtask
+
+  task automatic tokens_message_and_release();
+    int channel;
+    int token;
+    int producer;
+    int index;
+    for (int round = 0; round < 4; round++) begin
+      channel = bench::random_below(CHANNELS);
+      index = round % 2;
+      token = bench::allocate_token();
+      producer = bench::directed_op(bench::random_below(PORTS), channel, 1'b1);
+      bench::set_release(producer, token);
+      channel_ready_percent[channel] = 0;
+      bench::queue_op(producer);
+      wait_until_seen(producer, 200);
+      cycles(2);
+      channel_pulse[channel] = 1'b1;
+      send_message(index, token);
+      cycles(10);
+      channel_ready_percent[channel] = 100;
+      wait_until_accepted(producer, 50);
+      if (tok_accept_cycle[index] != op_accept[producer]) bench::error("the message and the release did not meet in one cycle");
+      expect_token_error();
+      tokens_one_instance(token);
+      token_free.push_back(token);
+    end
+  endtask
+
+  // An operation that waits on a token and releases it again passes it on to the next waiter.
+  task automatic tokens_wait_and_release();
+    int token;
+    int relay;
+    int waiter;
+    for (int round = 0; round < 4; round++) begin
+      token = bench::allocate_token();
+      relay = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(50));
+      bench::set_wait(relay, token, 1'b0);
+      bench::set_release(relay, token);
+      bench::queue_op(relay);
+      send_message(round % 2, token);
+      wait_idle(300);
+      waiter = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(50));
+      bench::set_wait(waiter, token, 1'b0);
+      bench::queue_op(waiter);
+      wait_idle(300);
+      token_free.push_back(token);
+    end
+  endtask
+
+  task automatic run_tokens();
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 1;
+    latency_max = 5;
+    port_gap_percent = 0;
+    tok_gap_percent = 0;
+    tokens_priority();
+    tokens_priority_blocked();
+    tokens_release_and_consume();
+    tokens_double_sets();
+    tokens_message_and_release();
+    tokens_same_queue();
+    tokens_wait_and_release();
+    check_counters();
+    clear_status(STATUS_TOKEN_ERROR);
+    check_status();
+  endtask
+
+  // RUN: ERRORS
+  task automatic inject_response(input int channel, input logic [9:0] tag);
+    int waited;
+    inject_tag[channel] = tag;
+    inject_data[channel] = bench::random_double();
+    inject_request[channel] = 1'b1;
+    waited = 0;
+    while (inject_request[channel]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) begin
+        bench::fatal($sformatf("ch%0d did not take a response in 100 cycles", channel));
+        return;
+      end
+    end
+  endtask
+
+  task automatic errors_bad_tag();
+    int channel;
+    int load;
+    for (int round = 0; round < 8; round++) begin
+      channel = bench::random_below(CHANNELS);
+      load = bench::directed_op(bench::random_below(PORTS), channel, 1'b0);
+      channel_hold[channel] = 1'b1;
+      bench::queue_op(load);
+      wait_until_accepted(load, 200);
+      inject_response(channel, {3'(1 + bench::random_below(7)), round % 2 == 0 ? op_tag[load][6:0] : 7'(bench::random_word())});
+      channel_hold[channel] = 1'b0;
+      wait_idle(300);
+    end
+  endtask
+
+  task automatic errors_free_slot();
+    int channel;
+    int load;
+    for (int round = 0; round < 6; round++) begin
+      channel = bench::random_below(CHANNELS);
+      inject_response(channel, {3'b000, 7'(bench::random_word())});
+      cycles(10);
+      load = bench::directed_op(bench::random_below(PORTS), channel, 1'b0);
+      bench::queue_op(load);
+      wait_idle(300);
+      inject_response(channel, op_tag[load]);
+      cycles(10);
+    end
+    wait_idle(100);
+  endtask
+
+  task automatic errors_masks();
+    logic [7:0] masks [12] = '{8'h00, 8'h05, 8'h06, 8'h18, 8'h3C, 8'h0E, 8'h7F, 8'h81, 8'hFE, 8'h33, 8'hF8, 8'h60};
+    int id;
+    int port;
+    foreach (masks[index]) begin
+      port = bench::random_below(PORTS);
+      id = bench::new_op(port, 1'b0, bench::private_address(port, -1), masks[index], 64'd0);
+      bench::queue_op(id);
+    end
+    for (int round = 0; round < 12; round++) begin
+      id = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), 1'b0);
+      op_mask[id] = bench::illegal_load_mask();
+      bench::queue_op(id);
+    end
+    wait_idle(1000);
+  endtask
+
+  task automatic run_errors();
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 1;
+    latency_max = 6;
+    errors_bad_tag();
+    errors_free_slot();
+    errors_masks();
+    check_counters();
+    clear_status(STATUS_RESPONSE_ERROR);
+    check_status();
+    clear_status(STATUS_MASK_ERROR);
+    check_status();
+    random_settings();
+    illegal_percent = 10;
+    inject_permille = 8;
+    set_generation(1'b1);
+    for (int segment = 0; segment < 3; segment++) begin
+      random_backpressure();
+      cycles(500);
+    end
+    finish_traffic();
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic run_backpressure();
+    int channel;
+    int port;
+    int flood [$];
+    random_settings();
+    set_generation(1'b1);
+    set_sinks(80);
+    set_channels(0);
+    cycles(300);
+    set_channels(100);
+    cycles(200);
+
+    channel = bench::random_below(CHANNELS);
+    random_backpressure();
+    channel_ready_percent[channel] = 0;
+    cycles(400);
+    channel_ready_percent[channel] = 100;
+    cycles(100);
+
+    store_percent = 10;
+    channel = bench::random_below(CHANNELS);
+    set_channels(100);
+    set_sinks(100);
+    channel_hold[channel] = 1'b1;
+    cycles(400);
+    channel_hold[channel] = 1'b0;
+    cycles(200);
+
+    port = bench::random_below(PORTS);
+    sink_ready_percent[port] = 0;
+    cycles(500);
+    sink_ready_percent[port] = 100;
+    cycles(100);
+
+    store_percent = 40;
+    set_channels(40);
+    set_sinks(30);
+    cycles(600);
+
+    // Four lanes returning to one queue every cycle fill the write pool, so the credit rule
+    // must lower chN_rsp_ready.
+    stop_traffic();
+    set_channels(100);
+    set_sinks(100);
+    port = bench::random_below(PORTS);
+    for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b1;
+    for (int index = 0; index < 96; index++) flood.push_back(bench::directed_op(port, index % CHANNELS, 1'b0));
+    foreach (flood[index]) bench::queue_op(flood[index]);
+    foreach (flood[index]) wait_until_accepted(flood[index], 1000);
+    release_holds();
+    wait_idle(2000);
+    if (response_ready_low == 0) bench::error("chN_rsp_ready never fell while four lanes filled one queue");
+    $display("most loads outstanding per channel: %0d %0d %0d %0d", most_outstanding[0], most_outstanding[1],
+             most_outstanding[2], most_outstanding[3]);
+    $display("most results due per port: %0d %0d %0d %0d %0d %0d %0d %0d", most_results[0], most_results[1],
+             most_results[2], most_results[3], most_results[4], most_results[5], most_results[6], most_results[7]);
+    $display("cycles with a chN_rsp_ready low: %0d", response_ready_low);
+    finish_traffic();
+  endtask
+
+  // RUN: APB
+  task automatic apb_register_map();
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h02C, 12'h030, 12'h100, 12'h400, 12'hFFC, 12'h001, 12'h016};
+    logic [31:0] data;
+    bit slave_error;
+    bit done;
+    expect_register(REG_ID, ID_VALUE);
+    foreach (unmapped[index]) begin
+      apb_access(1'b0, unmapped[index], '0, data, slave_error, done);
+      @(negedge clk);
+      if (!done || !slave_error || data != '0)
+        bench::error($sformatf("unmapped offset %03h reads %08h with apb_pslverr %0d", unmapped[index], data, slave_error));
+    end
+    foreach (unmapped[index]) begin
+      data = bench::random_word();
+      write_register(unmapped[index], data, 1'b1);
+    end
+
+    // Read-only registers ignore writes with an error.
+    write_register(REG_ID, bench::random_word(), 1'b1);
+    for (int index = 0; index < COUNTERS; index++) write_register(REG_COUNTERS + 12'(4 * index), bench::random_word(), 1'b1);
+    expect_register(REG_ID, ID_VALUE);
+
+    write_register(REG_INTERLEAVE, 2, 1'b1);
+    write_register(REG_INTERLEAVE, 39, 1'b1);
+    write_register(REG_INTERLEAVE, 63, 1'b1);
+    write_register(REG_INTERLEAVE, 32'h0000_0049, 1'b1);
+    write_register(REG_INTERLEAVE, 32'h8000_0009, 1'b1);
+    expect_register(REG_INTERLEAVE, apb_interleave);
+    configure_interleave(38);
+    configure_interleave(3);
+    configure_interleave(9);
+    check_counters();
+  endtask
+
+  task automatic apb_counters();
+    int id;
+    int token;
+    for (int index = 0; index < 40; index++) begin
+      id = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(40));
+      if (index % 8 == 0) begin
+        token = bench::allocate_token();
+        bench::set_wait(id, token, 1'b1);
+        send_message(bench::random_below(2), token);
+      end
+      bench::queue_op(id);
+    end
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  task automatic apb_sticky_bits();
+    int id;
+    int token;
+    token = bench::allocate_token();
+    send_message(0, token);
+    cycles(5);
+    send_message(1, token);
+    cycles(10);
+    expect_token_error();
+    id = bench::directed_op(0, 1, 1'b0);
+    bench::set_wait(id, token, 1'b0);
+    bench::queue_op(id);
+    inject_response(2, {3'b000, 7'(bench::random_word())});
+    id = bench::directed_op(3, 3, 1'b0);
+    op_mask[id] = bench::illegal_load_mask();
+    bench::queue_op(id);
+    wait_idle(500);
+    token_free.push_back(token);
+    check_counters();
+    write_register(REG_STATUS, 32'h0000_0003, 1'b0);
+    check_status();
+    clear_status(STATUS_RESPONSE_ERROR);
+    check_status();
+    clear_status(STATUS_TOKEN_ERROR);
+    check_status();
+    clear_status(STATUS_MASK_ERROR);
+    check_status();
+  endtask
+
+  // A store waits for a message, its reader waits for the store, and INTERLEAVE changes
+  // meanwhile. Requests behind the change must wait until the unit is empty.
+  task automatic apb_interleave_in_flight();
+    logic [31:0] status;
+    logic [39:0] base;
+    int gate;
+    int link;
+    int store;
+    int reader;
+    int gated;
+    int blocked [$];
+    int later [$];
+    int id;
+    for (int round = 0; round < 3; round++) begin
+      gate = bench::allocate_token();
+      link = bench::allocate_token();
+      base = bench::private_address(0, -1);
+      base[interleave_now + 1] = 1'b0;
+      base[interleave_now] = 1'b1;
+      store = bench::new_op(1, 1'b1, {base[39:3], 3'd1}, 8'hFF, bench::random_double());
+      bench::set_wait(store, gate, 1'b0);
+      bench::set_release(store, link);
+      reader = bench::new_op(2, 1'b0, {base[39:3], 3'd2}, 8'hFF, 64'd0);
+      bench::set_wait(reader, link, 1'b1);
+      gated = bench::directed_op(3, bench::random_below(CHANNELS), bench::chance(50));
+      bench::set_wait(gated, gate, 1'b0);
+      blocked.delete();
+      blocked.push_back(store);
+      blocked.push_back(reader);
+      blocked.push_back(gated);
+      for (int port = 4; port < PORTS; port++) blocked.push_back(bench::directed_op(port, bench::random_below(CHANNELS), bench::chance(50)));
+      foreach (blocked[index]) bench::queue_op(blocked[index]);
+      cycles(20);
+      foreach (blocked[index]) if (op_ingress[blocked[index]] < 0) bench::error($sformatf("%s was not taken in", bench::op_text(blocked[index])));
+
+      write_register(REG_INTERLEAVE, interleave_now + 1, 1'b0);
+      apb_interleave = interleave_now + 1;
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_PENDING]) bench::error("STATUS shows no pending INTERLEAVE while requests wait in the queues");
+      if (round == 2) begin
+        write_register(REG_INTERLEAVE, apb_interleave + 1, 1'b0);
+        apb_interleave = apb_interleave + 1;
+      end
+
+      interleave_now = apb_interleave;
+      later.delete();
+      later.push_back(bench::new_op(4, 1'b0, {base[39:3], 3'd4}, 8'hFF, 64'd0));
+      for (int port = 0; port < PORTS; port++) later.push_back(bench::directed_op(port, bench::random_below(CHANNELS), bench::chance(50)));
+      foreach (later[index]) bench::queue_op(later[index]);
+      cycles(40);
+      foreach (later[index])
+        if (op_ingress[later[index]] >= 0) bench::error($sformatf("%s taken in while INTERLEAVE was pending", bench::op_text(later[index])));
+
+      // One message for each waiter on the gate, the lower port first.
+      send_message(0, gate);
+      wait_until_seen(store, 200);
+      send_message(0, gate);
+      wait_idle(1000);
+      foreach (later[index])
+        foreach (blocked[other])
+          if (op_ingress[later[index]] <= op_accept[blocked[other]])
+            bench::error($sformatf("%s taken in before %s had left", bench::op_text(later[index]), bench::op_text(blocked[other])));
+      read_register(REG_STATUS, status);
+      if (status[STATUS_PENDING]) bench::error("STATUS still shows INTERLEAVE pending after the unit drained");
+      expect_register(REG_INTERLEAVE, apb_interleave);
+      token_free.push_back(gate);
+    end
+  endtask
+
+  task automatic run_apb();
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 1;
+    latency_max = 6;
+    port_gap_percent = 0;
+    tok_gap_percent = 0;
+    apb_register_map();
+    apb_counters();
+    apb_sticky_bits();
+    apb_interleave_in_flight();
+    random_settings();
+    set_generation(1'b1);
+    for (int segment = 0; segment < 3; segment++) begin
+      random_backpressure();
+      cycles(300);
+      check_counter_in_traffic(bench::random_below(COUNTERS));
+      check_counter_in_traffic(COUNT_ISSUED);
+    end
+    finish_traffic();
+  endtask
+
+  // RUN: CORE RESET
+  task automatic queue_message_pair();
+    int token;
+    int id;
+    token = bench::allocate_token();
+    id = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(50));
+    bench::set_wait(id, token, 1'b1);
+    bench::queue_op(id);
+    send_message(bench::random_below(2), token);
+  endtask
+
+  // Every port keeps a request up through the reset, so one is taken in the first cycle
+  // that its ready is high.
+  task automatic core_reset_in_traffic(input int extra);
+    int gap;
+    gap = port_gap_percent;
+    port_gap_percent = 0;
+    fork
+      pulse_core_reset(extra);
+      begin
+        cycles(6);
+        first_access_due = 1'b1;
+        queue_message_pair();
+      end
+    join
+    expect_config_after_reset();
+    expect_register(REG_INTERLEAVE, apb_interleave);
+    check_counter_in_traffic(COUNT_ISSUED);
+    if (first_access_due) bench::error("no request was taken in the first cycle after the core reset");
+    port_gap_percent = gap;
+  endtask
+
+  task automatic stop_traffic();
+    set_generation(1'b0);
+    bench::queue_drain_ops();
+    wait_idle(5000);
+  endtask
+
+  // The write waits for the core to leave reset, and the value is in force once it is no
+  // longer pending.
+  task automatic core_reset_with_write(input int value);
+    stop_traffic();
+    fork
+      pulse_core_reset(20);
+      begin
+        cycles(10);
+        write_register(REG_INTERLEAVE, value, 1'b0);
+      end
+    join
+    apb_interleave = value;
+    expect_config_after_reset();
+    interleave_now = value;
+    expect_register(REG_INTERLEAVE, value);
+    probe_traffic();
+    set_generation(1'b1);
+  endtask
+
+  task automatic core_reset_while_pending(input int value);
+    logic [31:0] status;
+    int token;
+    int id;
+    stop_traffic();
+    token = bench::allocate_token();
+    for (int index = 0; index < 3; index++) begin
+      id = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), bench::chance(50));
+      bench::set_wait(id, token, 1'b0);
+      bench::queue_op(id);
+    end
+    cycles(20);
+    write_register(REG_INTERLEAVE, value, 1'b0);
+    apb_interleave = value;
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_PENDING]) bench::error("STATUS shows no pending INTERLEAVE while requests wait in the queues");
+    pulse_core_reset(0);
+    expect_config_after_reset();
+    expect_register(REG_INTERLEAVE, value);
+    probe_traffic();
+    set_generation(1'b1);
+  endtask
+
+  // ID and INTERLEAVE are served by the APB side and answer during a core reset.
+  task automatic core_reset_with_reads();
+    fork
+      pulse_core_reset(80);
+      begin
+        cycles(6);
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_INTERLEAVE, apb_interleave);
+        if (rst_n) bench::error("ID and INTERLEAVE reads waited for the core reset to end");
+      end
+    join
+    expect_config_after_reset();
+  endtask
+
+  task automatic run_core_reset();
+    random_settings();
+    inject_permille = 1;
+    configure_interleave(9);
+    set_generation(1'b1);
+    for (int round = 0; round < 5; round++) begin
+      random_backpressure();
+      cycles(300 + bench::random_below(200));
+      case (round)
+        1: core_reset_with_write(11);
+        3: core_reset_while_pending(12);
+        4: core_reset_with_reads();
+        default: core_reset_in_traffic(round == 0 ? 0 : bench::random_below(40));
+      endcase
+      cycles(200);
+    end
+    finish_traffic();
+  endtask
+
+  // RUN: APB RESET
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit slave_error;
+    bit done;
+    int issued;
+    random_settings();
+    configure_interleave(10);
+    set_generation(1'b1);
+    for (int round = 0; round < 3; round++) begin
+      random_backpressure();
+      for (int channel = 0; channel < CHANNELS; channel++) channel_ready_percent[channel] = 100;
+      cycles(300 + bench::random_below(200));
+      issued = count[COUNT_ISSUED];
+      if (round == 1) begin
+        fork
+          apb_access(1'b0, REG_COUNTERS, '0, data, slave_error, done);
+          begin
+            @(posedge pclk);
+            @(posedge pclk);
+            pulse_apb_reset(0);
+          end
+        join
+      end else begin
+        pulse_apb_reset(round == 0 ? 0 : bench::random_below(6));
+      end
+      if (count[COUNT_ISSUED] == issued) bench::error("no operation issued while the APB logic was in reset");
+
+      // The first access starts in the first APB cycle after the reset.
+      service_immediate = 1'b1;
+      apb_access(1'b0, REG_INTERLEAVE, '0, data, slave_error, done);
+      @(negedge clk);
+      if (!done || slave_error || data != 32'(apb_interleave))
+        bench::error($sformatf("INTERLEAVE reads %08h right after the APB reset, expected %08h", data, apb_interleave));
+      expect_config_after_reset();
+      check_counter_in_traffic(COUNT_ISSUED);
+      check_counter_in_traffic(COUNT_LOADS);
+      cycles(200);
+    end
+    finish_traffic();
+  endtask
+
+  // RUN: MINIMUM RESETS
+  task automatic probe_traffic();
+    for (int port = 0; port < PORTS; port++)
+      bench::queue_op(bench::new_op(port, bench::chance(50), bench::private_address(port, -1), 8'hFF, bench::random_double()));
+    wait_idle(500);
+  endtask
+
+  task automatic reset_in_transfer(input int transfer, input int hit, input int offset);
+    logic [31:0] data;
+    logic [31:0] status;
+    bit slave_error;
+    bit done;
+    bit core_reset;
+    bit allowed;
+    int old_value;
+    int new_value;
+    int value;
+    int id;
+
+    old_value = apb_interleave;
+    new_value = old_value == 9 ? 11 : 9;
+    core_reset = hit != HIT_APB || transfer == TRANSFER_CORE_CONFIG;
+    if (transfer == TRANSFER_CLEAR) begin
+      id = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), 1'b0);
+      op_mask[id] = bench::illegal_load_mask();
+      bench::queue_op(id);
+      wait_idle(300);
+    end
+
+    transfer_started = 1'b0;
+    fork
+      begin
+        case (transfer)
+          TRANSFER_WRITE: begin
+            transfer_started = 1'b1;
+            apb_access(1'b1, REG_INTERLEAVE, new_value, data, slave_error, done);
+          end
+          TRANSFER_READ: begin
+            transfer_started = 1'b1;
+            apb_access(1'b0, REG_COUNTERS, '0, data, slave_error, done);
+          end
+          TRANSFER_CLEAR: begin
+            transfer_started = 1'b1;
+            apb_access(1'b1, REG_STATUS, 32'd1 << STATUS_MASK_ERROR, data, slave_error, done);
+          end
+          TRANSFER_CORE_CONFIG: begin
+            pulse_core_reset(0);
+            transfer_started = 1'b1;
+          end
+          default: begin
+            pulse_apb_reset(0);
+            transfer_started = 1'b1;
+          end
+        endcase
+      end
+      begin
+        wait (transfer_started);
+        repeat (offset) @(posedge pclk);
+        cycles(bench::random_below(9));
+        case (hit)
+          HIT_CORE: pulse_core_reset(0);
+          HIT_APB: pulse_apb_reset(0);
+          default: pulse_both_resets(0, 0);
+        endcase
+      end
+    join
+    expect_config_after_reset();
+    read_register(REG_INTERLEAVE, data);
+    value = int'(data);
+
+    // Where both domains were reset, the reload may find the core unconfigured. A write that
+    // waited for presetn to end is done after both resets.
+    if (hit == HIT_BOTH)
+      allowed = value == INTERLEAVE_RESET || (transfer == TRANSFER_WRITE && done && value == new_value);
+    else if ((transfer == TRANSFER_CORE_CONFIG && hit == HIT_APB) || (transfer == TRANSFER_APB_RELOAD && hit == HIT_CORE))
+      allowed = value == INTERLEAVE_RESET || value == old_value;
+    else if (transfer == TRANSFER_WRITE && hit == HIT_CORE)
+      allowed = value == new_value;
+    else if (transfer == TRANSFER_WRITE)
+      allowed = value == old_value || value == new_value;
+    else
+      allowed = value == old_value;
+    if (!allowed)
+      bench::error($sformatf("transfer %0d hit by reset %0d at APB cycle %0d: INTERLEAVE reads %0d, was %0d", transfer, hit, offset,
+                      value, old_value));
+    apb_interleave = value;
+    interleave_now = value;
+
+    read_register(REG_STATUS, status);
+    if (status[STATUS_MASK_ERROR]) begin
+      if (core_reset) bench::error("MASK_ERROR survived a core reset");
+      else if (transfer != TRANSFER_CLEAR) bench::error("MASK_ERROR set without a cause");
+      clear_status(STATUS_MASK_ERROR);
+    end
+    sticky_mask = 1'b0;
+    probe_traffic();
+    check_status();
+    if (value == INTERLEAVE_RESET) configure_interleave(new_value);
+  endtask
+
+  task automatic resets_in_traffic();
+    random_settings();
+    port_gap_percent = 0;
+    set_generation(1'b1);
+    for (int round = 0; round < 5; round++) begin
+      random_backpressure();
+      cycles(150 + bench::random_below(200));
+      if (round >= 2) apb_interleave = INTERLEAVE_RESET;
+      case (round)
+        0: pulse_core_reset(0);
+        1: pulse_apb_reset(0);
+        2: pulse_both_resets(0, 0);
+        3: begin
+          fork
+            pulse_both_resets(0, 10);
+            begin
+              // The core leaves reset first and must wait for the configuration.
+              while (rst_n) @(negedge clk);
+              while (!rst_n) @(negedge clk);
+              while (!presetn) begin
+                if (req_ready != '0 || tok_ready != '0) bench::error("request or token port ready before the configuration was resent");
+                @(negedge clk);
+              end
+            end
+          join
+        end
+        default: pulse_both_resets(30, 0);
+      endcase
+      expect_config_after_reset();
+      expect_register(REG_INTERLEAVE, apb_interleave);
+      if (apb_interleave == INTERLEAVE_RESET) begin
+        set_generation(1'b0);
+        bench::queue_drain_ops();
+        wait_idle(5000);
+        configure_interleave(9);
+        set_generation(1'b1);
+      end
+    end
+    finish_traffic();
+  endtask
+
+  task automatic run_reset_min();
+    set_channels(100);
+    set_sinks(100);
+    latency_min = 1;
+    latency_max = 6;
+    configure_interleave(9);
+    resets_in_traffic();
+    clear_status(STATUS_TOKEN_ERROR);
+    clear_status(STATUS_RESPONSE_ERROR);
+    clear_status(STATUS_MASK_ERROR);
+    set_channels(100);
+    set_sinks(100);
+    port_gap_percent = 0;
+    for (int transfer = 0; transfer < 5; transfer++)
+      for (int hit = 0; hit < 3; hit++)
+        for (int offset = 0; offset < 8; offset++) reset_in_transfer(transfer, hit, offset);
+    check_counters();
+  endtask
+
+  // MAIN
+  task automatic main();
+    $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("interleave=%d", interleave_start));
+    random_state = random_state ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    void'(bench::random_word());
+
+    for (int port = 0; port < PORTS; port++) begin
+      port_presented[port] = -1;
+      generate_enable[port] = 1'b0;
+      sink_ready_percent[port] = 100;
+      most_results[port] = 0;
+      result_held[port] = 1'b0;
+      result_data[port] = '0;
+      for (int index = 0; index < COLD_WORDS; index++) cold_addr[port][index] = bench::private_address(port, -1);
+    end
+    for (int index = 0; index < HOT_WORDS; index++) begin
+      hot_addr[index] = bench::random_address();
+      hot_addr[index][35] = 1'b1;
+    end
+    for (int index = 0; index < 2; index++) begin
+      tok_presented[index] = 1'b0;
+      tok_accept_cycle[index] = -1;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_ready_percent[channel] = 100;
+      channel_pulse[channel] = 1'b0;
+      channel_hold[channel] = 1'b0;
+      channel_presented[channel] = -1;
+      inject_request[channel] = 1'b0;
+      inject_tag[channel] = '0;
+      inject_data[channel] = '0;
+      presented_request[channel] = -1;
+      presented_tag[channel] = '0;
+      most_outstanding[channel] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) slot_busy[channel][slot] = 1'b0;
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      count[index] = 0;
+      for (int entry = 0; entry < HISTORY; entry++) history[index][entry] = 0;
+    end
+    bench::reset_tokens();
+
+    case (test_name)
+      "reset_min": watchdog_ns = 200000.0;
+      "random", "backpressure", "core_reset", "apb_reset", "errors": watchdog_ns = 60000.0;
+      default: watchdog_ns = 40000.0;
+    endcase
+    $display("mou_tb: test %s, seed %0d, INTERLEAVE %0d, clk period %.3f ns", test_name, seed, interleave_start, clk_period_ns);
+
+    start_up();
+    case (test_name)
+      "random": run_random();
+      "workload": run_workload();
+      "turnaround": run_turnaround();
+      "latency": run_latency();
+      "tokens": run_tokens();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "apb": run_apb();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "reset_min": run_reset_min();
+      default: bench::error($sformatf("unknown test %s", test_name));
+    endcase
+    stop_requested = 1'b1;
+  endtask
+
+  // WATCHDOG
+  task automatic watchdog();
+    #1;
+    #(watchdog_ns);
+    bench::fatal({$sformatf("watchdog: test %s still running after %.0f ns:", test_name, watchdog_ns), bench::state_text()});
+  endtask
+
+  // PROCESSES
+  always @(posedge clk) bench::core_clock_edge();
+
+  always @(posedge pclk) bench::apb_clock_edge();
+
+  // CLOCKS
+  initial begin
+    string text;
+    int period_ps;
+    if ($value$plusargs("period_ns=%s", text)) clk_period_ns = text.atoreal();
+    period_ps = int'(clk_period_ns * 1000.0);
+    forever begin
+      #(real'(period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int phase_ps;
+    void'($value$plusargs("seed=%d", seed));
+    phase_ps = 1 + int'((32'(seed) * 32'd2654435761) % 32'd9973);
+    #(real'(phase_ps) / 1000.0);
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  initial service();
+
+  initial main();
+
+  initial begin
+    wait (stop_requested);
+    bench::finish_run();
+  end
+
+  initial watchdog();
+
+endmodule
