@@ -574,7 +574,9 @@ testbench must accept both.
      - Forbidden by the channel rules. The outcome is not specified.
    * - ``INTERLEAVE`` written with traffic in flight
      - The value goes pending and ``INTERLEAVE_PENDING`` is set. Every
-       ``reqN_ready`` is low, queued operations issue with the old value,
+       ``reqN_ready`` is low from the next edge on, so one more request can
+       be accepted at the edge that sets pending. Queued operations, that one
+       included, issue with the old value,
        token messages are still accepted. Once every ingress queue, channel
        request buffer and completion bank is empty, the value is applied and
        the ready signals return. Posted stores in the cache banks must be

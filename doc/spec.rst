@@ -241,8 +241,11 @@ The bound holds for a waiter that meets all of these:
 - no other woken head wants the same channel at E2
 
 Under these conditions the worst case is 4 cycles, with the anti-starvation
-cycle. The spare cycle allows one more register stage in select if timing
-needs it. That stage would read token bits before the grants that it has not
+cycle. A head that wakes one cycle after ``W`` and wins the round robin while
+``W`` is held by the anti-starvation grant takes one more cycle, so the worst
+case with that overlap is 5, still within the bound. The turnaround run
+reaches it. One more register stage in select would push that case past the bound, so
+select must close timing in one cycle. Such a stage would also read token bits before the grants that it has not
 seen, and a bit registered for one head belongs to the old head after a pop.
 It is therefore not added before the issue-pipeline model covers it (see
 Model checking). It would have to register the bits of the two front entries

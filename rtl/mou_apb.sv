@@ -244,12 +244,13 @@ module mou_apb (
     end
   end
 
-  // A setup phase is kept even in reset, because the logic leaves reset two
-  // edges after presetn rises and a master may start an access in between.
+  // An access is kept through reset while psel stays high, because the logic
+  // leaves reset two edges after presetn rises and a master may start an
+  // access in between.
   always_ff @(posedge pclk) begin
     if (access_setup) begin
       access <= 1'b1;
-    end else if (apb_reset | finish_local | (capture & transfer_access)) begin
+    end else if ((apb_reset & ~apb_psel) | finish_local | (capture & transfer_access)) begin
       access <= 1'b0;
     end
   end

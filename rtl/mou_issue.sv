@@ -140,10 +140,14 @@ module mou_issue (
   logic [3:0]            plain_won;
   logic [3:0]            plain_waiting;
   logic [7:0]            head_present_next;
-  logic [7:0][7:0]       same_token_next;
+  logic [7:0][7:0]       same_token;           // heads p and q wait on one token id
 
   logic [7:0]            head_present;         // token bit of each head, as in the scoreboard
-  logic [7:0][7:0]       same_token;           // heads p and q wait on one token id
+  logic [7:0]            moved;                // head was loaded at the last edge
+  logic [7:0][7:0]       match_head;           // token compares of the last cycle: head p, head q
+  logic [7:0][7:0]       match_next;           // next p, next q
+  logic [7:0][7:0]       match_head_next;      // head p, next q
+  logic [7:0][7:0]       match_next_head;      // next p, head q
   logic [7:0]            woken;                // head has seen its token absent
   logic [3:0][7:0]       woken_after;          // ports after the last grant of each class
   logic [3:0][7:0]       plain_after;
@@ -213,18 +217,27 @@ module mou_issue (
     end
 
     // SAME-TOKEN PRIORITY
-    // The compares are registered for the heads after the edge. All four pairings of current
-    // and next tokens are compared early, so the late pops only select one.
+    // Every pairing of current and next tokens is compared and registered, and the registered
+    // pops pick the pairing of the heads now in place. The late pops then reach single flops only.
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 8; q++) begin
+        match_head[p][q] <= head_wait_token[p] == head_wait_token[q];
+        match_next[p][q] <= next_wait_token[p] == next_wait_token[q];
+        match_head_next[p][q] <= head_wait_token[p] == next_wait_token[q];
+        match_next_head[p][q] <= next_wait_token[p] == head_wait_token[q];
+      end
+    end
+
     always_comb begin
       for (int q = 0; q < 8; q++) begin
-        case ({head_open[p], head_open[q]})
-          2'b00:   same_token_next[p][q] = head_wait_token[p] == head_wait_token[q];
-          2'b01:   same_token_next[p][q] = head_wait_token[p] == next_wait_token[q];
-          2'b10:   same_token_next[p][q] = next_wait_token[p] == head_wait_token[q];
-          default: same_token_next[p][q] = next_wait_token[p] == next_wait_token[q];
+        case ({moved[p], moved[q]})
+          2'b00:   same_token[p][q] = match_head[p][q];
+          2'b01:   same_token[p][q] = match_head_next[p][q];
+          2'b10:   same_token[p][q] = match_next_head[p][q];
+          default: same_token[p][q] = match_next[p][q];
         endcase
         if (q == p) begin
-          same_token_next[p][q] = 1'b0;
+          same_token[p][q] = 1'b0;
         end
       end
     end
@@ -326,7 +339,7 @@ module mou_issue (
   always_ff @(posedge clk) begin
     if (reset) begin
       head_present <= '0;
-      same_token <= '0;
+      moved <= '0;
       woken <= '0;
       woken_after <= '0;
       plain_after <= '0;
@@ -335,7 +348,7 @@ module mou_issue (
     end
     else begin
       head_present <= head_present_next;
-      same_token <= same_token_next;
+      moved <= head_open;
       woken <= ~grant_port & (woken | (head_valid & head_wait_en & ~head_present));
       woken_streak <= streak_next;
       for (int c = 0; c < 4; c++) begin
