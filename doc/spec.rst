@@ -32,7 +32,7 @@ Units
      - Function
    * - ``mou_ingress``
      - 8
-     - Request port and its ingress queue (``DEPTH`` 4, 2 to 6 allowed)
+     - Request port and its ingress queue (``DEPTH`` 2, from the 2 to 6 allowed)
    * - ``mou_scoreboard``
      - 1
      - 256 token bits, two token ports, four releases and four consumes a cycle

@@ -226,7 +226,7 @@ module mou (
   output logic          apb_pslverr
 );
 
-  localparam int INGRESS_DEPTH = 4;
+  localparam int INGRESS_DEPTH = 2;
 
   // RESET SYNCHRONIZERS
   logic core_reset_n;
