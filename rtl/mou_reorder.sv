@@ -54,9 +54,8 @@ module mou_reorder (
   logic         skid1_clk;
 
   // RING ALLOCATION
-  // Alloc comes late from the grant logic, so it only enables the tail. The
-  // free flag assumes an allocation at every edge and a slot stays offered
-  // while at most 126 are in use, which costs two slots of a full ring.
+  // Alloc comes late from the grant logic, so it only enables the tail and
+  // selects between two free flags computed ahead of it.
   assign occupancy = tail_reg - head_reg;
 
   mou_clock_gate u_tail_gate (
@@ -78,7 +77,11 @@ module mou_reorder (
     if (reset) begin
       free_valid_reg <= 1'b0;
     end else begin
-      free_valid_reg <= occupancy <= 8'd126;
+      if (alloc) begin
+        free_valid_reg <= occupancy <= 8'd126;
+      end else begin
+        free_valid_reg <= occupancy <= 8'd127;
+      end
     end
   end
 

@@ -234,6 +234,7 @@ module mou_tb;
   int channel_ready_percent [CHANNELS];
   bit channel_pulse [CHANNELS];
   bit channel_hold [CHANNELS];
+  bit channel_scripted [CHANNELS];         // responses only from response_order
   int latency_min = 0;
   int latency_max = 8;
   int inject_permille = 0;
@@ -948,6 +949,7 @@ module mou_tb;
           end
         return;
       end
+      if (channel_scripted[channel]) return;
       if (inject_permille > 0 && random_below(1000) < inject_permille) begin
         inject_request[channel] = 1'b1;
         inject_tag[channel] = {3'(1 + random_below(7)), 7'(random_word())};
@@ -1639,6 +1641,37 @@ module mou_tb;
     if (gap > 48) bench::error($sformatf("port %0d waited %0d cycles for ch%0d while the chain held it", free_port, gap, channel));
   endtask
 
+  // Every port streams to one channel and no head waits, so each grant goes to the port after
+  // the one granted before.
+  task automatic turnaround_round_robin();
+    localparam int LENGTH = 12;
+    int ops [$];
+    int by_cycle [int];
+    int previous;
+    int checked;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ops.delete();
+      by_cycle.delete();
+      for (int index = 0; index < LENGTH; index++)
+        for (int port = 0; port < PORTS; port++) ops.push_back(bench::directed_op(port, channel, bench::chance(50)));
+      foreach (ops[index]) bench::queue_op(ops[index]);
+      wait_idle(1000);
+      foreach (ops[index]) by_cycle[op_accept[ops[index]]] = op_port[ops[index]];
+      // Queues empty out unevenly in the last round, so it is left out.
+      previous = -1;
+      checked = 0;
+      foreach (by_cycle[accepted]) begin
+        if (previous >= 0 && checked < PORTS * (LENGTH - 1)) begin
+          if (by_cycle[accepted] != (previous + 1) % PORTS)
+            bench::error($sformatf("ch%0d granted port %0d after port %0d with every port waiting", channel, by_cycle[accepted],
+                                   previous));
+          checked++;
+        end
+        previous = by_cycle[accepted];
+      end
+    end
+  endtask
+
   task automatic run_turnaround();
     set_channels(100);
     set_sinks(100);
@@ -1648,6 +1681,7 @@ module mou_tb;
     tok_gap_percent = 0;
     turnaround_against_streams();
     turnaround_chain();
+    turnaround_round_robin();
     $display("worst turnaround: %s", worst_case);
     $display("FIGURE token_turnaround_cycles %0d", worst_turnaround);
     check_counters();
@@ -1967,7 +2001,45 @@ module mou_tb;
     end
   endtask
 
-  // The lowest waiter holds the token back from the others even while it has no credit.
+  // Both waiters reach their heads at one edge with the token already present, either in an
+  // empty queue or from behind a store that leaves at that edge.
+  task automatic tokens_priority_arrival();
+    int token;
+    int first;
+    int second;
+    int front;
+    int front_channel;
+    for (int low = 0; low < PORTS - 1; low++)
+      for (int high = low + 1; high < PORTS; high++)
+        for (int behind = 0; behind < 2; behind++) begin
+          token = bench::allocate_token();
+          send_message(bench::random_below(2), token);
+          cycles(6);
+          first = bench::directed_op(low, bench::random_below(CHANNELS), bench::chance(50));
+          second = bench::directed_op(high, bench::random_below(CHANNELS), bench::chance(50));
+          bench::set_wait(first, token, 1'b0);
+          bench::set_wait(second, token, 1'b0);
+          if (behind == 1) begin
+            front_channel = bench::random_below(CHANNELS);
+            front = bench::directed_op(low, front_channel, 1'b1);
+            bench::queue_op(front);
+            front = bench::directed_op(high, (front_channel + 1 + bench::random_below(CHANNELS - 1)) % CHANNELS, 1'b1);
+            bench::queue_op(front);
+          end
+          bench::queue_op(first);
+          bench::queue_op(second);
+          cycles(15);
+          if (op_seen[first] < 0) bench::error($sformatf("%s did not issue on a present token", bench::op_text(first)));
+          if (op_seen[second] >= 0)
+            bench::error($sformatf("%s and %s both issued on one message", bench::op_text(first), bench::op_text(second)));
+          send_message(bench::random_below(2), token);
+          wait_idle(300);
+          token_free.push_back(token);
+        end
+  endtask
+
+  // The lowest waiter holds the token back from the others even while it has no credit. In
+  // odd rounds the higher waiter arrives after the token.
   task automatic tokens_priority_blocked();
     int low;
     int high;
@@ -1990,9 +2062,13 @@ module mou_tb;
       bench::set_wait(first, token, 1'b0);
       bench::set_wait(second, token, 1'b0);
       bench::queue_op(first);
-      bench::queue_op(second);
+      if (round % 2 == 0) bench::queue_op(second);
       cycles(10);
       send_message(0, token);
+      if (round % 2 == 1) begin
+        cycles(6);
+        bench::queue_op(second);
+      end
       cycles(25);
       if (op_seen[first] >= 0 || op_seen[second] >= 0)
         bench::error($sformatf("a waiter on token %0d issued while the lowest waiter had no credit", token));
@@ -2062,6 +2138,7 @@ module mou_tb;
     port_gap_percent = 0;
     tok_gap_percent = 0;
     tokens_priority();
+    tokens_priority_arrival();
     tokens_priority_blocked();
     tokens_release_and_consume();
     tokens_double_sets();
@@ -2163,6 +2240,79 @@ module mou_tb;
   endtask
 
   // RUN: BACKPRESSURE
+  // Every slot of one completion bank is taken, then the responses come back one at a time in
+  // a random order, and each freed slot must go to a waiting load before the next is freed.
+  task automatic backpressure_full_bank(input int channel);
+    int first [$];
+    int second [$];
+    int order [$];
+    int pick;
+    int swap;
+    int taken;
+    int waited;
+    channel_scripted[channel] = 1'b1;
+    for (int index = 0; index < SLOTS; index++) first.push_back(bench::directed_op(index % PORTS, channel, 1'b0));
+    for (int index = 0; index < SLOTS; index++) second.push_back(bench::directed_op(index % PORTS, channel, 1'b0));
+    foreach (first[index]) bench::queue_op(first[index]);
+    foreach (second[index]) bench::queue_op(second[index]);
+    foreach (first[index]) wait_until_accepted(first[index], 400);
+    cycles(30);
+    foreach (second[index])
+      if (op_seen[second[index]] >= 0)
+        bench::error($sformatf("%s issued with all %0d slots of bank %0d in use", bench::op_text(second[index]), SLOTS, channel));
+
+    order = first;
+    for (int index = order.size() - 1; index > 0; index--) begin
+      pick = bench::random_below(index + 1);
+      swap = order[index];
+      order[index] = order[pick];
+      order[pick] = swap;
+    end
+    foreach (order[step]) begin
+      response_order[channel].push_back(order[step]);
+      waited = 0;
+      do begin
+        cycles(1);
+        waited++;
+        taken = 0;
+        foreach (second[index]) if (op_accept[second[index]] >= 0) taken++;
+      end while (taken <= step && waited < 100 && !stop_requested);
+      if (taken <= step) begin
+        bench::fatal($sformatf("slot %0d of bank %0d, freed by the response of %s, was not given to a waiting load",
+                               op_tag[order[step]][6:0], channel, bench::op_text(order[step])));
+        break;
+      end
+    end
+    channel_scripted[channel] = 1'b0;
+    wait_idle(2000);
+    $display("bank %0d: all %0d slots in use, then freed and taken again one at a time", channel, SLOTS);
+  endtask
+
+  // Reorder buffer of one port filled with its consumer stalled and every response held. The
+  // last slot is taken after a pause, and nothing may issue beyond it.
+  task automatic backpressure_full_reorder(input int port);
+    int loads [$];
+    for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b1;
+    sink_ready_percent[port] = 0;
+    for (int index = 0; index < SLOTS + 2; index++) loads.push_back(bench::directed_op(port, index % CHANNELS, 1'b0));
+    for (int index = 0; index < SLOTS - 1; index++) bench::queue_op(loads[index]);
+    for (int index = 0; index < SLOTS - 1; index++) wait_until_accepted(loads[index], 400);
+    cycles(10);
+    for (int index = SLOTS - 1; index < SLOTS + 2; index++) bench::queue_op(loads[index]);
+    cycles(30);
+    if (op_seen[loads[SLOTS-1]] < 0)
+      bench::error($sformatf("%s did not issue with %0d of the %0d slots of reorder buffer %0d in use",
+                             bench::op_text(loads[SLOTS-1]), SLOTS - 1, SLOTS, port));
+    if (op_seen[loads[SLOTS]] >= 0)
+      bench::error($sformatf("%s issued with all %0d slots of reorder buffer %0d in use", bench::op_text(loads[SLOTS]), SLOTS, port));
+
+    // The output FIFO takes three results from a stalled consumer and frees their slots.
+    release_holds();
+    wait_until_accepted(loads[SLOTS+1], 300);
+    sink_ready_percent[port] = 100;
+    wait_idle(2000);
+  endtask
+
   task automatic run_backpressure();
     int channel;
     int port;
@@ -2220,6 +2370,9 @@ module mou_tb;
     $display("most results due per port: %0d %0d %0d %0d %0d %0d %0d %0d", most_results[0], most_results[1],
              most_results[2], most_results[3], most_results[4], most_results[5], most_results[6], most_results[7]);
     $display("cycles with a chN_rsp_ready low: %0d", response_ready_low);
+
+    for (int channel = 0; channel < CHANNELS; channel++) backpressure_full_bank(channel);
+    for (int port = 0; port < PORTS; port++) backpressure_full_reorder(port);
     finish_traffic();
   endtask
 
@@ -2739,6 +2892,7 @@ module mou_tb;
       channel_ready_percent[channel] = 100;
       channel_pulse[channel] = 1'b0;
       channel_hold[channel] = 1'b0;
+      channel_scripted[channel] = 1'b0;
       channel_presented[channel] = -1;
       inject_request[channel] = 1'b0;
       inject_tag[channel] = '0;
