@@ -21,6 +21,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S
+
+# Scan ports have no budget in the specification. They are timed like the
+# fill bus on clk, and at half the period on pclk.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# Shift mode keeps the functional delays on every port, which is tighter than
+# the 10 ns shift clock needs.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
 # TEST
 
 [[inserted]]
