@@ -1,0 +1,114 @@
+-include model/model.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_WORK ?= build/flow
+WORK      := $(abspath $(FLOW_WORK))
+RESULTS   := $(WORK)/results
+LOGS      := $(WORK)/logs
+REPORTS   := $(WORK)/reports
+STAMPS    := $(WORK)/stamps
+PYTHON    ?= python3
+
+VERILOG_FILES ?= $(abspath $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	VERILOG_FILES="$(VERILOG_FILES)" \
+	WORK_HOME=$(WORK) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(WORK)/objects \
+	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=8
+
+# Each stage reruns only when the content of its inputs changes. Its key is a
+# hash of those files and of the key of the stage before it.
+key = $(shell cat $(1) | sha1sum | cut -c1-16)
+# Each stage reads config.mk only down to the next stage's section.
+settings = sed '/^\# $(1)/,$$d' flow/config.mk
+SYNTH_KEY     := $(shell (echo "$(DONT_USE)"; $(call settings,FLOORPLAN); cat $(VERILOG_FILES) constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call settings,PLACEMENT); cat flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_north.tcl flow/scan.tcl) | sha1sum | cut -c1-16)
+GLOBAL_KEY    := $(shell (echo $(FLOORPLAN_KEY); $(call settings,CLOCK TREE); cat flow/place.tcl flow/fill.tcl flow/scan.tcl) | sha1sum | cut -c1-16)
+PLACE_KEY     := $(shell echo $(GLOBAL_KEY) $(call key,flow/detail_place.tcl) | sha1sum | cut -c1-16)
+
+fresh = [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
+
+.DEFAULT_GOAL := place
+
+.PHONY: function test-model synth floorplan global-place place ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
+
+# SYNTHESIS
+synth:
+	@mkdir -p $(STAMPS)
+	@if $(call fresh,synth,$(SYNTH_KEY)); then echo "synth: up to date"; else \
+	  rm -f $(STAMPS)/synth && \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v && \
+	  echo $(SYNTH_KEY) > $(STAMPS)/synth; fi
+
+# FLOORPLAN
+floorplan: synth
+	@if $(call fresh,floorplan,$(FLOORPLAN_KEY)); then echo "floorplan: up to date"; else \
+	  rm -f $(STAMPS)/floorplan && \
+	  $(ORFS) do-floorplan && \
+	  echo $(FLOORPLAN_KEY) > $(STAMPS)/floorplan; fi
+
+# PLACEMENT
+global-place: floorplan
+	@if $(call fresh,global-place,$(GLOBAL_KEY)); then echo "global-place: up to date"; else \
+	  rm -f $(STAMPS)/global-place && \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  echo $(GLOBAL_KEY) > $(STAMPS)/global-place; fi
+
+place: global-place
+	@if $(call fresh,place,$(PLACE_KEY)); then echo "place: up to date"; else \
+	  rm -f $(STAMPS)/place && \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  echo $(PLACE_KEY) > $(STAMPS)/place; fi
+
+# CHECKS
+# A constraint that matches nothing is an error in every stage's log.
+flow-checks: global-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/mode_checks.tcl MODE_SDC=$(CURDIR)/constraints/$$mode.sdc RUN_LOG_NAME_STEM=mode_$$mode || exit 1; done
+	@! grep -HE "\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(LOGS)/*.log
+
+check-floorplan: global-place
+	for stage in 2_floorplan 3_3_place_gp; do \
+	  ODB_FILE=$(RESULTS)/$$stage.odb DEF_FILE=$(RESULTS)/$$stage.def openroad -no_splash -threads 8 -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$$stage.def.log || exit 1; done
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan-def $(RESULTS)/2_floorplan.def --placed-def $(RESULTS)/3_3_place_gp.def
+
+test-flow: check-floorplan
+	FLOW_WORK=$(WORK) PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
+
+# Sign-off's constraint and tap checks on the placed database
+early: global-place
+	signoff run signoff/mou.toml --early $(FLOW_WORK)/results/3_3_place_gp.odb
+
+ci-flow: flow-checks check-floorplan test-flow early
+
+# FUNCTION
+# Bench, coverage and mutants on the RTL, and the reference model's tests.
+function:
+	signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+test-model:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci: function test-model ci-flow
+
+# REPORTS
+# Timing at both corners, cell use and a global route of the placed design,
+# and a picture of it without the supply wiring.
+REPORT_STAGE ?= 3_3_place_gp
+place-report: global-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_report.tcl REPORT_ODB=$(REPORT_STAGE).odb RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report
+	ODB_FILE=$(RESULTS)/$(REPORT_STAGE).odb IMAGE_FILE=$(REPORTS)/$(REPORT_STAGE).png RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads 8 -exit scripts/layout_image.tcl > $(LOGS)/$(REPORT_STAGE).png.log
+
+# POWER GRID
+grid-estimate:
+	$(PYTHON) scripts/grid_estimate.py flow/pdn.tcl flow/config.mk
