@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+# SIZES
+
+PORTS = 8
+CHANNELS = 4
+TOKENS = 256
+COMPLETION_SLOTS = 128
+REORDER_SLOTS = 128
+INGRESS_DEPTH = 4
+COUNTER_MASK = 0xFFFF_FFFF
+
+# APB REGISTER MAP
+
+ID = 0x000
+INTERLEAVE = 0x004
+STATUS = 0x008
+ISSUED = 0x010
+LOADS_ISSUED = 0x014
+RESPONSES = 0x018
+TOKEN_MESSAGES = 0x01C
+TOKEN_ERRORS = 0x020
+RESPONSE_ERRORS = 0x024
+MASK_ERRORS = 0x028
+
+ID_VALUE = 0x4D4F_5501
+INTERLEAVE_RESET = 6
+INTERLEAVE_MIN = 3
+INTERLEAVE_MAX = 38
+
+STATUS_INTERLEAVE_PENDING = 1 << 0
+STATUS_CONFIG_VALID = 1 << 1
+STATUS_TOKEN_ERROR = 1 << 4
+STATUS_RESPONSE_ERROR = 1 << 5
+STATUS_MASK_ERROR = 1 << 6
+STATUS_STICKY = STATUS_TOKEN_ERROR | STATUS_RESPONSE_ERROR | STATUS_MASK_ERROR
+
+COUNTER_OFFSETS = {
+    ISSUED: "issued",
+    LOADS_ISSUED: "loads_issued",
+    RESPONSES: "responses",
+    TOKEN_MESSAGES: "token_messages",
+    TOKEN_ERRORS: "token_errors",
+    RESPONSE_ERRORS: "response_errors",
+    MASK_ERRORS: "mask_errors",
+}
+
+
+class ProtocolError(Exception):
+    """An input that the interface does not allow in the current state."""
+
+
+# LOAD MASKS
+
+def mask_shape(mask):
+    """Size in bytes and byte offset of a legal load mask, or None."""
+    for size in (1, 2, 4, 8):
+        lanes = (1 << size) - 1
+        for offset in range(0, 8, size):
+            if mask == lanes << offset:
+                return size, offset
+    return None
+
+
+def size_code(size):
+    return {1: 0, 2: 1, 4: 2, 8: 3}[size]
+
+
+def align(data, size, offset):
+    return (data >> (8 * offset)) & ((1 << (8 * size)) - 1)
+
+
+# SCOREBOARD
+
+class Scoreboard:
+    def __init__(self):
+        self.present = [False] * TOKENS
+
+    def update(self, sets, consumes):
+        """Apply one cycle of sets and consumes, return the number of erroneous sets."""
+        errors = 0
+
+        consumed = set()
+        for token in consumes:
+            if token in consumed:
+                raise ProtocolError(f"token {token} consumed twice in one cycle")
+            if not self.present[token]:
+                raise ProtocolError(f"token {token} consumed while absent")
+            consumed.add(token)
+
+        landed = set()
+        for token in sets:
+            if token in landed:
+                errors += 1
+                continue
+            if self.present[token] and token not in consumed:
+                errors += 1
+                continue
+            landed.add(token)
+
+        for token in consumed:
+            self.present[token] = False
+        for token in landed:
+            self.present[token] = True
+        return errors
+
+
+# OPERATIONS
+
+@dataclass
+class Operation:
+    port: int
+    store: bool
+    addr: int
+    data: int = 0
+    mask: int = 0xFF
+    wait: int = None
+    release: int = None
+
+
+@dataclass
+class ChannelRequest:
+    channel: int
+    store: bool
+    tag: int
+    addr: int
+    data: int
+    mask: int
+    release: int = None
+
+
+@dataclass
+class Completion:
+    queue: int
+    reorder_slot: int
+    size: int
+    offset: int
+
+
+@dataclass
+class Counters:
+    issued: int = 0
+    loads_issued: int = 0
+    responses: int = 0
+    token_messages: int = 0
+    token_errors: int = 0
+    response_errors: int = 0
+    mask_errors: int = 0
+
+    def add(self, name, amount=1):
+        setattr(self, name, (getattr(self, name) + amount) & COUNTER_MASK)
+
+
+@dataclass
+class ReorderBuffer:
+    head: int = 0
+    tail: int = 0
+    used: int = 0
+    results: dict = field(default_factory=dict)
+
+
+# UNIT
+
+class Mou:
+    def __init__(self, ingress_depth=INGRESS_DEPTH):
+        self.ingress_depth = ingress_depth
+        self.reset()
+
+    def reset(self):
+        self.queues = [deque() for _ in range(PORTS)]
+        self.scoreboard = Scoreboard()
+        self.channels = [deque() for _ in range(CHANNELS)]
+        self.completion = [dict() for _ in range(CHANNELS)]
+        self.reorder = [ReorderBuffer() for _ in range(PORTS)]
+        self.counters = Counters()
+        self.sticky = 0
+        self.interleave = INTERLEAVE_RESET
+        self.interleave_register = INTERLEAVE_RESET
+        self.interleave_pending = False
+
+    # configuration
+
+    def channel_of(self, addr):
+        return (addr >> self.interleave) & (CHANNELS - 1)
+
+    def empty(self):
+        return (all(not queue for queue in self.queues)
+                and all(not channel for channel in self.channels)
+                and all(not bank for bank in self.completion))
+
+    def _apply_interleave(self):
+        if self.interleave_pending and self.empty():
+            self.interleave = self.interleave_register
+            self.interleave_pending = False
+
+    # request side
+
+    def request_ready(self, port):
+        return not self.interleave_pending and len(self.queues[port]) < self.ingress_depth
+
+    def submit(self, port, store, addr, data=0, mask=0xFF, wait=None, release=None):
+        if not self.request_ready(port):
+            raise ProtocolError(f"request on port {port} while ready is low")
+        for token in (wait, release):
+            if token is not None and not 0 <= token < TOKENS:
+                raise ProtocolError(f"token {token} out of range")
+        operation = Operation(port, store, addr & ((1 << 40) - 1), data & ((1 << 64) - 1),
+                              mask & 0xFF, wait, release)
+        self.queues[port].append(operation)
+        return operation
+
+    def token_message(self, token):
+        self.counters.add("token_messages")
+        self._set_tokens([token])
+
+    def _set_tokens(self, tokens, consumes=()):
+        errors = self.scoreboard.update(tokens, consumes)
+        if errors:
+            self.sticky |= STATUS_TOKEN_ERROR
+            self.counters.add("token_errors", errors)
+
+    # issue
+
+    def head(self, port):
+        return self.queues[port][0] if self.queues[port] else None
+
+    def _slots_free(self, port, operation):
+        if operation.store:
+            return True
+        bank = self.completion[self.channel_of(operation.addr)]
+        return len(bank) < COMPLETION_SLOTS and self.reorder[port].used < REORDER_SLOTS
+
+    def eligible(self, port):
+        operation = self.head(port)
+        if operation is None or not self._slots_free(port, operation):
+            return False
+        if operation.wait is None:
+            return True
+        if not self.scoreboard.present[operation.wait]:
+            return False
+        for lower in range(port):
+            other = self.head(lower)
+            if other is not None and other.wait == operation.wait:
+                return False
+        return True
+
+    def issue(self, port, slot=None):
+        """Grant the head of a port, return the request it puts on its channel."""
+        if not self.eligible(port):
+            raise ProtocolError(f"head of port {port} is not eligible")
+        operation = self.queues[port].popleft()
+        channel = self.channel_of(operation.addr)
+
+        if operation.wait is not None:
+            self._set_tokens([], [operation.wait])
+
+        if operation.store:
+            request = ChannelRequest(channel, True, 0, operation.addr, operation.data,
+                                     operation.mask, operation.release)
+        else:
+            request = self._issue_load(port, operation, channel, slot)
+
+        self.channels[channel].append(request)
+        return request
+
+    def _issue_load(self, port, operation, channel, slot):
+        bank = self.completion[channel]
+        if slot is None:
+            slot = min(set(range(COMPLETION_SLOTS)) - set(bank))
+        if slot in bank or not 0 <= slot < COMPLETION_SLOTS:
+            raise ProtocolError(f"completion slot {slot} of bank {channel} is not free")
+
+        shape = mask_shape(operation.mask)
+        mask = operation.mask
+        if shape is None:
+            shape = (8, 0)
+            mask = 0xFF
+            self.sticky |= STATUS_MASK_ERROR
+            self.counters.add("mask_errors")
+        size, offset = shape
+
+        reorder = self.reorder[port]
+        bank[slot] = Completion(port, reorder.tail, size, offset)
+        reorder.tail = (reorder.tail + 1) % REORDER_SLOTS
+        reorder.used += 1
+        return ChannelRequest(channel, False, slot, operation.addr, 0, mask, operation.release)
+
+    # channel side
+
+    def accept(self, channel):
+        """The channel takes its oldest request, whose release then sets its token."""
+        if not self.channels[channel]:
+            raise ProtocolError(f"channel {channel} has no request to accept")
+        request = self.channels[channel].popleft()
+        self.counters.add("issued")
+        if not request.store:
+            self.counters.add("loads_issued")
+        if request.release is not None:
+            self._set_tokens([request.release])
+        self._apply_interleave()
+        return request
+
+    def respond(self, channel, tag, data):
+        """A response, return False when it is dropped as an error."""
+        bank = self.completion[channel]
+        slot = tag & 0x7F
+        if tag >> 7 != 0 or slot not in bank:
+            self.sticky |= STATUS_RESPONSE_ERROR
+            self.counters.add("response_errors")
+            return False
+        entry = bank.pop(slot)
+        result = align(data & ((1 << 64) - 1), entry.size, entry.offset)
+        self.reorder[entry.queue].results[entry.reorder_slot] = result
+        self._apply_interleave()
+        return True
+
+    def drain(self, port):
+        """Next load result of a consumer port in issue order, or None."""
+        reorder = self.reorder[port]
+        if reorder.head not in reorder.results:
+            return None
+        result = reorder.results.pop(reorder.head)
+        reorder.head = (reorder.head + 1) % REORDER_SLOTS
+        reorder.used -= 1
+        self.counters.add("responses")
+        return result
+
+    # APB
+
+    def status(self):
+        value = self.sticky | STATUS_CONFIG_VALID
+        if self.interleave_pending:
+            value |= STATUS_INTERLEAVE_PENDING
+        return value
+
+    def apb_read(self, offset):
+        """Return (prdata, pslverr)."""
+        if offset == ID:
+            return ID_VALUE, False
+        if offset == INTERLEAVE:
+            return self.interleave_register, False
+        if offset == STATUS:
+            return self.status(), False
+        if offset in COUNTER_OFFSETS:
+            return getattr(self.counters, COUNTER_OFFSETS[offset]), False
+        return 0, True
+
+    def apb_write(self, offset, value):
+        """Return pslverr."""
+        if offset == INTERLEAVE:
+            shift = value & 0x3F
+            if not INTERLEAVE_MIN <= shift <= INTERLEAVE_MAX:
+                return True
+            self.interleave_register = shift
+            self.interleave_pending = True
+            self._apply_interleave()
+            return False
+        if offset == STATUS:
+            self.sticky &= ~(value & STATUS_STICKY)
+            return False
+        if offset == ID or offset in COUNTER_OFFSETS:
+            return False
+        return True
+
+
+# SELF-TEST
+
+def self_test():
+    mou = Mou()
+
+    # store releases token 5, the load waits on it
+    mou.submit(0, True, 0x1040, data=0x1122_3344_5566_7788, release=5)
+    mou.submit(1, False, 0x1040, mask=0x0C, wait=5)
+    assert not mou.eligible(1)
+    store = mou.issue(0)
+    assert store.channel == 1 and store.tag == 0
+    assert not mou.eligible(1)
+    mou.accept(1)
+    assert mou.eligible(1)
+    load = mou.issue(1)
+    assert load.channel == 1 and load.mask == 0x0C and load.data == 0
+    assert not mou.scoreboard.present[5]
+
+    # response aligned to the right and drained
+    mou.accept(1)
+    assert mou.respond(1, load.tag, 0x1122_3344_5566_7788)
+    assert mou.drain(1) == 0x5566
+    assert mou.drain(1) is None
+
+    # errors
+    mou.token_message(9)
+    mou.token_message(9)
+    assert not mou.respond(2, 0x080, 0)
+    assert mou.apb_read(TOKEN_ERRORS) == (1, False)
+    assert mou.apb_read(RESPONSE_ERRORS) == (1, False)
+    assert mou.apb_read(STATUS)[0] & STATUS_STICKY == STATUS_TOKEN_ERROR | STATUS_RESPONSE_ERROR
+    mou.apb_write(STATUS, STATUS_TOKEN_ERROR)
+    assert mou.apb_read(STATUS)[0] & STATUS_STICKY == STATUS_RESPONSE_ERROR
+
+    # counters
+    assert mou.apb_read(ISSUED) == (2, False)
+    assert mou.apb_read(LOADS_ISSUED) == (1, False)
+    assert mou.apb_read(RESPONSES) == (1, False)
+    assert mou.apb_read(TOKEN_MESSAGES) == (2, False)
+    assert mou.apb_read(0x00C) == (0, True)
+
+    print("mou_ref self-test passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(self_test())
