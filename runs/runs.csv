@@ -1,0 +1,6 @@
+run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
+synth_depth4,synthesis,,,,,,14556,first_synthesis.rst
+synth_depth2,synthesis,,,,,,13494,first_synthesis.rst
+grid_estimate,before placement,,,,,,,grid_estimate.rst
+global_place_depth2,global placement,-193.9,-337.4,-2.1,0,,14739,first_placement.rst
+detail_place_depth2,detailed placement,40.0,0.0,-2.5,0,,14757,first_placement.rst
