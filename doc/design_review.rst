@@ -6,8 +6,9 @@ The plan was reviewed against the requirements. Each finding is a failing case
 worked by hand through the plan, and the plan was changed as the fix column
 says. Rows R1 to R10 are the findings of that review, and rows C1 to C6 are
 further failing cases found in the plan afterwards. The last column names the
-bench run or flow run that covers each case. No run had been made when the
-table was written, and the results are kept in ``runs/``.
+bench run or flow run that covers each case. The table was written before any
+run. All twelve bench runs named here now pass on the RTL of the first
+placement, and the flow results are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
