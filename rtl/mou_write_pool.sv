@@ -475,15 +475,20 @@ module mou_write_pool #(
   end
 
   // EVENTS
+  // Deliveries depend on rspN_ready, so they are registered before the count
+  // to keep that input one gate from a register.
+  logic [7:0] delivered_reg;
   logic [3:0] response_count_reg;
   logic [2:0] response_error_count_reg;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      delivered_reg <= '0;
       response_count_reg <= '0;
       response_error_count_reg <= '0;
     end else begin
-      response_count_reg <= 4'(delivered[0]) + 4'(delivered[1]) + 4'(delivered[2]) + 4'(delivered[3]) + 4'(delivered[4]) + 4'(delivered[5]) + 4'(delivered[6]) + 4'(delivered[7]);
+      delivered_reg <= delivered;
+      response_count_reg <= 4'(delivered_reg[0]) + 4'(delivered_reg[1]) + 4'(delivered_reg[2]) + 4'(delivered_reg[3]) + 4'(delivered_reg[4]) + 4'(delivered_reg[5]) + 4'(delivered_reg[6]) + 4'(delivered_reg[7]);
       response_error_count_reg <= 3'(response_error[0]) + 3'(response_error[1]) + 3'(response_error[2]) + 3'(response_error[3]);
     end
   end
