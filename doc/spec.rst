@@ -574,12 +574,15 @@ Floorplan
 Outline
 -------
 
-The first estimate is about 12,300 flops and 48,000 cells, or 7,500 um2 of
-cells after scan insertion. The twelve macros take 12 x 8.36 x 33.6 =
-3,371 um2. At 53% starting utilization (cells and macros over the core) the
-core needs 10,871 / 0.53 = 20,500 um2, which at 2:1 is a core of about 200 x
-100 um with the long edges north and south. The first synthesis replaces these
-figures.
+The plan estimated about 12,300 flops and 48,000 cells, or 7,500 um2 of
+cells after scan insertion. The first synthesis at SS gave 85,275 cells and
+14,882 flops with ``DEPTH`` 4, so ``DEPTH`` was set to 2, the allowed value
+nearest the plan. With it the netlist has 77,915 cells, 12,826 flops and
+10,124 um2 of cells. Scan flops add about 935 um2 and taps about 130 um2. The
+twelve macros take 12 x 8.36 x 33.6 = 3,371 um2. At 53% starting utilization
+the core needs about 27,700 um2. The core is 245.59 x 112.32 um and the die
+250.00 x 116.64 um, with the long edges north and south. The die is wider
+than 2:1 so that bump columns stand on both of its edges (see Power grid).
 
 Bands and slices
 ----------------
