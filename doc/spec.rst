@@ -931,10 +931,8 @@ the state count down, which exercises the same forced grant sooner.
 Results
 -------
 
-Both models are pending a run. Their results, the state counts and run
-times, any further cut-downs, and the decisions their writer had to take go
-here once they have run. Each counterexample becomes a case in the tokens or
-turnaround run.
+``make model`` ran both models with rumur 2025.02.02 on four threads. Neither
+found an error.
 
 .. list-table::
    :header-rows: 1
@@ -945,10 +943,44 @@ turnaround run.
      - Time
      - Result
    * - Token-message model
-     - pending
-     - pending
-     - pending a run
+     - 35,152,326
+     - 203 s
+     - no error
    * - Issue-pipeline model
-     - pending
-     - pending
-     - pending a run
+     - 11,919,538
+     - 94 s
+     - no error
+
+The first full issue-pipeline model ran past 25 minutes and was cut down. The
+run above has at most one new head a cycle, port 1 sending to channel 0 only,
+only channel 0's ready going low, at most one outstanding release of each
+token, and no completion or reorder slot stalls. Deadlock is checked by
+letting the array stop at any point, after which every operation must drain,
+because rumur's own liveness check was too slow.
+
+Each bound was also lowered by one to see it fail. A turnaround bound of 3
+fails and 4 passes, so the worst case is 4, one cycle going to a forced grant
+for a non-waiting head. A non-waiting head loses at most 5 cycles at two ports
+with a limit of 2, which is ports x limit + ports - 1. At full size this gives
+71 cycles, worked out by hand and not model-checked. Models with one rule
+broken each failed a check, except a model without woken flags, which two
+ports cannot tell apart.
+
+What the models had to decide:
+
+- The anti-starvation count holds when a woken head wins and no non-woken
+  head was eligible, and clears on any grant to a non-woken head. At the
+  limit the next eligible non-woken head wins, and woken heads are granted
+  meanwhile.
+- A token orders acceptance at the channel, not completion in the cache
+  bank. Same-address order relies on the channel and its bank keeping
+  acceptance order.
+- A program has one waiter for each set of a token, releases a token again
+  only after its previous set was consumed (or from the waiter itself), and
+  makes every set that a waiter needs either by an earlier release or by a
+  token message that the array owes.
+- A waiter that reaches its head in the cycle its token is set is not marked
+  woken. With seven rivals it can take 10 cycles, so the turnaround bound is
+  stated only for a waiter already at its head at E0.
+
+No counterexample came from the models, so no bench case was added for one.

@@ -352,7 +352,7 @@ class Mou:
         """Return pslverr."""
         if offset == INTERLEAVE:
             shift = value & 0x3F
-            if not INTERLEAVE_MIN <= shift <= INTERLEAVE_MAX:
+            if not INTERLEAVE_MIN <= value <= INTERLEAVE_MAX:
                 return True
             self.interleave_register = shift
             self.interleave_pending = True
@@ -360,8 +360,6 @@ class Mou:
             return False
         if offset == STATUS:
             self.sticky &= ~(value & STATUS_STICKY)
-            return False
-        if offset == ID or offset in COUNTER_OFFSETS:
             return False
         return True
 

@@ -163,6 +163,8 @@ def test_register_map():
     assert mou.apb_read(0x00C) == (0, True)
     assert mou.apb_read(0x02C) == (0, True)
     assert mou.apb_write(0x100, 1) is True
+    assert mou.apb_write(mou_ref.ID, 1) is True
+    assert mou.apb_write(mou_ref.INTERLEAVE, 0x106) is True
 
 
 def test_counters_wrap():
