@@ -1,0 +1,57 @@
+Bench, coverage and mutants on the RTL
+======================================
+
+``signoff run signoff/mou.toml --only design,bench,coverage,mutants`` ran on
+the RTL with ``INGRESS_DEPTH`` 2, last at the commit that registers the
+consumer-port deliveries before counting them.
+
+Figures
+-------
+
+=============================  ======  ===========
+figure                         value   limit
+=============================  ======  ===========
+``bench_issue_rate``           4.000   at least 3.95
+``bench_response_rate``        3.998   at least 3.95
+``bench_mixed_issue_rate``     4.000   at least 3.95
+``bench_token_turnaround_cycles``  5   at most 5
+``bench_load_latency_cycles``  5       at most 7
+=============================  ======  ===========
+
+The twelve runs take about 7 s of simulation together. Coverage passed its
+bar of 90% of lines and branches with no exclusion. Mutants passed both bars
+with 3 survivors of 50.
+
+What the bench found
+--------------------
+
+- An APB access whose setup phase fell in the two pclk cycles after
+  ``presetn`` rose never got ``apb_pready`` (``apb_reset`` run, cycle 4481).
+  The access flag was cleared by the internal reset one edge after it was
+  captured. It now clears in reset only while ``apb_psel`` is low.
+- A reorder buffer with 127 of its 128 slots in use never took a 128th load
+  (``backpressure`` run, cycle 8756), because the free flag assumed an
+  allocation at every edge. The flag now selects between the two limits with
+  the late allocation.
+
+Before the second fix the mutants left 9 survivors. The bench was then made
+to fill every completion bank and reorder ring to its limit, to check strict
+round robin on each channel, and to try all 28 same-token port pairs, which
+caught 7 of them.
+
+Survivors
+---------
+
+- ``mou_write_pool.sv`` line 168, one bit of the OR over lower pool entries
+  stuck at 0. At most one entry is picked at a time, because plain picks take
+  the lowest entry and head picks match one slot, which no two entries share.
+  The OR input is therefore always 0 unless a channel breaks the channel
+  rules. The prover gave up on it.
+- ``mou_issue.sv`` line 333, ``woken_won`` stuck at 1 in the anti-starvation
+  count. Ranks form a strict order, so a channel with any request grants
+  exactly one head. If a non-woken head waited and none won, a woken head
+  won, and the mutated term equals the original.
+- ``mou_reorder.sv`` line 81, the free flag after an allocation stuck at 0.
+  A port then issues loads at most every other cycle. No run yet measures
+  the rate of one port streaming loads alone, so this survivor stays open
+  until one does.
