@@ -778,6 +778,12 @@ Figures
      - latency
      - ``FIGURE load_latency_cycles``
 
+One port alone sustains two operations in three cycles, because its ready
+is a register and with ``DEPTH`` 2 every operation passes the queue storage
+before it reaches the head. The rate of four a cycle therefore needs at least
+two busy ports for each channel. The latency run streams independent loads
+from one port and fails below 42 issued in any 64 cycles.
+
 Only the named run prints each figure, because sign-off takes a figure from
 the workload run or else from the first run that prints it, and the random
 runs do not meet the conditions of the two bounds. Results are recorded in

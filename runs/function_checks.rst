@@ -20,7 +20,7 @@ figure                         value   limit
 
 The twelve runs take about 7 s of simulation together. Coverage passed its
 bar of 90% of lines and branches with no exclusion. Mutants passed both bars
-with 3 survivors of 50.
+with 2 survivors of 50 after the last change below.
 
 What the bench found
 --------------------
@@ -51,7 +51,15 @@ Survivors
   count. Ranks form a strict order, so a channel with any request grants
   exactly one head. If a non-woken head waited and none won, a woken head
   won, and the mutated term equals the original.
-- ``mou_reorder.sv`` line 81, the free flag after an allocation stuck at 0.
-  A port then issues loads at most every other cycle. No run yet measures
-  the rate of one port streaming loads alone, so this survivor stays open
-  until one does.
+
+A third survivor, the reorder free flag after an allocation stuck at 0 in
+``mou_reorder.sv``, halves the rate of one port streaming loads alone. The
+latency run now streams 96 independent loads from port 0 and fails below 42
+issued in any 64 cycles, which catches it (32 with the mutant). A first
+version of that check asked for 60 and failed on the design: with ``DEPTH``
+2 and a registered ready, one port alone sustains two operations in three
+cycles (42 of 64). The specification states only the rate of four a cycle
+over all ports, so it now gives the single-port rate, and this is listed as
+a weakness of the depth that was chosen for area.
+
+With that check the mutants leave 2 survivors of 50, both reasoned above.

@@ -1797,6 +1797,31 @@ module mou_tb;
     end
   endtask
 
+  task automatic latency_load_stream();
+    int stream [$];
+    int first;
+    int last;
+    int issued;
+    int fewest;
+    for (int index = 0; index < 96; index++) begin
+      stream.push_back(bench::directed_op(0, index % CHANNELS, 1'b0));
+      bench::queue_op(stream[index]);
+    end
+    wait_idle(1000);
+
+    // Fewest loads accepted in any 64 cycles of the stream, at least two in three
+    first = op_accept[stream[0]];
+    last = op_accept[stream[stream.size()-1]];
+    fewest = stream.size();
+    for (int start = first; start + 63 <= last; start++) begin
+      issued = 0;
+      foreach (stream[index]) if (op_accept[stream[index]] >= start && op_accept[stream[index]] < start + 64) issued++;
+      if (issued < fewest) fewest = issued;
+    end
+    $display("load stream on port 0: at least %0d of 64 cycles issued a load", fewest);
+    if (fewest < 42) bench::error($sformatf("port 0 issued %0d loads in 64 cycles of an independent stream", fewest));
+  endtask
+
   task automatic run_latency();
     int id;
     set_channels(100);
@@ -1813,6 +1838,7 @@ module mou_tb;
     latency_four_lanes();
     latency_busy_lane();
     latency_flooded_queue();
+    latency_load_stream();
     $display("%0d head responses measured", latency_samples);
     $display("FIGURE load_latency_cycles %0d", worst_latency);
     check_counters();

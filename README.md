@@ -14,7 +14,7 @@ The design is **not signed off**. It has been taken through global placement on 
 | responses a cycle, workload run | at least 3.95 | 4.00 (3.998) | same run |
 | token turnaround | at most 5 cycles | 5 | same run, `turnaround` |
 | load response to consumer port | at most 7 cycles | 5 | same run, `latency` |
-| mutants caught | 26 of 30, 14 of 20 | pass, 3 survivors of 50 | `signoff --only mutants`, commit 00f043e |
+| mutants caught | 26 of 30, 14 of 20 | pass, 2 survivors of 50 | `signoff --only bench,mutants`, runs/function_checks.rst |
 | RTL line and branch coverage | 90% | pass | `signoff --only coverage`, commit 00f043e |
 | core clock at SS with OCV | 1.111 ns | register paths +22.9 ps, ports -193.9 ps before repair (estimate) | global placement, runs/first_placement.rst |
 | hold at FF | no negative slack | -2.1 ps, ideal clocks, before repair | same run |
@@ -72,4 +72,5 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 - Clock tree, routing, GDS, the complete sign-off run in both modes, gate-level simulation, the scan shift simulation and the four-state reset simulation are not done yet.
 - Placed timing is before repair: the scan outputs miss their budget in functional mode until they are buffered.
 - The cell count is about 60% over the planned 48,000 (within the specification's ceiling of 96,000). The ingress depth is already at its lowest allowed value.
-- Three mutants survive. Two can change no port (reasons in runs/), and one (`mou_reorder.sv`, the free flag after an allocation) costs only back-to-back loads of one port, which no run measures yet.
+- Two mutants survive; neither can change a port (reasons in runs/function_checks.rst).
+- With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles (42 of 64 in the latency run). The aggregate rate of four a cycle is met, and the specification states the single-port rate, but a deeper queue or an ingress bypass would give one a cycle.
