@@ -10,12 +10,12 @@ The design is **not signed off**. It has been taken through global placement on 
 
 | target | specification | measured | where |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | `signoff --only bench`, commit 00f043e |
+| issues a cycle, workload run | at least 3.95 | 4.00 | `signoff --only bench`, runs/function_checks.rst |
 | responses a cycle, workload run | at least 3.95 | 4.00 (3.998) | same run |
 | token turnaround | at most 5 cycles | 5 | same run, `turnaround` |
 | load response to consumer port | at most 7 cycles | 5 | same run, `latency` |
 | mutants caught | 26 of 30, 14 of 20 | pass, 2 survivors of 50 | `signoff --only bench,mutants`, runs/function_checks.rst |
-| RTL line and branch coverage | 90% | pass | `signoff --only coverage`, commit 00f043e |
+| RTL line and branch coverage | 90% | pass | `signoff --only coverage`, runs/function_checks.rst |
 | core clock at SS with OCV | 1.111 ns | register paths +22.9 ps, ports -193.9 ps before repair (estimate) | global placement, runs/first_placement.rst |
 | hold at FF | no negative slack | -2.1 ps, ideal clocks, before repair | same run |
 | starting utilization | 53% | 53.2% | floorplan, runs/first_synthesis.rst |
