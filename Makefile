@@ -32,12 +32,16 @@ SYNTH_KEY     := $(shell (echo "$(DONT_USE)"; $(call settings,FLOORPLAN); cat $(
 FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call settings,PLACEMENT); cat flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_north.tcl flow/scan.tcl) | sha1sum | cut -c1-16)
 GLOBAL_KEY    := $(shell (echo $(FLOORPLAN_KEY); $(call settings,CLOCK TREE); cat flow/place.tcl flow/fill.tcl flow/scan.tcl) | sha1sum | cut -c1-16)
 PLACE_KEY     := $(shell echo $(GLOBAL_KEY) $(call key,flow/detail_place.tcl) | sha1sum | cut -c1-16)
+CTS_KEY       := $(shell (echo $(PLACE_KEY); $(call settings,ROUTING); cat flow/cts.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
+GRT_KEY       := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING)) | sha1sum | cut -c1-16)
+ROUTE_KEY     := $(shell (echo $(GRT_KEY); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
+FINAL_KEY     := $(shell (echo $(ROUTE_KEY); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
 
 fresh = [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
 
 .DEFAULT_GOAL := place
 
-.PHONY: function test-model synth floorplan global-place place ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
+.PHONY: function test-model synth floorplan global-place place cts grt route final gds signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
 
 # SYNTHESIS
 synth:
@@ -67,6 +71,38 @@ place: global-place
 	  rm -f $(STAMPS)/place && \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  echo $(PLACE_KEY) > $(STAMPS)/place; fi
+
+# CLOCK TREE
+# The tree is built in one session and repaired in another (cts_repair.tcl).
+cts: place
+	@if $(call fresh,cts,$(CTS_KEY)); then echo "cts: up to date"; else \
+	  rm -f $(STAMPS)/cts && \
+	  $(ORFS) do-4_1_cts && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair && \
+	  echo $(CTS_KEY) > $(STAMPS)/cts; fi
+
+# ROUTING
+grt: cts
+	@if $(call fresh,grt,$(GRT_KEY)); then echo "grt: up to date"; else \
+	  rm -f $(STAMPS)/grt && \
+	  $(ORFS) do-5_1_grt && \
+	  echo $(GRT_KEY) > $(STAMPS)/grt; fi
+
+route: grt
+	@if $(call fresh,route,$(ROUTE_KEY)); then echo "route: up to date"; else \
+	  rm -f $(STAMPS)/route && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  echo $(ROUTE_KEY) > $(STAMPS)/route; fi
+
+# FINISHING
+final: route
+	@if $(call fresh,final,$(FINAL_KEY)); then echo "final: up to date"; else \
+	  rm -f $(STAMPS)/final && \
+	  $(ORFS) do-finish && \
+	  $(ORFS) do-gds && \
+	  echo $(FINAL_KEY) > $(STAMPS)/final; fi
+
+gds: final
 
 # CHECKS
 # A constraint that matches nothing is an error in every stage's log.
@@ -98,7 +134,37 @@ function:
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-ci: function test-model ci-flow
+ci: function test-model test-own-checks reset-x ci-flow
+
+# OWN CHECKS
+# Targets that sign-off does not measure, on the final database and netlist
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v
+
+reset-x:
+	$(PYTHON) scripts/reset_x_check.py
+
+cell-report:
+	ODB_FILE=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/cell_report.tcl
+
+# Insertion delay and skew at the port registers, one corner a session
+clock-report:
+	for corner in slow fast; do \
+	  ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc CORNER_NAME=$$corner \
+	  LIB_FILES="$$($(ORFS) print-$${corner^^}_LIB_FILES | cut -d' ' -f2-)" \
+	  openroad -no_splash -threads 4 -exit scripts/clock_report.tcl || exit 1; done
+
+own-checks: scan-shift reset-x cell-report clock-report
+
+test-own-checks:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_scan_shift.py tests/test_reset_x.py tests/test_own_reports.py
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command on it, and the own checks
+signoff: final
+	status=0; signoff run signoff/mou.toml --out build/signoff/mou || status=$$?; \
+	$(MAKE) --no-print-directory own-checks && exit $$status
 
 # REPORTS
 # Timing at both corners, cell use and a global route of the placed design,

@@ -50,9 +50,22 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 
 # CLOCK TREE
+# The tree starts at the clk pin on the west edge. SLVT BUFx12 buffers keep
+# its insertion delay, and with it the OCV that the derates take from every
+# register path, low.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
 
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+# Clock nets take M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), where the
+# resistance is a third to a half of M2 and M3's.
+
+# DETAILED ROUTING
+export OR_SEED = 7
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
