@@ -33,7 +33,7 @@ FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call settings,PLACEMENT); cat flo
 GLOBAL_KEY    := $(shell (echo $(FLOORPLAN_KEY); $(call settings,CLOCK TREE); cat flow/place.tcl flow/fill.tcl flow/scan.tcl) | sha1sum | cut -c1-16)
 PLACE_KEY     := $(shell echo $(GLOBAL_KEY) $(call key,flow/detail_place.tcl) | sha1sum | cut -c1-16)
 CTS_KEY       := $(shell (echo $(PLACE_KEY); $(call settings,ROUTING); cat flow/cts.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
-GRT_KEY       := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING)) | sha1sum | cut -c1-16)
+GRT_KEY       := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING); cat flow/global_route.tcl) | sha1sum | cut -c1-16)
 ROUTE_KEY     := $(shell (echo $(GRT_KEY); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
 FINAL_KEY     := $(shell (echo $(ROUTE_KEY); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
 

@@ -307,7 +307,9 @@ The unit's ready outputs (``reqN_ready``, ``tokN_ready``, ``chN_rsp_ready``)
 are registers. They do not depend on valid, may be high with no valid, and may
 fall without a transfer. The array and the cache banks should follow the same
 rules for their own outputs, although the unit does not rely on a source
-holding its valid. Ready inputs may depend on valid.
+holding its valid. Ready inputs may depend on valid. The payload inputs of a
+port are not used while its valid is low, so they may be unknown then, and
+valid and ready inputs must be known from the first edge after reset.
 
 Channel rules
 -------------

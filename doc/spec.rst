@@ -419,6 +419,27 @@ asynchronous to each other. In the ``shift`` mode both run at 10 ns. The
 twelve macros are on the ``clk`` tree, and their 50 ps hold time needs hold
 buffering at the macro pins.
 
+Clock tree
+----------
+
+Each tree starts at its pin on the west edge. The tree builder makes an
+H-tree for the registers on the ungated clock, one for the clock gates, and a
+small tree below each gate. Every clock buffer is ``BUFx12_ASAP7_75t_SL``,
+because SLVT buffers keep the insertion delay low, and with it the share of
+the OCV derates that falls outside the common clock path. Clock wires are
+estimated at M5's resistance and routed on M4 to M7.
+
+The register files are not sinks of the tree builder, which would balance
+them on a tree of their own. Their clock pins leave ``clk`` before the tree is
+built, and each macro then gets a leaf buffer of its own beside its clock
+pins, fed from the net that drives the nearest ungated leaf buffer. A macro is
+therefore clocked at leaf level like the registers around it. A leaf of the
+clock-gate tree is never used, because gates are clocked about 200 ps ahead
+of the registers they feed.
+
+Clock gates sit ahead of their own trees, so a gate's enable has about 200 ps
+less time than a register path. The repair after the tree covers these paths.
+
 Reset synchronizers
 -------------------
 

@@ -57,7 +57,9 @@ proc put_pin {name edge layer position} {
     south { set location [list [expr {$position / double($dbu)}] [expr {[$die yMin] / double($dbu)}]] }
     west  { set location [list [expr {[$die xMin] / double($dbu)}] [expr {$position / double($dbu)}]] }
   }
-  place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width 0.24] -force_to_die_boundary
+  # A pin is one wire wide across the edge and 0.24 um deep into the die.
+  set size [expr {$edge eq "west" ? [list 0.24 $width] : [list $width 0.24]}]
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
 
 # Spreads pins evenly from low to high along an edge, alternating two layers

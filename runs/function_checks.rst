@@ -63,3 +63,22 @@ over all ports, so it now gives the single-port rate, and this is listed as
 a weakness of the depth that was chosen for area.
 
 With that check the mutants leave 2 survivors of 50, both reasoned above.
+
+Coverage and mutants at RTL freeze
+----------------------------------
+
+``make function`` on the frozen RTL (commit 45fbaf0) gave:
+
+=====================  ==============================  ===========
+item                   result                          bar
+=====================  ==============================  ===========
+lines                  100% (760 of 760)               90%
+branches               99.56% (227 of 228)             90%
+mutants, all           29 of 30 caught                 26 of 30
+mutants, control       19 of 20 caught                 14 of 20
+=====================  ==============================  ===========
+
+No coverage exclusion is used. The one branch not reached is the increment
+arm of ``advance`` in ``mou_ingress.sv`` line 66. With ``INGRESS_DEPTH`` 2 the
+storage behind the head has one entry, so the pointer always wraps to 0 and
+that arm cannot be reached. The two survivors are the two described above.

@@ -1,0 +1,58 @@
+Routing
+=======
+
+``make grt`` and ``make route`` take the clocked database through global
+routing with repair, detailed routing, antenna repair and fill cells. Signal
+nets use M2 to M7 and clock nets M4 to M7. Timing figures are at the slow
+corner for setup and the fast corner for hold, with global-route parasitics,
+and those through the register files are estimates.
+
+West pins without access
+------------------------
+
+The first global route stopped in the router's pin access::
+
+   [ERROR DRT-0074] No access point for PIN/apb_paddr[10].
+   ...
+   Error: global_route.tcl, 121 DRT-0074
+
+All 153 failures were west-edge pins (APB, clocks, resets and scan). The pin
+script gave every pin a shape one wire wide along the edge and 0.24 um deep,
+which is right for the vertical layers of the north and south edges but
+turned the west pins on M4 and M6 on their side, so no horizontal track
+reached them. ``flow/pins.tcl`` now sizes a west pin 0.24 um into the die and
+one wire wide along the edge. The design was placed and clocked again from
+the floorplan, and pin access on the new floorplan reported no failure.
+
+Overflow at the platform's layer adjustment
+-------------------------------------------
+
+The next global route, with the platform's 25% layer adjustment, did not
+converge in its 30 extra iterations (20 minutes)::
+
+   M4              687755        303106           44.07%     1 /  0 /  5
+   M6              504474        195138           38.68%     1 /  0 /  2
+   Total          3905288       1837339           47.05%     2 /  0 /  7
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The seven overflowed edges all lay around (186, 47) um in the centre band,
+where cell density is about 52% in a 10 um window against peaks of 88% in the
+north band, and no layer was above 62% use. The clock nets, now held to M4
+and above, add their demand on M4 there. ``flow/global_route.tcl`` sets the
+adjustment to 20%, and the global route then converged::
+
+   M2              679855        340968           50.15%     0 /  0 /  0
+   M3              911415        520063           57.06%     0 /  0 /  0
+   M4              693635        271446           39.13%     0 /  0 /  0
+   M5              698525        288084           41.24%     0 /  0 /  0
+   M6              576319        209134           36.29%     0 /  0 /  0
+   M7              555664        139600           25.12%     0 /  0 /  0
+   Total          4115413       1769295           42.99%     0 /  0 /  0
+
+Repair at global route
+----------------------
+
+With global-route parasitics, 74 endpoints missed setup, worst -43.5 ps at a
+reorder macro's write data, and repair met them (+1.0 ps). Hold repair then
+started from 566 endpoints inside the 20 ps margin, worst -15.7 ps.
