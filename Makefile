@@ -17,11 +17,19 @@ VERILOG_FILES ?= $(abspath $(shell $(PYTHON) -c 'import json; print(" ".join(jso
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Threads of every flow step. Results repeat exactly only at the same count.
+THREADS ?= 8
+# A first pass may stop detailed routing early to reach GDS and sign-off with
+# the router's markers still open. DRT_ITERATIONS=1 ends it after the first
+# repair iteration that follows the initial route.
+DRT_ITERATIONS ?=
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	VERILOG_FILES="$(VERILOG_FILES)" \
 	WORK_HOME=$(WORK) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(WORK)/objects \
-	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=8
+	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) \
+	$(if $(DRT_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS))
 
 # Each stage reruns only when the content of its inputs changes. Its key is a
 # hash of those files and of the key of the stage before it.
@@ -34,14 +42,14 @@ GLOBAL_KEY    := $(shell (echo $(FLOORPLAN_KEY); $(call settings,CLOCK TREE); ca
 PLACE_KEY     := $(shell echo $(GLOBAL_KEY) $(call key,flow/detail_place.tcl) | sha1sum | cut -c1-16)
 CTS_KEY       := $(shell (echo $(PLACE_KEY); $(call settings,ROUTING); cat flow/cts.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 GRT_KEY       := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING); cat flow/global_route.tcl) | sha1sum | cut -c1-16)
-ROUTE_KEY     := $(shell (echo $(GRT_KEY); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
+ROUTE_KEY     := $(shell (echo $(GRT_KEY) $(THREADS) $(DRT_ITERATIONS); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
 FINAL_KEY     := $(shell (echo $(ROUTE_KEY); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
 
 fresh = [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
 
 .DEFAULT_GOAL := place
 
-.PHONY: function test-model synth floorplan global-place place cts grt route final gds signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
+.PHONY: function test-model synth floorplan global-place place cts grt route final gds views signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
 
 # SYNTHESIS
 synth:
@@ -103,6 +111,18 @@ final: route
 	  echo $(FINAL_KEY) > $(STAMPS)/final; fi
 
 gds: final
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner.
+# Each model is written in a session of its own, because with both corners
+# loaded the fast model takes the slow clock-to-output delays.
+VIEWS := build/views
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/mou_$$corner.lib $(VIEWS)/; done
+	cp $(RESULTS)/mou.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
 
 # CHECKS
 # A constraint that matches nothing is an error in every stage's log.

@@ -56,3 +56,32 @@ Repair at global route
 With global-route parasitics, 74 endpoints missed setup, worst -43.5 ps at a
 reorder macro's write data, and repair met them (+1.0 ps). Hold repair then
 started from 566 endpoints inside the 20 ps margin, worst -15.7 ps.
+
+Detailed routing
+----------------
+
+The detailed route of the global-routed database at 8 threads took 48
+minutes for its initial route, which ended with 57,347 markers::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    855      0    472      0
+   EOL                  0   3201      0   1063      0    629      0     78
+   Metal Spacing      506   1563      0   3477      0   1180      0    347
+   Recheck             18   5598      0   4172      0   1475      0    346
+   Short                0   5671    257   2046     40   1126     64    372
+   eolKeepOut           0  15762      0   3461      0   2685      0    358
+
+Its first repair iteration had reached 40% after 25 minutes, with 45,601
+markers left, and was stopped, because at that pace the route would not
+finish in time for a sign-off run. The route was started again at 12 threads
+with ``DRT_ITERATIONS=1``, which ends it after that first repair iteration,
+so that the first full pass reaches GDS and a complete sign-off run with the
+remaining markers listed. The initial route took 35 minutes at 12 threads and
+gave the same 57,347 markers.
+
+Most markers are on M2 and M3. Cell density in 10 um windows reaches 80 to
+88% in the north band beside the reorder macros and in the south band beside
+the completion banks, against about 56% over the free core, so pin access
+there is the first suspect. Where the markers lie has not been mapped yet.
+
+.. image:: img/global_route.png

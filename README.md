@@ -2,31 +2,34 @@
 
 The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the south edge of each compute-array quadrant. It takes loads and stores from eight array request ports, holds each operation until the ordering token it waits for is present, issues it to one of four address-interleaved cache-bank channels, and returns load results in order on eight consumer ports. The quadrant's 576-bit DMA fill bus crosses the block with two register stages. The block is built flat in ASAP7 for a 900 MHz core clock and a 100 MHz APB clock, with twelve `fakeregfile_128x64` macros.
 
-![Global placement](runs/img/global_place.png)
+![Placed and clocked layout](runs/img/global_route.png)
 
-The design is **not signed off**. It has been taken through global placement on its designed floorplan. Clock tree, routing, GDS and a complete sign-off run are the next work (see Open items).
+The design is **not signed off**. The first full pass reached a routed GDS, but its detailed route was stopped after the router's first repair iteration, so the layout still carries the router's markers, and the first complete sign-off run lists every miss in `signoff/pending` (runs/first_signoff.rst). The RTL is frozen at commit 45fbaf0 (runs/function_checks.rst).
 
 ## Targets and results
 
-| target | specification | measured | where |
+| target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | `signoff --only bench`, runs/function_checks.rst |
+| issues a cycle, workload run | at least 3.95 | 4.00 | `make function`, runs/function_checks.rst |
 | responses a cycle, workload run | at least 3.95 | 4.00 (3.998) | same run |
 | token turnaround | at most 5 cycles | 5 | same run, `turnaround` |
 | load response to consumer port | at most 7 cycles | 5 | same run, `latency` |
-| mutants caught | 26 of 30, 14 of 20 | pass, 2 survivors of 50 | `signoff --only bench,mutants`, runs/function_checks.rst |
-| RTL line and branch coverage | 90% | pass | `signoff --only coverage`, runs/function_checks.rst |
-| core clock at SS with OCV | 1.111 ns | register paths +22.9 ps, ports -193.9 ps before repair (estimate) | global placement, runs/first_placement.rst |
-| hold at FF | no negative slack | -2.1 ps, ideal clocks, before repair | same run |
-| starting utilization | 53% | 53.2% | floorplan, runs/first_synthesis.rst |
-| outline | about 2:1, long edges north and south | die 250.00 x 116.64 um (2.14:1) | flow/config.mk |
-| placed cells | about 48,000 planned | 78,809 after scan and taps | same run |
-| SLVT share | at most 32% | 16.6% at synthesis | runs/first_synthesis.rst |
-| global route overflow | none | 0 | runs/first_placement.rst |
+| RTL line and branch coverage | 90% each | 100% lines, 99.56% branches | same run |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
+| core clock at SS with 5% OCV | 1.111 ns | +1.0 ps setup after repair (global-route parasitics, estimate) | `make grt`, runs/routing.rst |
+| hold at FF | no negative slack | every endpoint at or above its 20 ps margin (same parasitics) | same run |
+| SLVT share | at most 32% | 9.20% | `make cell-report` on the global-routed database |
+| starting utilization | 53% | 53.28% | cell report on the floorplan |
+| outline | about 2:1, long edges north and south | die 250.00 x 116.64 um (2.14:1), core 245.59 x 112.32 um | flow/config.mk |
+| placed cells | about 48,000 planned | 95,082 and 4,457 taps, 60.44% utilization after repair | cell report on the global-routed database |
+| global route overflow | none | 0 | runs/routing.rst |
+| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, clock nets M4 to M7 | flow/config.mk |
 | static IR drop at peak | at most 2.4% of VDD | 1.75% VDD, 1.71% VSS rails, 2.37% at macro pins (resistive estimate) | runs/grid_estimate.rst |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routing, power on M8 and M9 | flow/config.mk |
+| scan chains | every register but synchronizer first stages | 33 chains, 12,829 flops shift correctly (clocked database) | `scripts/scan_shift.py` |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x` |
+| router markers, DRC, LVS, extracted timing, power, IR | sign-off | not measured: no final database yet | signoff/pending |
 
-Figures that pass through the register file rest on its typical-only Liberty view and are estimates. The IR figure is a resistive estimate made before placement, not a sign-off measurement. The block is one flat level, so flat timing across a hierarchy does not apply.
+Figures that pass through the register file rest on its typical-only Liberty view and are estimates. The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -34,18 +37,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan check `scripts/check_floorplan.py` with its test on a bad input, and the reference model's tests.
+It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`, the own checks' tests on bad inputs and the four-state reset simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan check `scripts/check_floorplan.py` with its test on a bad input, and the reference model's tests.
 
-Other targets:
+`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages; each reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns only when the content of its inputs changes |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner |
+| `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
 | `make place-report` | timing at both corners, global route and a picture of the placed design |
 | `make grid-estimate` | resistive estimate of the supply grid |
 | `make model` | the two Murphi models (needs the rumur package; not run in CI) |
 
-Build results go to `build/`, which is not committed.
+`THREADS` (default 8) sets the threads of every flow step, and results repeat exactly only at the same count. `DRT_ITERATIONS=1` stops detailed routing after the first repair iteration that follows the initial route, as in the first full pass. Build results go to `build/`, which is not committed.
 
 ## Tools
 
@@ -57,20 +62,21 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `mou` |
 | `sim/` | simulation model of the register file macro |
-| `tb/` | self-checking top-level testbench (12 runs) |
+| `tb/` | self-checking top-level testbench (12 runs) and the four-state reset testbench |
 | `model/` | Python reference model and the Murphi models of the token protocol and the issue pipeline |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC |
-| `flow/` | flow settings and the floorplan, pin, grid, scan and placement scripts |
-| `scripts/` | flow checks, floorplan check, grid estimate, layout picture |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | flow settings and the floorplan, pin, grid, scan, placement, clock tree, routing and finishing scripts |
+| `scripts/` | flow checks, floorplan check, own checks, grid estimate, bump feed points, layout picture |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records |
 | `tests/` | own tests and their inputs |
 
 ## Open items
 
-- Clock tree, routing, GDS, the complete sign-off run in both modes, gate-level simulation, the scan shift simulation and the four-state reset simulation are not done yet.
-- Placed timing is before repair: the scan outputs miss their budget in functional mode until they are buffered.
-- The cell count is about 60% over the planned 48,000 (within the specification's ceiling of 96,000). The ingress depth is already at its lowest allowed value.
+- Detailed routing is the bottleneck. At 8 threads the initial route took 48 minutes and left 57,347 markers, most of them on M2 (end-of-line keep-out, shorts and spacing), and the first repair iteration would have taken about an hour. The north band between the reorder macros reaches 80 to 88% cell density in 10 um windows, against about 56% on average.
+- The cell count is about twice the planned 48,000 (95,082 placed cells after repair, within the specification's ceiling of 96,000). The ingress depth is already at its lowest allowed value.
 - Two mutants survive; neither can change a port (reasons in runs/function_checks.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles (42 of 64 in the latency run). The aggregate rate of four a cycle is met, and the specification states the single-port rate, but a deeper queue or an ingress bypass would give one a cycle.
+- The clock report holds insertion and skew at the port registers as a record only, because sign-off's clocks check judges them.
+- `make views` is written but has not run, because no final database exists yet.
