@@ -47,6 +47,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after global placement, so the RTL ties the chain outputs low"
 
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["ch0_req_tag[7]", "ch0_req_tag[8]", "ch0_req_tag[9]", "ch1_req_tag[7]", "ch1_req_tag[8]", "ch1_req_tag[9]", "ch2_req_tag[7]", "ch2_req_tag[8]", "ch2_req_tag[9]", "ch3_req_tag[7]", "ch3_req_tag[8]", "ch3_req_tag[9]"]
+reason = "the upper three tag bits are driven 0 and must come back 0, so a response with them set is dropped and recorded"
+
 # CROSSINGS
 # Every crossing sits in u_apb, apart from the two reset pins. The handshake is
 # four-phase on levels, and each word is loaded only on a synchronized level.
