@@ -67,7 +67,9 @@ With that check the mutants leave 2 survivors of 50, both reasoned above.
 Coverage and mutants at RTL freeze
 ----------------------------------
 
-``make function`` on the frozen RTL (commit 45fbaf0) gave:
+The RTL is frozen at commit 45fbaf0, the last change to ``rtl/``. From there an
+RTL change needs a reason from a report, a review or a failing test. ``make
+function`` on the frozen RTL gave:
 
 =====================  ==============================  ===========
 item                   result                          bar

@@ -79,9 +79,27 @@ so that the first full pass reaches GDS and a complete sign-off run with the
 remaining markers listed. The initial route took 35 minutes at 12 threads and
 gave the same 57,347 markers.
 
-Most markers are on M2 and M3. Cell density in 10 um windows reaches 80 to
-88% in the north band beside the reorder macros and in the south band beside
-the completion banks, against about 56% over the free core, so pin access
-there is the first suspect. Where the markers lie has not been mapped yet.
+The first repair iteration took 58 minutes at 12 threads (105 minutes for
+the whole step) and left 15,733 markers::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    406      0    198      0
+   EOL                  0    934      0    382      0    265      0     42
+   Metal Spacing      370    405      0   1855      0    385      0     59
+   Recheck             12    363      0    343      0     58      0      1
+   Short                0   1067     53    749      5    438      5     45
+   eolKeepOut           0   4419      0   1220      0   1368      0    192
+
+The markers of the router's report, counted in windows 25 um wide and 10 um
+tall, gather in the centre band just below the north macro row. The worst
+windows are at x 175 to 200 um and y 70 to 80 um (1,329 markers), x 150 to
+175 um at the same height (644), and x 175 to 200 um, y 60 to 70 um (841).
+The west end of the centre band (x 0 to 50 um, y 40 to 60 um), where the APB
+registers and counters meet the west pins, has another 300 to 600 a window.
+Rows of 10 um at y 0 to 30 um and 90 to 116 um have under 300 a window. Cell
+density is highest in the north band between the reorder macros (80 to 88%
+in 10 um windows, against about 56% over the free core), but that is not
+where most markers are. The global route's one overflowed spot at (186, 47)
+um lay in the same east part of the centre band.
 
 .. image:: img/global_route.png

@@ -9,3 +9,6 @@ cts_leaf_buffers,clock tree,0.5,0.0,0.6,,,,clock_tree.rst
 cts_final,clock tree,-6.2,,9.8,,,,clock_tree.rst
 grt_adjust25,global route (failed),,,,7,,,routing.rst
 grt_adjust20,global route,1.0,0.0,,0,,,routing.rst
+route_full_8threads,detailed route (stopped),,,,0,45601,,routing.rst
+route_first_pass,detailed route (1 repair iteration),,,,0,15733,,routing.rst
+signoff_first_pass,sign-off (routed GDS),-27.3,-147.7,-5.3,0,14538,16544,first_signoff.rst
