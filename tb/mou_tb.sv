@@ -19,6 +19,7 @@ module mou_tb;
   localparam int TURNAROUND_LIMIT = 5;
   localparam int LATENCY_LIMIT = 7;
   localparam int STALL_LIMIT = 3;          // longest gap between results of a stream with the consumer ready
+  localparam int TURN_LIMIT = 8;           // longest wait of a lane whose share takes turns with another for one queue
   localparam int LANE_WINDOW = 8;          // cycles over which a lane counts as slowed by its own results
   localparam real RATE_LIMIT = 3.95;
   localparam int STATUS_PENDING = 0;
@@ -1818,18 +1819,21 @@ module mou_tb;
     end
   endtask
 
-  // Completion bank 2 is full, so the plain load at the head of port 0 cannot issue. One slot is
-  // freed just ahead of a run of eight woken heads on channel 2, which pass that load one a cycle
-  // and bring the anti-starvation count to 8, the last of them a load on port 7 that takes the
-  // slot. Waiter W behind it on port 7 is woken, its predecessor P is accepted on channel 0 at
-  // E0, and a second freed slot makes the load eligible again at E2, where it takes the forced
-  // grant. Late waiters on ports 1 and 2 (or 1 to 6) get their tokens one or two cycles after
-  // W and come before port 7 in the woken round robin. The edge at which a freed slot can
-  // first be granted is not fixed by the unit's ports, so each case is run with the
-  // responses from two to four cycles ahead of the select edge that needs the slot.
-  task automatic forced_grant_round(input int free_lead, input bit all_late);
+  // The completion bank of the channel under test is full, so the plain load at the head of
+  // port 0 cannot issue. One slot is freed just ahead of a run of eight woken heads on that
+  // channel, which pass that load one a cycle and bring the anti-starvation count to 8, the last
+  // of them a load on port 7 that takes the slot. Waiter W behind it on port 7 is woken, its
+  // predecessor P is accepted on the first other channel at E0, and a second freed slot makes
+  // the load eligible again at E2, where it takes the forced grant. Late waiters on ports 1 and
+  // 2 (or 1 to 6) get their tokens one or two cycles after W and come before port 7 in the
+  // woken round robin. The edge at which a freed slot can first be granted is not fixed by the
+  // unit's ports, so each case is run with the responses from two to four cycles ahead of the
+  // select edge that needs the slot.
+  task automatic forced_grant_round(input int target, input int free_lead, input bit all_late);
     int grant_ports [8] = '{1, 2, 1, 3, 4, 5, 6, 7};
-    int late_channel [7] = '{0, 1, 3, 0, 1, 3, 0};
+    int late_side [7] = '{0, 1, 2, 0, 1, 2, 0};
+    int others [3];
+    int late_channel [7];
     int late_count;
     int woken [8];
     int wake_token [8];
@@ -1846,26 +1850,28 @@ module mou_tb;
     bit qualified;
     string note;
     late_count = all_late ? 6 : 2;
-    for (int channel = 0; channel < CHANNELS; channel++) channel_ready_percent[channel] = channel == 2 ? 100 : 0;
+    for (int index = 0; index < 3; index++) others[index] = index < target ? index : index + 1;
+    foreach (late_channel[port]) late_channel[port] = others[late_side[port]];
+    for (int channel = 0; channel < CHANNELS; channel++) channel_ready_percent[channel] = channel == target ? 100 : 0;
 
     token = bench::allocate_token();
-    producer = bench::directed_op(7, 0, 1'b1);
+    producer = bench::directed_op(7, others[0], 1'b1);
     bench::set_release(producer, token);
-    waiter = bench::directed_op(7, 2, 1'b1);
+    waiter = bench::directed_op(7, target, 1'b1);
     bench::set_wait(waiter, token, 1'b1);
     for (int index = 0; index < 8; index++) begin
       wake_token[index] = bench::allocate_token();
-      woken[index] = bench::directed_op(grant_ports[index], 2, index == 7 ? 1'b0 : 1'b1);
+      woken[index] = bench::directed_op(grant_ports[index], target, index == 7 ? 1'b0 : 1'b1);
       bench::set_wait(woken[index], wake_token[index], 1'b1);
     end
     for (int port = 1; port <= late_count; port++) begin
       late_token[port] = bench::allocate_token();
       late_producer[port] = bench::directed_op(port, late_channel[port], 1'b1);
       bench::set_release(late_producer[port], late_token[port]);
-      late[port] = bench::directed_op(port, 2, 1'b1);
+      late[port] = bench::directed_op(port, target, 1'b1);
       bench::set_wait(late[port], late_token[port], 1'b1);
     end
-    plain = bench::directed_op(0, 2, 1'b0);
+    plain = bench::directed_op(0, target, 1'b0);
 
     // Producers that share a channel are queued in waves, so that they reach its buffer in the
     // order of their acceptance.
@@ -1888,7 +1894,8 @@ module mou_tb;
     end
     bench::queue_op(plain);
     cycles(20);
-    if (op_seen[plain] >= 0) bench::error("the plain load on port 0 issued while completion bank 2 was full");
+    if (op_seen[plain] >= 0)
+      bench::error($sformatf("the plain load on port 0 issued while completion bank %0d was full", target));
 
     // Messages wake the eight heads at consecutive select edges from first_select on.
     base = cycle + 5;
@@ -1899,18 +1906,15 @@ module mou_tb;
       if (step == base)
         for (int index = 0; index < 8; index++) send_message(0, wake_token[index]);
       if (step == first_select - free_lead - 2 || step == accept_edge + 2 - free_lead - 2)
-        response_order[2].push_back(held_loads.pop_front());
-      if (step == accept_edge - 2) channel_pulse[0] = 1'b1;
+        response_order[target].push_back(held_loads.pop_front());
+      if (step == accept_edge - 2) channel_pulse[others[0]] = 1'b1;
       if (step == accept_edge - 1) begin
-        channel_pulse[1] = 1'b1;
-        channel_pulse[3] = 1'b1;
-        if (all_late) channel_pulse[0] = 1'b1;
+        channel_pulse[others[1]] = 1'b1;
+        channel_pulse[others[2]] = 1'b1;
+        if (all_late) channel_pulse[others[0]] = 1'b1;
       end
-      if (step == accept_edge && all_late) begin
-        channel_pulse[0] = 1'b1;
-        channel_pulse[1] = 1'b1;
-        channel_pulse[3] = 1'b1;
-      end
+      if (step == accept_edge && all_late)
+        foreach (others[index]) channel_pulse[others[index]] = 1'b1;
     end
     wait_until_seen(waiter, 300);
     wait_until_seen(plain, 300);
@@ -1923,24 +1927,123 @@ module mou_tb;
     note = qualified ? "" : ", W not at its head at E0 and not counted";
     if (op_seen[plain] - 1 < accept_edge) note = {", plain load sent before E0", note};
     else note = {$sformatf(", plain load sent %0d cycles after E0", op_seen[plain] - 1 - accept_edge), note};
-    $display("forced grant, slots freed %0d cycles ahead, late waiters on ports 1 to %0d: W sent %0d cycles after E0%s", free_lead,
-             late_count, op_seen[waiter] - 1 - accept_edge, note);
+    $display("forced grant on ch%0d, slots freed %0d cycles ahead, late waiters on ports 1 to %0d: W sent %0d cycles after E0%s",
+             target, free_lead, late_count, op_seen[waiter] - 1 - accept_edge, note);
     if (qualified) bench::record_turnaround(waiter, producer, "woken waiter behind a forced grant");
+
+    // A plain load sent at E3 took the forced grant at W's first select, which delays W by
+    // exactly one cycle whatever the late waiters do.
+    if (qualified && op_seen[plain] - 1 == accept_edge + 3 && op_seen[waiter] - 1 != accept_edge + 4)
+      bench::error($sformatf("ch%0d: %s sent %0d cycles after E0 behind a forced grant at E2, expected 4", target,
+                             bench::op_text(waiter), op_seen[waiter] - 1 - accept_edge));
     held_loads.push_back(woken[7]);
     held_loads.push_back(plain);
   endtask
 
-  task automatic turnaround_forced_grant();
-    channel_scripted[2] = 1'b1;
+  // The same run of eight woken heads, with W a load on port 2 that waits on P. The forced grant
+  // at E2 takes the last free slot, so W stays first in its class but cannot issue. Woken stores
+  // on port 1 and on a port after W, whose tokens arrive by message one edge after W's, must then
+  // be granted in round robin order from W, the later port first.
+  task automatic forced_grant_order(input int target, input int free_lead, input int later_port, inout int checked);
+    int grant_ports [8] = '{1, 2, 1, 3, 4, 5, 6, 7};
+    int late_ports [2];
+    int others [3];
+    int woken [8];
+    int wake_token [8];
+    int late [2];
+    int late_token [2];
+    int producer;
+    int waiter;
+    int plain;
+    int token;
+    int base;
+    int first_select;
+    int accept_edge;
+    late_ports = '{later_port, 1};
+    for (int index = 0; index < 3; index++) others[index] = index < target ? index : index + 1;
+    for (int channel = 0; channel < CHANNELS; channel++) channel_ready_percent[channel] = channel == target ? 100 : 0;
+
+    token = bench::allocate_token();
+    producer = bench::directed_op(7, others[0], 1'b1);
+    bench::set_release(producer, token);
+    waiter = bench::directed_op(2, target, 1'b0);
+    bench::set_wait(waiter, token, 1'b1);
+    for (int index = 0; index < 8; index++) begin
+      wake_token[index] = bench::allocate_token();
+      woken[index] = bench::directed_op(grant_ports[index], target, index == 7 ? 1'b0 : 1'b1);
+      bench::set_wait(woken[index], wake_token[index], 1'b1);
+    end
+    for (int index = 0; index < 2; index++) begin
+      late_token[index] = bench::allocate_token();
+      late[index] = bench::directed_op(late_ports[index], target, 1'b1);
+      bench::set_wait(late[index], late_token[index], 1'b1);
+    end
+    plain = bench::directed_op(0, target, 1'b0);
+
+    bench::queue_op(producer);
+    for (int index = 0; index < 8; index++) begin
+      bench::queue_op(woken[index]);
+      if (grant_ports[index] == 2) bench::queue_op(waiter);
+    end
+    foreach (late[index]) bench::queue_op(late[index]);
+    bench::queue_op(plain);
+    cycles(20);
+
+    base = cycle + 5;
+    first_select = base + 4;
+    accept_edge = first_select + 8;
+    for (int step = base - 3; step <= base + 12; step++) begin
+      wait_for_cycle(step);
+      if (step == base)
+        for (int index = 0; index < 8; index++) send_message(0, wake_token[index]);
+      if (step == first_select - free_lead - 2 || step == accept_edge + 2 - free_lead - 2)
+        response_order[target].push_back(held_loads.pop_front());
+      if (step == accept_edge - 2) channel_pulse[others[0]] = 1'b1;
+      if (step == accept_edge - 1) begin
+        send_message(0, late_token[0]);
+        send_message(1, late_token[1]);
+      end
+    end
+    foreach (late[index]) wait_until_seen(late[index], 300);
+    wait_until_seen(plain, 300);
+    response_order[target].push_back(held_loads.pop_front());
+    wait_until_seen(waiter, 300);
+
+    if (op_accept[producer] != accept_edge || tok_accept_cycle[0] != accept_edge + 1 || tok_accept_cycle[1] != accept_edge + 1)
+      bench::error($sformatf("forced grant order case: producer accepted at cycle %0d and the late messages at cycles %0d and %0d, planned %0d and %0d",
+                             op_accept[producer], tok_accept_cycle[0], tok_accept_cycle[1], accept_edge, accept_edge + 1));
+
+    // Only a forced grant at E2 leaves W first with no slot.
+    if (op_seen[plain] - 1 == accept_edge + 3 && op_seen[waiter] > op_seen[late[1]]) begin
+      checked++;
+      if (op_accept[late[0]] > op_accept[late[1]])
+        bench::error($sformatf("ch%0d granted the woken store on port 1 before the one on port %0d, after a forced grant that left W on port 2 first",
+                               target, later_port));
+    end
+    held_loads.push_back(woken[7]);
+    held_loads.push_back(plain);
+    held_loads.push_back(waiter);
+  endtask
+
+  task automatic turnaround_forced_grant(input int target);
+    int checked;
+    channel_scripted[target] = 1'b1;
     held_loads.delete();
     for (int index = 0; index < SLOTS; index++) begin
-      held_loads.push_back(bench::directed_op(1 + index % 6, 2, 1'b0));
+      held_loads.push_back(bench::directed_op(1 + index % 6, target, 1'b0));
       bench::queue_op(held_loads[index]);
     end
     foreach (held_loads[index]) wait_until_accepted(held_loads[index], 600);
     for (int all_late = 0; all_late < 2; all_late++)
-      for (int free_lead = 2; free_lead <= 4; free_lead++) forced_grant_round(free_lead, all_late);
-    channel_scripted[2] = 1'b0;
+      for (int free_lead = 2; free_lead <= 4; free_lead++) forced_grant_round(target, free_lead, all_late);
+    for (int later_port = 3; later_port < PORTS; later_port++) begin
+      checked = 0;
+      for (int free_lead = 2; free_lead <= 4; free_lead++) forced_grant_order(target, free_lead, later_port, checked);
+      if (checked == 0)
+        bench::error($sformatf("ch%0d: no forced grant at E2 left W on port 2 without a slot, with a woken store on port %0d", target,
+                               later_port));
+    end
+    channel_scripted[target] = 1'b0;
     held_loads.delete();
     set_channels(100);
     wait_idle(3000);
@@ -2002,7 +2105,7 @@ module mou_tb;
     turnaround_against_streams();
     turnaround_chain();
     turnaround_round_robin();
-    turnaround_forced_grant();
+    for (int channel = 0; channel < CHANNELS; channel++) turnaround_forced_grant(channel);
     turnaround_head_with_token();
     $display("worst turnaround: %s", worst_case);
     $display("FIGURE token_turnaround_cycles %0d", worst_turnaround);
@@ -2219,6 +2322,206 @@ module mou_tb;
       bench::error($sformatf("rsp0 stalled for %0d cycles between results of a stream that lane 0 returned one a cycle", gap));
   endtask
 
+  // A later result of queue 0 waits in the share of one lane while the head result arrives on
+  // another lane, and the next head arrives on the same lane two cycles later. The waiting entry
+  // is offered each time, loses to both heads and must be kept for a later offer. Its distance
+  // from the head is a power of two from 2 to 64, and the head slot has that bit clear, so the
+  // entry's slot differs from the head in that bit alone.
+  task automatic latency_pool_offer(input int share, input int bit_index);
+    int distance;
+    int others [3];
+    int pad;
+    int head;
+    int next;
+    int entry;
+    int first;
+    int second;
+    int fillers [$];
+    int base;
+    distance = 1 << bit_index;
+    for (int index = 0, lane = 0; lane < CHANNELS; lane++) if (lane != share) others[index++] = lane;
+    pad = 0;
+    while (((loads_taken[0] + pad) % SLOTS) & distance) pad++;
+    for (int index = 0; index < pad; index++) bench::queue_op(bench::directed_op(0, bench::random_below(CHANNELS), 1'b0));
+    wait_idle(1000);
+
+    for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b1;
+    head = bench::directed_op(0, others[2], 1'b0);
+    next = bench::directed_op(0, share, 1'b0);
+    bench::queue_op(head);
+    bench::queue_op(next);
+    for (int index = 2; index < distance; index++) begin
+      fillers.push_back(bench::directed_op(0, fillers.size() % CHANNELS, 1'b0));
+      bench::queue_op(fillers[fillers.size()-1]);
+    end
+    entry = bench::directed_op(0, share, 1'b0);
+    first = bench::directed_op(0, others[0], 1'b0);
+    second = bench::directed_op(0, others[1], 1'b0);
+    bench::queue_op(entry);
+    bench::queue_op(first);
+    bench::queue_op(second);
+    wait_until_accepted(second, 600);
+    cycles(4);
+
+    // A response put in order at cycle n is accepted at edge n + 2. The first two meet at E3, so
+    // one of them waits in the pool and is offered at the entry's E3, which puts the entry in its
+    // share. The head then arrives two cycles after the entry and the next head two more.
+    base = cycle + 2;
+    for (int step = base; step <= base + 6; step++) begin
+      wait_for_cycle(step);
+      if (step == base) begin
+        response_order[others[0]].push_back(first);
+        response_order[others[1]].push_back(second);
+      end
+      if (step == base + 2) response_order[share].push_back(entry);
+      if (step == base + 4) response_order[others[2]].push_back(head);
+      if (step == base + 6) response_order[share].push_back(next);
+    end
+    cycles(10);
+    foreach (fillers[index]) response_order[index % CHANNELS].push_back(fillers[index]);
+    for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b0;
+
+    if (op_response[entry] != base + 4 || op_response[head] != base + 6 || op_response[next] != base + 8)
+      bench::error($sformatf("pool offer case: responses taken at cycles %0d, %0d and %0d, planned %0d, %0d and %0d",
+                             op_response[entry], op_response[head], op_response[next], base + 4, base + 6, base + 8));
+    while (op_delivered[entry] < 0 && cycle < base + 300 && !stop_requested) cycles(1);
+    if (op_delivered[entry] < 0)
+      bench::error($sformatf("%s waited in the share of lane %0d, %0d slots after the head, and never reached rsp0",
+                             bench::op_text(entry), share, distance));
+    wait_idle(1000);
+  endtask
+
+  // One lane returns eight later loads of a queue while the lane numbered one below it returns
+  // 32 more. That lane's share comes first for the queue in three cycles of four, so most of
+  // the eight wait in the share of the first lane. The oldest load is let through one or two
+  // cycles after the last of the eight is taken, and each waiting entry becomes the queue's head
+  // as the drain reaches it. It is picked in that cycle, written in the next and read in the one
+  // after, so the results leave the port with no gap over STALL_LIMIT.
+  task automatic latency_pool_heads(input int share, input int port, input int lag, output int worst);
+    int ahead;
+    int oldest;
+    int own [$];
+    int other [$];
+    int loads [$];
+    int pending;
+    int gap;
+    int where;
+    ahead = (share + CHANNELS - 1) % CHANNELS;
+    for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b1;
+    oldest = bench::directed_op(port, (share + 1) % CHANNELS, 1'b0);
+    op_withheld[oldest] = 1'b1;
+    loads.push_back(oldest);
+    for (int index = 0; index < 8; index++) begin
+      own.push_back(bench::directed_op(port, share, 1'b0));
+      loads.push_back(own[index]);
+    end
+    for (int index = 0; index < 32; index++) begin
+      other.push_back(bench::directed_op(port, ahead, 1'b0));
+      loads.push_back(other[index]);
+    end
+    foreach (loads[index]) bench::queue_op(loads[index]);
+    foreach (loads[index]) wait_until_accepted(loads[index], 600);
+
+    foreach (own[index]) response_order[share].push_back(own[index]);
+    foreach (other[index]) response_order[ahead].push_back(other[index]);
+    release_holds();
+    do begin
+      cycles(1);
+      pending = 0;
+      foreach (own[index]) if (op_response[own[index]] < 0) pending++;
+    end while (pending > 0 && !stop_requested);
+    cycles(lag);
+    op_withheld[oldest] = 1'b0;
+    wait_idle(2000);
+
+    worst = 0;
+    where = 0;
+    for (int index = 1; index < loads.size(); index++) begin
+      gap = op_delivered[loads[index]] - op_delivered[loads[index-1]];
+      if (gap > worst) begin
+        worst = gap;
+        where = index;
+      end
+    end
+    if (worst > STALL_LIMIT)
+      bench::error($sformatf("rsp%0d stalled for %0d cycles before %s, with the rest of the queue waiting in the write pool",
+                             port, worst, bench::op_text(loads[where])));
+  endtask
+
+  // Two lanes return later loads of one queue as fast as their readies allow while its oldest
+  // load is held back, so both shares hold entries of the queue and take turns for its port.
+  // The share that goes first rotates every cycle, so neither lane may stall while the other
+  // streams.
+  task automatic latency_lane_turns();
+    localparam int LOADS = 24;
+    int pairs [6][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{3, 0}, '{0, 2}, '{1, 3}};
+    int lanes [2];
+    int port;
+    int spare;
+    int oldest;
+    int loads [2][$];
+    int taken [$];
+    int start;
+    int finish;
+    int last;
+    int gap [2];
+    foreach (pairs[round]) begin
+      lanes[0] = pairs[round][0];
+      lanes[1] = pairs[round][1];
+      port = bench::random_below(PORTS);
+      spare = 0;
+      while (spare == lanes[0] || spare == lanes[1]) spare++;
+      for (int side = 0; side < 2; side++) begin
+        channel_hold[lanes[side]] = 1'b1;
+        loads[side].delete();
+      end
+      oldest = bench::directed_op(port, spare, 1'b0);
+      op_withheld[oldest] = 1'b1;
+      bench::queue_op(oldest);
+      for (int index = 0; index < 2 * LOADS; index++) begin
+        loads[index % 2].push_back(bench::directed_op(port, lanes[index % 2], 1'b0));
+        bench::queue_op(loads[index % 2][index / 2]);
+      end
+      for (int side = 0; side < 2; side++) foreach (loads[side][index]) wait_until_accepted(loads[side][index], 400);
+      cycles(10);
+      start = cycle;
+      release_holds();
+      cycles(4 * LOADS + 100);
+
+      // Waits count until the first lane has returned all its loads.
+      finish = -1;
+      for (int side = 0; side < 2; side++) begin
+        last = -1;
+        foreach (loads[side][index]) begin
+          if (op_response[loads[side][index]] < 0) last = cycle;
+          else if (op_response[loads[side][index]] > last) last = op_response[loads[side][index]];
+        end
+        if (finish < 0 || last < finish) finish = last;
+      end
+      for (int side = 0; side < 2; side++) begin
+        taken.delete();
+        foreach (loads[side][index])
+          if (op_response[loads[side][index]] >= 0 && op_response[loads[side][index]] <= finish)
+            taken.push_back(op_response[loads[side][index]]);
+        taken.push_back(finish);
+        taken.sort();
+        last = start;
+        gap[side] = 0;
+        foreach (taken[index]) begin
+          if (taken[index] - last > gap[side]) gap[side] = taken[index] - last;
+          last = taken[index];
+        end
+        if (gap[side] > TURN_LIMIT)
+          bench::error($sformatf("ch%0d took no response for %0d cycles while ch%0d returned later loads of queue %0d", lanes[side],
+                                 gap[side], lanes[1 - side], port));
+      end
+      $display("lanes %0d and %0d returning later loads of queue %0d: longest waits for a response %0d and %0d cycles", lanes[0],
+               lanes[1], port, gap[0], gap[1]);
+      op_withheld[oldest] = 1'b0;
+      wait_idle(2000);
+    end
+  endtask
+
   task automatic latency_load_stream();
     int stream [$];
     int first;
@@ -2246,6 +2549,8 @@ module mou_tb;
 
   task automatic run_latency();
     int id;
+    int gap;
+    int longest;
     set_channels(100);
     set_sinks(100);
     latency_min = 1;
@@ -2262,6 +2567,17 @@ module mou_tb;
     latency_flooded_queue();
     latency_shared_credit();
     latency_pool_head();
+    for (int share = 0; share < CHANNELS; share++)
+      for (int bit_index = 1; bit_index < 7; bit_index++) latency_pool_offer(share, bit_index);
+    longest = 0;
+    for (int share = 0; share < CHANNELS; share++)
+      for (int port = 0; port < PORTS; port++)
+        for (int lag = 1; lag <= 2; lag++) begin
+          latency_pool_heads(share, port, lag, gap);
+          if (gap > longest) longest = gap;
+        end
+    $display("queues drained through entries waiting in each share: longest gap %0d cycles", longest);
+    latency_lane_turns();
     latency_load_stream();
     $display("%0d head responses measured", latency_samples);
     $display("FIGURE load_latency_cycles %0d", worst_latency);
