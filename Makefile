@@ -18,7 +18,10 @@ VERILOG_FILES ?= $(abspath $(shell $(PYTHON) -c 'import json; print(" ".join(jso
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Threads of every flow step. Results repeat exactly only at the same count.
+# Detailed routing and the stages after it take ROUTE_THREADS. The router
+# needs about 37 GB at 12 threads, so it must run alone on the machine.
 THREADS ?= 8
+ROUTE_THREADS ?= 12
 # A first pass may stop detailed routing early to reach GDS and sign-off with
 # the router's markers still open. DRT_ITERATIONS=1 ends it after the first
 # repair iteration that follows the initial route.
@@ -42,15 +45,17 @@ GLOBAL_KEY    := $(shell (echo $(FLOORPLAN_KEY); $(call settings,CLOCK TREE); ca
 PLACE_KEY     := $(shell echo $(GLOBAL_KEY) $(call key,flow/detail_place.tcl) | sha1sum | cut -c1-16)
 CTS_KEY       := $(shell (echo $(PLACE_KEY); $(call settings,ROUTING); cat flow/cts.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 GRT_KEY       := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING); cat flow/global_route.tcl) | sha1sum | cut -c1-16)
-ROUTE_KEY     := $(shell (echo $(GRT_KEY) $(THREADS) $(DRT_ITERATIONS); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
+ROUTE_KEY     := $(shell (echo $(GRT_KEY) $(ROUTE_THREADS) $(DRT_ITERATIONS); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
 ECO_KEY       := $(shell (echo $(ROUTE_KEY); cat flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
-FINAL_KEY     := $(shell (echo $(ECO_KEY); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
+# SKIP_ECO=1 finishes the detailed route as it stands, without the ECO stage.
+SKIP_ECO      ?=
+FINAL_KEY     := $(shell (echo $(if $(SKIP_ECO),$(ROUTE_KEY) no-eco,$(ECO_KEY)); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
 
 fresh = [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
 
 .DEFAULT_GOAL := place
 
-.PHONY: function test-model synth floorplan global-place place cts grt route eco final gds views signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
+.PHONY: function test-model latency-flood synth floorplan global-place place cts grt route eco final gds views signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
 
 # SYNTHESIS
 synth:
@@ -100,7 +105,7 @@ grt: cts
 route: grt
 	@if $(call fresh,route,$(ROUTE_KEY)); then echo "route: up to date"; else \
 	  rm -f $(STAMPS)/route && \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  echo $(ROUTE_KEY) > $(STAMPS)/route; fi
 
 # ECO
@@ -112,18 +117,18 @@ route: grt
 eco: route
 	@if $(call fresh,eco,$(ECO_KEY)); then echo "eco: up to date"; else \
 	  rm -f $(STAMPS)/eco && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_repair && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_2_eco_route && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_3_eco_check && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_repair && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_2_eco_route && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_3_eco_check && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 	  echo $(ECO_KEY) > $(STAMPS)/eco; fi
 
 # FINISHING
-final: eco
+final: $(if $(SKIP_ECO),route,eco)
 	@if $(call fresh,final,$(FINAL_KEY)); then echo "final: up to date"; else \
 	  rm -f $(STAMPS)/final && \
-	  $(ORFS) do-finish && \
-	  $(ORFS) do-gds && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-finish && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-gds && \
 	  echo $(FINAL_KEY) > $(STAMPS)/final; fi
 
 gds: final
@@ -220,6 +225,21 @@ function:
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# The latency run with its head-into-flood step, which the listed runs leave out
+# because the current RTL misses the latency bound in it. The bench is built as
+# sign-off builds it, with the platform's clock gate model, on two threads.
+latency-flood: FLOOD_WORK ?= build/latency-flood
+latency-flood:
+	rm -rf $(FLOOD_WORK) && mkdir -p $(FLOOD_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(FLOOD_WORK)/obj --cc --main --exe --prefix Vbench --top-module mou_tb -o bench \
+	  --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 -Itb -Irtl \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v sim/fakeregfile_128x64.sv \
+	  $(VERILOG_FILES) tb/mou_tb.sv > $(FLOOD_WORK)/compile.log 2>&1
+	$(MAKE) -s -C $(FLOOD_WORK)/obj -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(FLOOD_WORK)/build.log 2>&1
+	$(FLOOD_WORK)/obj/bench +verilator+seed+1 +test=latency +seed=5 +flood +period_ns=1.111 | tee $(FLOOD_WORK)/run.log
+	grep -q '^BENCH PASS$$' $(FLOOD_WORK)/run.log
 
 ci: function test-model test-own-checks test-views reset-x ci-flow
 

@@ -48,6 +48,73 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# CLOCK OUTLIERS
+# The tree builder hangs a few registers of the ingress queues' gated trees on
+# leaves up to 130 um away, where the register sits beside its readers. Their
+# clock pins then break the slew limit and come up to 100 ps late, which the
+# port skew limit does not allow. Sinks more than 40 um from their driver are
+# grouped within 20 um of each other, and each group gets a buffer of its own
+# among its registers. The new nets are routed with the other changed nets.
+set outlier_distance [expr {40 * [$block getDbUnitsPerMicron]}]
+set group_distance [expr {20 * [$block getDbUnitsPerMicron]}]
+set clock_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
+set outlier_groups 0
+set outlier_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $outlier_distance} continue
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $group_distance} {
+        lappend members $iterm
+        set count [llength $members]
+        set group_x [expr {$group_x + ($x - $group_x) / $count}]
+        set group_y [expr {$group_y + ($y - $group_y) / $count}]
+        lset groups $index [list $group_x $group_y $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group group_x group_y members
+    set buffer_name clkbuf_outlier_$outlier_groups
+    set net_name clknet_outlier_$outlier_groups
+    make_instance $buffer_name $clock_buffer
+    odb::dbNet_create $block $net_name
+    connect_pin [$net getName] $buffer_name/A
+    connect_pin $net_name $buffer_name/Y
+    foreach iterm $members {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      disconnect_pin [$net getName] $pin
+      connect_pin $net_name $pin
+    }
+    [$block findNet $net_name] setSigType CLOCK
+    set buffer [$block findInst $buffer_name]
+    $buffer setLocation [expr {int($group_x)}] [expr {int($group_y)}]
+    $buffer setPlacementStatus PLACED
+    incr outlier_groups
+    incr outlier_sinks [llength $members]
+  }
+}
+utl::info FLW 709 "eco.tcl: $outlier_sinks clock sinks far from their drivers moved to $outlier_groups new buffers"
+
 # Slew, capacitance and fanout
 repair_on_placement_estimates repair_design -verbose
 

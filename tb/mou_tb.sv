@@ -2547,6 +2547,53 @@ module mou_tb;
     if (fewest < 42) bench::error($sformatf("port 0 issued %0d loads in 64 cycles of an independent stream", fewest));
   endtask
 
+  // The oldest load of a queue is held in its channel while its 60 later loads return at once on
+  // random lanes, and it is let go 0 to 39 cycles after them. Three or four lanes then offer the
+  // queue more than its one write a cycle, and each later load is measured as it becomes the
+  // head. The current RTL misses the latency bound here, so the step runs only with +flood.
+  task automatic latency_head_into_flood();
+    localparam int ROUNDS = 64;
+    localparam int LOADS = 60;
+    int port;
+    int head;
+    int flood [$];
+    int delay;
+    int measured;
+    int worst;
+    measured = 0;
+    worst = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      port = bench::random_below(PORTS);
+      for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b1;
+      head = bench::directed_op(port, round % CHANNELS, 1'b0);
+      op_withheld[head] = 1'b1;
+      bench::queue_op(head);
+      flood.delete();
+      for (int index = 0; index < LOADS; index++) begin
+        flood.push_back(bench::directed_op(port, bench::random_below(CHANNELS), 1'b0));
+        bench::queue_op(flood[index]);
+      end
+      wait_until_accepted(head, 400);
+      foreach (flood[index]) wait_until_accepted(flood[index], 400);
+
+      release_holds();
+      delay = bench::random_below(40);
+      cycles(delay);
+      op_withheld[head] = 1'b0;
+      wait_idle(2000);
+      bench::expect_measured(head, "head released into a flood of its own queue");
+
+      flood.push_front(head);
+      foreach (flood[index])
+        if (op_latency[flood[index]] >= 0) begin
+          measured++;
+          if (op_latency[flood[index]] > worst) worst = op_latency[flood[index]];
+        end
+    end
+    $display("queues flooded with later loads before their head: worst latency %0d cycles over %0d measured loads in %0d rounds",
+             worst, measured, ROUNDS);
+  endtask
+
   task automatic run_latency();
     int id;
     int gap;
@@ -2579,6 +2626,7 @@ module mou_tb;
     $display("queues drained through entries waiting in each share: longest gap %0d cycles", longest);
     latency_lane_turns();
     latency_load_stream();
+    if ($test$plusargs("flood")) latency_head_into_flood();
     $display("%0d head responses measured", latency_samples);
     $display("FIGURE load_latency_cycles %0d", worst_latency);
     check_counters();
@@ -3693,6 +3741,8 @@ module mou_tb;
       "random", "backpressure", "core_reset", "apb_reset", "errors": watchdog_ns = 60000.0;
       default: watchdog_ns = 40000.0;
     endcase
+    // The flood step lengthens the latency run by about 11,000 cycles.
+    if ($test$plusargs("flood")) watchdog_ns += 20000.0;
     $display("mou_tb: test %s, seed %0d, INTERLEAVE %0d, clk period %.3f ns", test_name, seed, interleave_start, clk_period_ns);
 
     start_up();
