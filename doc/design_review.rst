@@ -8,10 +8,11 @@ says. Rows R1 to R10 are the findings of that review, and rows C1 to C6 are
 further failing cases found in the plan afterwards. These rows were written
 before any run. The changed architecture got the same review, and rows R11 to
 R15 are its findings, with the figures that the new bench steps gave on the
-RTL before the fixes. Row P1 comes from the power report of the first complete
+RTL before the fixes. Row R16 was found by a bench step on the current RTL
+and is open. Row P1 comes from the power report of the first complete
 sign-off run. The last column names the bench run, model run or flow run that
-covers each case. All twelve bench runs pass on the current RTL, and the flow
-results are kept in ``runs/``.
+covers each case. All twelve listed bench runs pass on the current RTL, and
+the flow results are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +207,16 @@ results are kept in ``runs/``.
        the woken flags are removed.
      - turnaround, waiter reaching its head as its token is set.
        Issue-pipeline model, counterexample ``late_waiter``
+   * - R16
+     - Three or four lanes flood one queue with its 60 later loads while its
+       oldest load is held in its channel. Once the head is let go, later
+       loads that become the head reach their port 9 cycles after they are
+       due (7 of 3,904 loads at seed 5), and their lane is not counted as
+       slowed by the flood rule of the latency bound. The cause in the RTL
+       has not been found.
+     - medium
+     - Open. The bench keeps the step outside the listed runs.
+     - ``make latency-flood``, which fails
    * - P1
      - The register-file Liberty view charges both clock pins on every edge.
        With ungated clocks the power report of the first complete sign-off

@@ -4,7 +4,7 @@ MOU pin order
 
 The block is 250.00 x 116.64 um with 3,720 signal pins on its edges and its supply pins on M9. Each row gives the centre of the pin shape in um from the lower-left corner of the die. Pins are counted from 1 along each edge, from the west on the north and south edges and from the south on the west and east edges. The supply pins (edge "above") are the M9 straps that the bumps reach from above, counted from the west.
 
-This table was written by ``scripts/pin_order.tcl`` from the routed database 6_final.odb (SHA-256 06a16aebc78914e8).
+This table was written by ``scripts/pin_order.tcl`` from the routed database 6_final.odb (SHA-256 c30f9d8aaa70e553).
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ This table was written by ``scripts/pin_order.tcl`` from the routed database 6_f
      - 152
      - M4 76, M6 76
    * - above
-     - 36
-     - M9 36
+     - 88
+     - M9 88
 
 .. csv-table::
    :header: Pin, Direction, Edge, Order, Layer, X, Y
@@ -3748,39 +3748,91 @@ This table was written by ``scripts/pin_order.tcl`` from the routed database 6_f
    ``scan_out[30]``, output, west, 150, M6, 0.120, 112.656
    ``scan_out[31]``, output, west, 151, M4, 0.120, 113.388
    ``scan_out[32]``, output, west, 152, M6, 0.120, 114.128
-   ``VDD``, inout, above, 1, M9, 3.460, 58.320
-   ``VSS``, inout, above, 2, M9, 6.060, 58.320
-   ``VDD``, inout, above, 3, M9, 8.660, 58.320
-   ``VSS``, inout, above, 4, M9, 11.260, 58.320
-   ``VDD``, inout, above, 5, M9, 13.860, 58.320
-   ``VSS``, inout, above, 6, M9, 16.460, 58.320
-   ``VDD``, inout, above, 7, M9, 43.500, 58.320
-   ``VSS``, inout, above, 8, M9, 46.100, 58.320
-   ``VDD``, inout, above, 9, M9, 48.700, 58.320
-   ``VSS``, inout, above, 10, M9, 51.300, 58.320
-   ``VDD``, inout, above, 11, M9, 53.900, 58.320
-   ``VSS``, inout, above, 12, M9, 56.500, 58.320
-   ``VDD``, inout, above, 13, M9, 93.500, 58.320
-   ``VSS``, inout, above, 14, M9, 96.100, 58.320
-   ``VDD``, inout, above, 15, M9, 98.700, 58.320
-   ``VSS``, inout, above, 16, M9, 101.300, 58.320
-   ``VDD``, inout, above, 17, M9, 103.900, 58.320
-   ``VSS``, inout, above, 18, M9, 106.500, 58.320
-   ``VDD``, inout, above, 19, M9, 143.500, 58.320
-   ``VSS``, inout, above, 20, M9, 146.100, 58.320
-   ``VDD``, inout, above, 21, M9, 148.700, 58.320
-   ``VSS``, inout, above, 22, M9, 151.300, 58.320
-   ``VDD``, inout, above, 23, M9, 153.900, 58.320
-   ``VSS``, inout, above, 24, M9, 156.500, 58.320
-   ``VDD``, inout, above, 25, M9, 193.500, 58.320
-   ``VSS``, inout, above, 26, M9, 196.100, 58.320
-   ``VDD``, inout, above, 27, M9, 198.700, 58.320
-   ``VSS``, inout, above, 28, M9, 201.300, 58.320
-   ``VDD``, inout, above, 29, M9, 203.900, 58.320
-   ``VSS``, inout, above, 30, M9, 206.500, 58.320
-   ``VDD``, inout, above, 31, M9, 233.452, 58.320
-   ``VSS``, inout, above, 32, M9, 236.052, 58.320
-   ``VDD``, inout, above, 33, M9, 238.652, 58.320
-   ``VSS``, inout, above, 34, M9, 241.252, 58.320
-   ``VDD``, inout, above, 35, M9, 243.852, 58.320
-   ``VSS``, inout, above, 36, M9, 246.452, 58.320
+   ``VDD``, inout, above, 1, M9, 4.167, 58.655
+   ``VSS``, inout, above, 2, M9, 6.945, 58.320
+   ``VDD``, inout, above, 3, M9, 9.723, 58.655
+   ``VSS``, inout, above, 4, M9, 12.501, 58.320
+   ``VDD``, inout, above, 5, M9, 15.279, 58.655
+   ``VSS``, inout, above, 6, M9, 18.057, 58.320
+   ``VDD``, inout, above, 7, M9, 20.835, 58.655
+   ``VSS``, inout, above, 8, M9, 23.613, 58.320
+   ``VDD``, inout, above, 9, M9, 26.391, 58.655
+   ``VSS``, inout, above, 10, M9, 29.169, 58.320
+   ``VDD``, inout, above, 11, M9, 31.947, 58.655
+   ``VSS``, inout, above, 12, M9, 34.725, 58.320
+   ``VDD``, inout, above, 13, M9, 37.503, 58.655
+   ``VSS``, inout, above, 14, M9, 40.281, 58.320
+   ``VDD``, inout, above, 15, M9, 43.059, 58.655
+   ``VSS``, inout, above, 16, M9, 45.837, 58.320
+   ``VDD``, inout, above, 17, M9, 48.615, 58.655
+   ``VSS``, inout, above, 18, M9, 51.393, 58.320
+   ``VDD``, inout, above, 19, M9, 54.171, 58.655
+   ``VSS``, inout, above, 20, M9, 56.949, 58.320
+   ``VDD``, inout, above, 21, M9, 59.727, 58.655
+   ``VSS``, inout, above, 22, M9, 62.505, 58.320
+   ``VDD``, inout, above, 23, M9, 65.283, 58.655
+   ``VSS``, inout, above, 24, M9, 68.061, 58.320
+   ``VDD``, inout, above, 25, M9, 70.839, 58.655
+   ``VSS``, inout, above, 26, M9, 73.617, 58.320
+   ``VDD``, inout, above, 27, M9, 76.395, 58.655
+   ``VSS``, inout, above, 28, M9, 79.173, 58.320
+   ``VDD``, inout, above, 29, M9, 81.951, 58.655
+   ``VSS``, inout, above, 30, M9, 84.729, 58.320
+   ``VDD``, inout, above, 31, M9, 87.507, 58.655
+   ``VSS``, inout, above, 32, M9, 90.285, 58.320
+   ``VDD``, inout, above, 33, M9, 93.063, 58.655
+   ``VSS``, inout, above, 34, M9, 95.841, 58.320
+   ``VDD``, inout, above, 35, M9, 98.619, 58.655
+   ``VSS``, inout, above, 36, M9, 101.397, 58.320
+   ``VDD``, inout, above, 37, M9, 104.175, 58.655
+   ``VSS``, inout, above, 38, M9, 106.953, 58.320
+   ``VDD``, inout, above, 39, M9, 109.731, 58.655
+   ``VSS``, inout, above, 40, M9, 112.509, 58.320
+   ``VDD``, inout, above, 41, M9, 115.287, 58.655
+   ``VSS``, inout, above, 42, M9, 118.065, 58.320
+   ``VDD``, inout, above, 43, M9, 120.843, 58.655
+   ``VSS``, inout, above, 44, M9, 123.621, 58.320
+   ``VDD``, inout, above, 45, M9, 126.399, 58.655
+   ``VSS``, inout, above, 46, M9, 129.177, 58.320
+   ``VDD``, inout, above, 47, M9, 131.955, 58.655
+   ``VSS``, inout, above, 48, M9, 134.733, 58.320
+   ``VDD``, inout, above, 49, M9, 137.511, 58.655
+   ``VSS``, inout, above, 50, M9, 140.289, 58.320
+   ``VDD``, inout, above, 51, M9, 143.067, 58.655
+   ``VSS``, inout, above, 52, M9, 145.845, 58.320
+   ``VDD``, inout, above, 53, M9, 148.623, 58.655
+   ``VSS``, inout, above, 54, M9, 151.401, 58.320
+   ``VDD``, inout, above, 55, M9, 154.179, 58.655
+   ``VSS``, inout, above, 56, M9, 156.957, 58.320
+   ``VDD``, inout, above, 57, M9, 159.735, 58.655
+   ``VSS``, inout, above, 58, M9, 162.513, 58.320
+   ``VDD``, inout, above, 59, M9, 165.291, 58.655
+   ``VSS``, inout, above, 60, M9, 168.069, 58.320
+   ``VDD``, inout, above, 61, M9, 170.847, 58.655
+   ``VSS``, inout, above, 62, M9, 173.625, 58.320
+   ``VDD``, inout, above, 63, M9, 176.403, 58.655
+   ``VSS``, inout, above, 64, M9, 179.181, 58.320
+   ``VDD``, inout, above, 65, M9, 181.959, 58.655
+   ``VSS``, inout, above, 66, M9, 184.737, 58.320
+   ``VDD``, inout, above, 67, M9, 187.515, 58.655
+   ``VSS``, inout, above, 68, M9, 190.293, 58.320
+   ``VDD``, inout, above, 69, M9, 193.071, 58.655
+   ``VSS``, inout, above, 70, M9, 195.849, 58.320
+   ``VDD``, inout, above, 71, M9, 198.627, 58.655
+   ``VSS``, inout, above, 72, M9, 201.405, 58.320
+   ``VDD``, inout, above, 73, M9, 204.183, 58.655
+   ``VSS``, inout, above, 74, M9, 206.961, 58.320
+   ``VDD``, inout, above, 75, M9, 209.739, 58.655
+   ``VSS``, inout, above, 76, M9, 212.517, 58.320
+   ``VDD``, inout, above, 77, M9, 215.295, 58.655
+   ``VSS``, inout, above, 78, M9, 218.073, 58.320
+   ``VDD``, inout, above, 79, M9, 220.851, 58.655
+   ``VSS``, inout, above, 80, M9, 223.629, 58.320
+   ``VDD``, inout, above, 81, M9, 226.407, 58.655
+   ``VSS``, inout, above, 82, M9, 229.185, 58.320
+   ``VDD``, inout, above, 83, M9, 231.963, 58.655
+   ``VSS``, inout, above, 84, M9, 234.741, 58.320
+   ``VDD``, inout, above, 85, M9, 237.519, 58.655
+   ``VSS``, inout, above, 86, M9, 240.297, 58.320
+   ``VDD``, inout, above, 87, M9, 243.075, 58.655
+   ``VSS``, inout, above, 88, M9, 245.853, 58.320

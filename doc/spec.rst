@@ -1083,8 +1083,13 @@ the *MOU design review* that each one covers.
        grant to a plain load, with late waiters on ports 1 and 2 and then on
        ports 1 to 6, each case with the freed completion slot two, three and
        four cycles ahead. A waiter that reaches its head as its token is set,
-       against seven streaming ports. Turnaround of every qualifying waiter,
-       and the longest wait of the port that never waits.
+       against seven streaming ports. The forced-grant case on every channel,
+       with the waiter sent exactly 4 cycles after its predecessor's
+       acceptance when the forced grant falls two cycles after it, and a
+       waiter on port 2 left without a slot by the forced grant while woken
+       stores on port 1 and a later port are granted later port first.
+       Turnaround of every qualifying waiter, and the longest wait of the
+       port that never waits.
      - R3, C4, R13, R15
    * - ``+test=latency``
      - Single loads. Four lanes finishing for one queue in one cycle with the
@@ -1092,8 +1097,13 @@ the *MOU design review* that each one covers.
        Heads of queue 5 on lane 2 beside a flood of queue 0 on lanes 0, 1 and
        3, over twelve rounds. Slots 10 to 130 of queue 0, with 10, 11 and 12
        returned in one cycle and the rest one a cycle on lane 0, delivered in
-       order with no gap over 3 cycles. A stream of independent loads from one
-       port. Latency of every head response.
+       order with no gap over 3 cycles. A pool entry 2 to 64 slots ahead of
+       its queue's head offered as two heads arrive, in every share. Eight
+       loads waiting in one share while the lane below streams 32, drained
+       with no gap over 3 cycles, for every lane and port. Two lanes
+       streaming later loads of one queue, each taking a response at least
+       once in 8 cycles. A stream of independent loads from one port. Latency
+       of every head response.
      - R2, C5, R11, R12
    * - ``+test=tokens``
      - Every same-cycle token rule: two heads on one present token, set and
@@ -1137,6 +1147,20 @@ the *MOU design review* that each one covers.
 
 The other runs take seeds 3 to 12 in the order of the table. A run passes
 when its last line is ``BENCH PASS``.
+
+With ``+flood`` the latency run ends with 64 rounds in which the oldest load
+of a random queue is held in its channel while its 60 later loads return at
+once on random lanes, and is let go 0 to 39 cycles after them. Every load is
+measured as it becomes the head. ``make latency-flood`` runs it at seed 5
+outside the listed runs, because the current RTL misses the 7-cycle bound
+there (7 of 3,904 loads at 9 cycles, finding R16 of the *MOU design review*).
+
+One mutant of sign-off's control draw survives and is equivalent. It counts
+a woken grant in ``streak_next`` whenever a plain head waits, but a waiting
+plain head means that some head of that channel is granted, so in a cycle in
+which the plain class did not win a woken head always did. A SAT run of
+Yosys on ``mou_issue`` with every register free found no state that tells
+the two apart, and the same run found one for a property that does not hold.
 
 Model checking
 ==============
