@@ -177,7 +177,11 @@ Views
 =====
 
 ``make views`` writes the views from the routed database into
-``build/views``:
+``build/views``. The views made so far come from the detailed route without
+its ECO stage, which misses setup by 149.6 ps at SS and hold by 59.9 ps at
+FF, and whose port registers of ingress queues 4 to 7 are clocked up to
+164.7 ps late (runs/routed_current.rst). They serve floorplanning and early
+timing of the quadrant, not its sign-off.
 
 .. list-table::
    :header-rows: 1

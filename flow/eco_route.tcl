@@ -2,10 +2,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_repair.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
+# OLD WIRES
+# This router assigns tracks to every net that has a guide, routed or not, and
+# its new wires then meet the old ones: with the old wires kept, its first
+# pass counted about two million markers at 42 GB. Every signal wire is
+# therefore removed, and the whole design is routed again within the
+# incremental global route's guides.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 706 "eco_route.tcl: wires of $destroyed nets removed"
+
 # DETAILED ROUTING
-# Nets without wires are routed within their guides, and the repair
-# iterations then take every marker in the layout. Arguments as in the flow's
-# detailed route.
+# Arguments as in the flow's detailed route.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

@@ -17,8 +17,8 @@ changed nets again. It runs in three OpenROAD sessions:
        ``-hold``, legalization, incremental global route
    * - route
      - ``flow/eco_route.tcl``
-     - detailed route with the flow's arguments, fill cells,
-       ``global_connect``
+     - every signal wire removed, detailed route with the flow's
+       arguments, fill cells, ``global_connect``
    * - check
      - ``flow/eco_check.tcl``
      - timing after, and the checks that fail the stage
@@ -68,9 +68,11 @@ DRT_ITERATIONS=0`` then reported every stage up to date), and ran::
 
    make eco THREADS=4 DRT_ITERATIONS=0
 
-``DRT_ITERATIONS=0`` limits the detailed route to its first iteration,
-which routes the nets that have no wires. The route has 14,538 markers, and
-the repair iterations would work on all of them.
+``DRT_ITERATIONS=0`` limits the detailed route to its first iteration. The
+route has 14,538 markers, and the repair iterations would work on all of
+them. The run on the current RTL later showed that the router routes every
+net again in its first iteration, wired or not (runs/routed_current.rst), so
+the stage now removes every signal wire before it routes.
 
 The timing before the repair matches the sign-off run of the same database,
 except that the flow's constraints count one more setup endpoint than

@@ -22,3 +22,7 @@ grt_gated_macros,global route (failed),,,,84,,,closure_routing.rst
 eco_first_pass,ECO repair (detailed route stopped),4.9,0.0,5.1,,,,eco.rst
 grt_fill_below_macros,global route (failed),,,,62,,,closure_routing.rst
 grt_density058,global route,0.1,,-12.8,0,,,closure_routing.rst
+grt_rebuilt_grid,global route,0.2,,-64.3,0,,,routed_current.rst
+route_current,detailed route,,,,,0,,routed_current.rst
+eco_current,ECO repair (detailed route stopped),0.2,0.0,5.0,,,,routed_current.rst
+signoff_current,sign-off (no ECO),-149.6,-3137.0,-59.9,,0,16271,routed_current.rst

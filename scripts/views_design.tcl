@@ -61,24 +61,32 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
   lappend obstructions "    LAYER $layer ;" [rect $outline]
 }
 lassign $outline left bottom right top
-set strap_bottom [tcl::mathfunc::min {*}[lmap box $straps {lindex $box 1}]]
-set strap_top [tcl::mathfunc::max {*}[lmap box $straps {lindex $box 3}]]
 lappend obstructions "    LAYER M9 ;"
-if {$strap_bottom > $bottom} {
-  lappend obstructions [rect [list $left $bottom $right $strap_bottom]]
-}
-if {$strap_top < $top} {
-  lappend obstructions [rect [list $left $strap_top $right $top]]
-}
-set x $left
-foreach box $straps {
-  if {[lindex $box 0] > $x} {
-    lappend obstructions [rect [list $x $strap_bottom [lindex $box 0] $strap_top]]
+
+# The straps differ in length, so M9 is cut into slabs at every strap edge,
+# and each slab is obstructed wherever no strap covers it.
+set edges [lsort -integer -unique [concat $left $right [lmap box $straps {lindex $box 0}] [lmap box $straps {lindex $box 2}]]]
+for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+  set slab_left [lindex $edges $index]
+  set slab_right [lindex $edges [expr {$index + 1}]]
+  if {$slab_left < $left || $slab_right > $right} continue
+  set covered {}
+  foreach box $straps {
+    if {[lindex $box 0] <= $slab_left && [lindex $box 2] >= $slab_right} {
+      lappend covered [list [lindex $box 1] [lindex $box 3]]
+    }
   }
-  set x [expr {max($x, [lindex $box 2])}]
-}
-if {$x < $right} {
-  lappend obstructions [rect [list $x $strap_bottom $right $strap_top]]
+  set y $bottom
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span span_bottom span_top
+    if {$span_bottom > $y} {
+      lappend obstructions [rect [list $slab_left $y $slab_right $span_bottom]]
+    }
+    set y [expr {max($y, $span_top)}]
+  }
+  if {$y < $top} {
+    lappend obstructions [rect [list $slab_left $y $slab_right $top]]
+  }
 }
 lappend obstructions "  END"
 

@@ -2,37 +2,37 @@
 
 The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the south edge of each compute-array quadrant. It takes loads and stores from eight array request ports, holds each operation until the ordering token it waits for is present, issues it to one of four address-interleaved cache-bank channels, and returns load results in order on eight consumer ports. The quadrant's 576-bit DMA fill bus crosses the block with two register stages. The block is built flat in ASAP7 for a 900 MHz core clock and a 100 MHz APB clock, with twelve `fakeregfile_128x64` macros.
 
-![Routed layout of the first full pass](runs/img/routed_first_pass.png)
+![Routed layout of the current RTL](runs/img/routed.png)
 
-The picture is the routed layout of the first full pass (runs/first_signoff.rst), made by `scripts/layout_image.tcl` without the supply wiring. The current RTL has not been routed yet.
+The picture is the detailed route of the current RTL (runs/routed_current.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. Since the first full pass the RTL gained clock gates on the register-file ports and the fixes of the second design review (commit 00a1fde, reasons in doc/design_review.rst), and the flow restored the platform's routing layer adjustment of 25%. The function checks pass on the current RTL. Its global route still overflows in the north band (runs/closure_routing.rst), so no detailed route, GDS or complete sign-off run of the current RTL exists. Every open sign-off item stands in `signoff/pending`.
+The design is **not signed off**. The sign-off run of the current RTL at commit 48c2823 (`build/signoff/mou-record`, recorded in runs/signoff.csv) passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew of the gated ingress trees. The run judged the detailed route without its ECO stage, whose repair reaches +0.2 ps setup and +5.0 ps hold but whose route of the changed nets did not finish. Every open item stands in `signoff/pending` and below. The database was made by the flow as of commit b7f1024. Later commits add clock-gate copies at placement and make the ECO stage route every net again, and neither has run to a routed database.
 
 ## Targets and results
 
-Figures marked "first pass" come from the routed first pass on the RTL before commit 00a1fde (runs/first_signoff.rst) and are kept only until the current RTL is routed. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+Figures from layout come from the sign-off run at commit 48c2823 on the detailed route without its ECO stage (runs/routed_current.rst). Function figures come from `make function` at commit b735aad. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | `make function` at commit 0f5bc0a |
+| issues a cycle, workload run | at least 3.95 | 4.00 | `make function` at commit b735aad |
 | responses a cycle, workload run | at least 3.95 | 3.998 | same run |
 | responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same run |
 | token turnaround | at most 5 cycles | 4 | same run, `turnaround` |
 | load response to consumer port | at most 7 cycles | 5 | same run, `latency` |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same run |
-| mutants caught | sign-off's bars | 27 of 30, 18 of 20 (one equivalent in each) | same run |
-| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | not measured on the current RTL; -8.7 ps in the flow after the clock tree; first pass -27.3 ps | runs/closure_routing.rst |
-| hold at FF, both modes | no negative slack | not measured; -9.9 ps in the flow after the clock tree; first pass -5.3 ps | same |
-| scan shift at 10 ns | no negative slack | first pass +669.6 ps setup at SS | runs/first_signoff.rst |
-| port-register skew and clock-pin slew | sign-off's clocks check | not measured; first pass 56.2 ps against 55.5 at SS, 182 ps against 60 at TT | runs/first_signoff.rst |
-| SLVT share | at most 32% | first pass 9.20% | `make cell-report` |
+| mutants caught | sign-off's bars | 30 of 30, 19 of 20 (survivor 97 is equivalent, doc/spec.rst, Test plan) | `make function` at commit b735aad |
+| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | -149.6 ps, 152 endpoints (register-file write data); the ECO's repair reads +0.2 ps but its route did not finish | sign-off at 48c2823, runs/routed_current.rst |
+| hold at FF, both modes | no negative slack | -59.9 ps, 82 endpoints (scan links into ingress queues 6 and 7); ECO repair +5.0 ps, not routed | same |
+| scan shift at 10 ns | no negative slack | +664.0 ps setup at SS | same |
+| port-register skew and clock-pin slew | sign-off's clocks check | 164.7 ps against 55.5 at SS on 135 registers, 466.4 ps against 60 at TT on 123 pins, all in the ingress gated trees | same |
+| SLVT share | at most 32% | 8.23% | `make cell-report` on the same database |
 | starting utilization | 53% | 52.8% of the core by the current synthesis | doc/spec.rst, Outline |
 | outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | flow/config.mk |
-| cells | about 95,000 placed | 77,129 synthesized; first pass 95,082 placed | current synthesis |
-| signal layers | M1 to M7, M8 and M9 power only | first pass: signal nets M2 to M7, none above M7 | runs/first_signoff.rst |
-| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | not measured by sign-off; first pass 5.35% VSS, 5.12% VDD at 129.5 mW with register files at 7.5 mW each; rebuilt grid 2.97% VSS at 129.5 mW and 1.85% at about 80 mW on the first pass's placement (own estimate) | runs/first_signoff.rst, runs/grid_estimate.rst |
-| router markers, DRC, LVS | none beyond a stock block's | no route of the current RTL; first pass 14,538 markers, 374 DRC, 733 shorts | same |
-| scan chains | every register but synchronizer first stages | 33 chains; first pass 12,829 flops shift correctly | `make scan-shift` |
+| cells | about 95,000 placed | 77,117 synthesized, 92,343 placed | sign-off at 48c2823 |
+| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | same |
+| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.20% VSS, 1.12% VDD at 60.8 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers, 0 DRC beyond stock classes (60 of 300 windows), LVS clean | same |
+| scan chains | every register but synchronizer first stages | 33 chains, 13,462 flops shift correctly | `make scan-shift` on the same database |
 | no control output unknown after reset | none | none in 5 runs | `make reset-x` |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -83,12 +83,10 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Global routing of the current RTL at the platform's 25% layer adjustment overflowed between the north macros at a placement density of 0.62 (84 edges) and routed with no overflow at 0.58, on the first pass's grid. The rebuilt grid has not been through global routing, and no detailed route, GDS, ECO or sign-off run of the current RTL exists (runs/closure_routing.rst).
-- Registers behind the clock gates are clocked up to about 100 ps after the others at global-route parasitics, because the tree builder balances the gates' clock pins without the gate and the tree behind it. `flow/clock_balance.tcl` recovers only a few picoseconds. Port skew and input hold depend on it.
-- The supply grid was rebuilt from sign-off's own voltage files of the first pass (runs/grid_estimate.rst): M9 over the whole core, wider M8, M6 at the platform's density and M5 pairs between the north macros. On the first pass's placement the project's estimate gives 2.97% at 129.5 mW and 1.85% at about 80 mW (estimates, register files on their typical view). Sign-off has not run on it, and no power figure of the current RTL exists.
-- Without a routed database of the current RTL, sign-off's drc, lvs, slack and electrical checks stand open with the first pass's figures.
-- The ECO stage (`make eco`, runs/eco.rst) repaired the first pass at its own estimates (setup +4.9 ps, hold +5.1 ps, 69 slew pins left). Its detailed route needs the machine's memory to itself and has not finished on any database.
-- Mutants 2, 14 and 21 of the full draw and 97 and 103 of the control draw survive on the current RTL (woken-class and pool-head logic, the shares' turn register). They need better tests.
-- The hand-off views, the pin order (doc/pin_order.rst) and the IR map were last made from the first pass's database.
+- Setup at SS (-149.6 ps) and hold at FF (-59.9 ps) and slew (711 pins over 0.32 ns at SS) on the detailed route. The ECO stage repairs them to +0.2 ps, +5.0 ps and 241 clock pins by its own extraction, which matched sign-off before repair, but its detailed route counted about 2 million markers at 42 GB and was stopped, because the router assigned every net again beside the old wires. The stage now removes every signal wire first, which makes its route a full one of about 2 h 20 min, and it has not run since (runs/routed_current.rst). `make signoff SKIP_ECO=1` finishes without the stage.
+- Port skew 164.7 ps and clock-pin slew 466 ps in the gated trees of ingress queues 4 to 7. Their registers lie on both sides of a north register file, and the tree's trunks cross it on scarce M4 to M7 tracks. Moving the clock gates to their registers and buffering far sinks were tried at global route and did not close it. A copy of the clock gate for each group of registers that lies over 40 um from the rest brought the worst port register from 196.0 to 73.0 ps at the global-route estimate at SS; it is now in `flow/detail_place.tcl` and has not been routed.
+- Under a flood of one queue by three or four lanes, later loads that become the head reach their port 9 cycles after they are due (R16 of doc/design_review.rst). `make latency-flood` runs the step outside the listed runs and fails.
+- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views` was run on this database (VIEWS_ONLY=1); its figures are in runs/routed_current.rst.
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
+- `model/mou_ref.py` keeps an ingress depth of 4, while the RTL uses 2.
