@@ -911,13 +911,13 @@ workload's activity, and every IR figure rests on that typical-only view and
 is an estimate.
 
 The first complete sign-off run measured 129.5 mW, 89.9 mW of it in the
-macros while their clocks ran every cycle. With the register-file clocks gated
-by their access enables, the peak is expected near 80 mW, of which about
-40 mW is standard cells. On the placement of that run the grid gives 1.85%
-at 80 mW when solved as sign-off does, and 2.06% in the floorplan estimate,
-a margin of 14 to 23%. At 129.5 mW it gives about 3%, over the limit. The
-worst points are the north macros and the rows beside them, where about 40%
-of the drop lies on M8 and M9 and the rest on M6, M5 and the rails.
+macros while their clocks ran every cycle, and the old grid dropped 5.35%.
+With the register-file clocks gated by their access enables and the grid
+rebuilt, the sign-off run of the current RTL measured 60.8 mW, 21.4 mW of it
+in the register files (1.78 mW each, under the specification's 2.5 mW), and
+a drop of 1.20% on VSS and 1.12% on VDD, a margin of half the limit. Its
+worst points lie below the north register files west of the centre, among
+the ingress queues' clock buffers.
 
 ``make grid-estimate`` solves the grid of a database at sign-off's feed
 points and resistances, with the cells at a placed run's positions or spread
