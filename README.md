@@ -89,4 +89,3 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views` was run on this database (VIEWS_ONLY=1); its figures are in runs/routed_current.rst.
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
-- `model/mou_ref.py` keeps an ingress depth of 4, while the RTL uses 2.
