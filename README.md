@@ -49,15 +49,16 @@ It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `eco` repairs slew, setup and hold on the routed database with extracted parasitics and routes the changed nets again (runs/eco.rst) |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `eco` repairs slew, setup and hold on the routed database with extracted parasitics and routes the whole design again within the new guides (runs/eco.rst). `SKIP_ECO=1` finishes the detailed route without it |
 | `make views` | hand-off views from the routed database into `build/views`: GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
 | `make place-report` | timing at both corners, global route and a picture of the placed design |
 | `make grid-estimate` | resistive estimate of the supply grid on the floorplan database, solved in ngspice, with cells at a placed run's power |
+| `make latency-flood` | the latency run with its head-into-flood step at seed 5, outside the listed runs; it fails on the current RTL (R16) |
 | `make model` | the Murphi models, token messages and the issue pipeline at three sizes (needs the rumur package; not run in CI); `make model-counterexamples` runs the earlier arbitration rules and passes when each breaks the turnaround bound |
 
-`THREADS` (default 8) sets the threads of every flow step, and results repeat exactly only at the same count. `DRT_ITERATIONS=1` stops detailed routing after the first repair iteration that follows the initial route, as in the first full pass. Build results go to `build/`, which is not committed.
+`THREADS` (default 8) sets the threads of the flow steps up to global routing, and `ROUTE_THREADS` (default 12) those of detailed routing, the ECO and finishing. Results repeat exactly only at the same counts. The detailed route needs about 37 GB at 12 threads and must run alone on the machine. `DRT_ITERATIONS=1` stops detailed routing after the first repair iteration that follows the initial route, as in the first full pass. Build results go to `build/`, which is not committed.
 
 ## Tools
 
