@@ -26,3 +26,5 @@ grt_rebuilt_grid,global route,0.2,,-64.3,0,,,routed_current.rst
 route_current,detailed route,,,,,0,,routed_current.rst
 eco_current,ECO repair (detailed route stopped),0.2,0.0,5.0,,,,routed_current.rst
 signoff_current,sign-off (no ECO),-149.6,-3137.0,-59.9,,0,16271,routed_current.rst
+cts_gate_median,clock tree (not kept; port register 164.0 ps FF at global-route estimate),,,,,,,routed_current.rst
+cts_gate_copies,clock tree (port register 73.0 ps SS and 54.0 ps FF at global-route estimate),-6.6,,-2.0,,,,routed_current.rst

@@ -33,7 +33,7 @@ Figures from layout come from the sign-off run at commit 48c2823 on the detailed
 | static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.20% VSS, 1.12% VDD at 60.8 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers, 0 DRC beyond stock classes (60 of 300 windows), LVS clean | same |
 | scan chains | every register but synchronizer first stages | 33 chains, 13,462 flops shift correctly | `make scan-shift` on the same database |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x` |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run, at commit b7f1024 |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
