@@ -3,11 +3,13 @@ load_design 5_4_eco_repair.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # OLD WIRES
-# This router assigns tracks to every net that has a guide, routed or not, and
-# its new wires then meet the old ones: with the old wires kept, its first
-# pass counted about two million markers at 42 GB. Every signal wire is
-# therefore removed, and the whole design is routed again within the
-# incremental global route's guides.
+# The router was given the old wires of unchanged nets twice, and both times
+# its first pass ran away: with every guide kept it counted about two million
+# markers at 42 GB, and with the unchanged nets' guides removed, so that only
+# the 4,353 changed nets were routed, 4.3 million at 44.5 GB before the
+# machine ran out of memory. The markers lay on the old wires of unchanged
+# nets. Every signal wire is therefore removed, and the whole design is routed
+# again within the incremental global route's guides.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
