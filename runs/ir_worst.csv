@@ -1,21 +1,21 @@
 rail,rank,instance,layer,x_um,y_um,voltage_v,drop_mv,drop_pct
-VDD,1,clkbuf_leaf_107_clk_regs,M1,76.410,80.190,0.692127,7.87,1.125
-VDD,2,hold23009,M1,144.423,113.130,0.692209,7.79,1.113
-VDD,3,PHY_EDGE_ROW_411_5_Right_640,M1,145.044,113.130,0.692223,7.78,1.111
-VDD,4,FILLER_339_2324,M1,127.710,93.690,0.692253,7.75,1.107
-VDD,5,FILLER_303_2322,M1,127.575,83.970,0.692337,7.66,1.095
-VDD,6,FILLER_289_1345,M1,74.817,80.190,0.692353,7.65,1.092
-VDD,7,clkbuf_4_4_0_g_ingress[7].u_ingress.g_entry[0].entry_clk,M1,175.284,114.210,0.692412,7.59,1.084
-VDD,8,input3049,M1,127.359,101.250,0.692630,7.37,1.053
-VDD,9,clkbuf_4_13__f_g_ingress[5].u_ingress.g_entry[0].entry_clk,M1,144.558,109.350,0.692633,7.37,1.052
-VDD,10,PHY_EDGE_ROW_397_5_Right_626,M1,145.044,109.350,0.692647,7.35,1.050
-VSS,1,clkbuf_4_14_0_g_ingress[3].u_ingress.g_entry[0].entry_clk,M1,83.160,109.620,0.008382,8.38,1.197
-VSS,2,clkload1020,M1,113.913,98.280,0.008281,8.28,1.183
-VSS,3,clkbuf_4_14__f_g_ingress[4].u_ingress.g_entry[0].entry_clk,M1,113.886,93.420,0.007774,7.77,1.111
-VSS,4,clkbuf_leaf_7_clk,M1,96.930,99.900,0.007704,7.70,1.101
-VSS,5,g_ingress[4].u_ingress.write_pointer[0]$_SDFFE_PN0P_,M1,75.735,79.920,0.007690,7.69,1.099
-VSS,6,delaybuf_30_clk,M1,83.160,99.900,0.007658,7.66,1.094
-VSS,7,place15186,M1,114.183,104.220,0.007657,7.66,1.094
-VSS,8,hold25941,M1,74.817,79.920,0.007626,7.63,1.089
-VSS,9,clkbuf_3_2_0_g_ingress[4].u_ingress.g_entry[0].entry_clk,M1,113.886,113.940,0.007570,7.57,1.081
-VSS,10,clkbuf_2_2_0_g_ingress[3].u_ingress.head_clk,M1,83.160,110.160,0.007518,7.52,1.074
+VDD,1,clkbuf_3_6_0_u_issue.g_launch[4].launch_clk,M1,127.656,83.970,0.688476,11.52,1.646
+VDD,2,FILLER_288_1349,M1,75.033,80.190,0.690545,9.45,1.351
+VDD,3,clkbuf_2_1_0_clk,M1,74.952,80.190,0.690545,9.45,1.351
+VDD,4,FILLER_305_2453,M1,135.000,84.510,0.691096,8.90,1.272
+VDD,5,FILLER_304_2454,M1,134.703,84.510,0.691183,8.82,1.260
+VDD,6,clkbuf_leaf_22_clk,M1,158.328,104.490,0.691213,8.79,1.255
+VDD,7,FILLER_309_2322,M1,127.575,85.590,0.691515,8.48,1.212
+VDD,8,delaybuf_6_clk,M1,158.328,105.030,0.691783,8.22,1.174
+VDD,9,hold24727,M1,144.423,113.130,0.692022,7.98,1.140
+VDD,10,PHY_EDGE_ROW_411_5_Right_640,M1,145.044,113.130,0.692035,7.96,1.138
+VSS,1,clkbuf_leaf_19_clk,M1,127.656,83.700,0.010108,10.11,1.444
+VSS,2,FILLER_377_2889,M1,158.220,104.220,0.008620,8.62,1.231
+VSS,3,clkbuf_0_u_issue.g_launch[3].launch_clk,M1,96.930,84.780,0.008309,8.31,1.187
+VSS,4,clkbuf_leaf_20_clk,M1,135.162,84.240,0.007976,7.98,1.139
+VSS,5,clkbuf_4_4_0_g_ingress[3].u_ingress.g_entry[0].entry_clk,M1,96.930,110.700,0.007953,7.95,1.136
+VSS,6,FILLER_303_2452,M1,134.946,84.240,0.007890,7.89,1.127
+VSS,7,clkbuf_0_g_ingress[3].u_ingress.g_entry[0].entry_clk,M1,96.930,99.360,0.007859,7.86,1.123
+VSS,8,clkbuf_2_1_0_clk,M1,74.952,80.460,0.007686,7.69,1.098
+VSS,9,u_fill.fill_out[169]$_DFF_P_,M1,74.439,79.920,0.007675,7.68,1.096
+VSS,10,u_issue.g_launch[6].value[51]$_DFF_P_,M1,135.243,103.680,0.007662,7.66,1.095

@@ -28,3 +28,7 @@ eco_current,ECO repair (detailed route stopped),0.2,0.0,5.0,,,,routed_current.rs
 signoff_current,sign-off (no ECO),-149.6,-3137.0,-59.9,,0,16271,routed_current.rst
 cts_gate_median,clock tree (not kept; port register 164.0 ps FF at global-route estimate),,,,,,,routed_current.rst
 cts_gate_copies,clock tree (port register 73.0 ps SS and 54.0 ps FF at global-route estimate),-6.6,,-2.0,,,,routed_current.rst
+grt_copies,global route (port register 57.0 ps SS and 54.3 ps FF at global-route estimate),0.2,,-51.7,0,,,routed_copies.rst
+route_copies,detailed route (14 iterations; 2 h 45 min at 12 threads),,,,,0,,routed_copies.rst
+eco_copies,ECO repair (route of changed nets ran out of memory at 4.3 million markers),1.5,0.0,5.0,,,,routed_copies.rst
+signoff_copies,sign-off (no ECO; port skew 59.8 ps; commit f0e693b),-176.8,-2669.0,-65.9,,0,16367,routed_copies.rst
