@@ -33,7 +33,7 @@
       "+test=random +seed=1",
       "+test=workload +seed=3",
       "+test=turnaround +seed=4",
-      "+test=latency +seed=5",
+      "+test=latency +seed=5 +flood",
       "+test=tokens +seed=6",
       "+test=errors +seed=7",
       "+test=backpressure +seed=8",

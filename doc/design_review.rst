@@ -8,8 +8,8 @@ says. Rows R1 to R10 are the findings of that review, and rows C1 to C6 are
 further failing cases found in the plan afterwards. These rows were written
 before any run. The changed architecture got the same review, and rows R11 to
 R15 are its findings, with the figures that the new bench steps gave on the
-RTL before the fixes. Row R16 was found by a bench step on the current RTL
-and is open. Row P1 comes from the power report of the first complete
+RTL before the fixes. Row R16 was found later by a bench step, and its fix
+is in the RTL. Row P1 comes from the power report of the first complete
 sign-off run. The last column names the bench run, model run or flow run that
 covers each case. All twelve listed bench runs pass on the current RTL, and
 the flow results are kept in ``runs/``.
@@ -211,12 +211,16 @@ the flow results are kept in ``runs/``.
      - Three or four lanes flood one queue with its 60 later loads while its
        oldest load is held in its channel. Once the head is let go, later
        loads that become the head reach their port 9 cycles after they are
-       due (7 of 3,904 loads at seed 5), and their lane is not counted as
-       slowed by the flood rule of the latency bound. The cause in the RTL
-       has not been found.
+       due (7 of 3,904 loads at seed 5). The shares of the write pool took
+       the queue's port in plain turns, so the lane that still returned
+       results drained its share at one turn in four, and the credit rule
+       held its ready low while its head waited in the channel. The
+       backpressure run failed the same way at seeds 1 and 16.
      - medium
-     - Open. The bench keeps the step outside the listed runs.
-     - ``make latency-flood``, which fails
+     - Shares whose channel had a response on offer at the last edge go
+       ahead of the turn.
+     - latency with the flood step (40 of 40 seeds, worst 6 cycles),
+       backpressure (20 of 20 seeds)
    * - P1
      - The register-file Liberty view charges both clock pins on every edge.
        With ungated clocks the power report of the first complete sign-off

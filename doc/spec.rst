@@ -364,6 +364,14 @@ later. A pool entry that becomes its queue's head therefore waits only for the
 heads that its own share offers before it, and lanes that stream to a queue
 cannot hold a share's entries back.
 
+Shares whose channel had a response on offer at the previous edge
+(``chN_rsp_valid``, registered in the pool) go first for a queue, and the
+turns apply within each of the two groups. At the end of a flood the pool
+still holds results of every lane. With plain turns, a lane that still returns
+later results of the queue drained its share only at its own turn, so a head
+response on that lane waited 4 cycles for ``chN_rsp_ready`` while the idle
+lanes' entries took the port (R16 of the *MOU design review*).
+
 One pool with a share per lane replaces a write buffer per queue. With a buffer
 per queue, a lane had to hold when the buffer of its target was full, and a
 later head response for another queue waited behind it for more than 7 cycles.
@@ -1091,7 +1099,7 @@ the *MOU design review* that each one covers.
        Turnaround of every qualifying waiter, and the longest wait of the
        port that never waits.
      - R3, C4, R13, R15
-   * - ``+test=latency``
+   * - ``+test=latency +flood``
      - Single loads. Four lanes finishing for one queue in one cycle with the
        head last. A head response behind lanes busy with a flooded queue.
        Heads of queue 5 on lane 2 beside a flood of queue 0 on lanes 0, 1 and
@@ -1151,9 +1159,7 @@ when its last line is ``BENCH PASS``.
 With ``+flood`` the latency run ends with 64 rounds in which the oldest load
 of a random queue is held in its channel while its 60 later loads return at
 once on random lanes, and is let go 0 to 39 cycles after them. Every load is
-measured as it becomes the head. ``make latency-flood`` runs it at seed 5
-outside the listed runs, because the current RTL misses the 7-cycle bound
-there (7 of 3,904 loads at 9 cycles, finding R16 of the *MOU design review*).
+measured as it becomes the head. The listed latency run includes it.
 
 One mutant of sign-off's control draw survives and is equivalent. It counts
 a woken grant in ``streak_next`` whenever a plain head waits, but a waiting

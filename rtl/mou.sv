@@ -596,6 +596,7 @@ module mou (
     .clk                  (clk),
     .reset                (core_reset),
     .scan_en              (scan_en),
+    .offer_valid          ({ch3_rsp_valid, ch2_rsp_valid, ch1_rsp_valid, ch0_rsp_valid}),
     .lookup_valid         (lookup_valid),
     .align_valid          (align_valid),
     .align_hit            (lookup_hit),

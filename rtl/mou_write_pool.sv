@@ -7,6 +7,7 @@ module mou_write_pool #(
   input  logic             scan_en,
 
   // Lane stages ahead of the result register
+  input  logic [3:0]       offer_valid,
   input  logic [3:0]       lookup_valid,
   input  logic [3:0]       align_valid,
   input  logic [3:0]       align_hit,
@@ -65,6 +66,7 @@ module mou_write_pool #(
   logic [7:0][3:0]  claim_next;        // [queue][lane]
   logic [7:0][3:0]  claim;             // share that offers an entry of the queue
   logic [7:0]       pool_wins;         // the offered entry gets the port
+  logic [3:0]       share_offered;     // channel of the lane had a response on offer
   logic [7:0]       write_valid_reg;
 
   for (genvar queue = 0; queue < 8; queue++) begin : g_claim
@@ -191,15 +193,20 @@ module mou_write_pool #(
     end
   end
 
+  // Shares whose channel had a response on offer at the last edge go ahead of
+  // the turn. That response may be a head waiting for the lane's ready, while
+  // the entries of a share with an idle channel hold no response back.
   always_comb begin
     logic [7:0] earlier_open;
+    logic       earlier_turn;
     for (int lane = 0; lane < 4; lane++) begin
       plain_open[lane] = plain_held[lane] & ~{8{head_pick_valid[lane]}} & ~head_queue_taken;
     end
     for (int lane = 0; lane < 4; lane++) begin
       earlier_open = '0;
       for (int other = 0; other < 4; other++) begin
-        if (2'(other - 32'(turn_reg)) < 2'(lane - 32'(turn_reg))) begin
+        earlier_turn = 2'(other - 32'(turn_reg)) < 2'(lane - 32'(turn_reg));
+        if ((share_offered[other] & ~share_offered[lane]) | ((share_offered[other] == share_offered[lane]) & earlier_turn)) begin
           earlier_open = earlier_open | plain_open[other];
         end
       end
@@ -249,6 +256,7 @@ module mou_write_pool #(
     logic [7:0]             held;
     logic [7:0]             pick_queue;
     logic                   ready_reg;      // copy of the lane ready register
+    logic                   offered_reg;
     logic                   contested;
     logic [3:0]             free_count;
     logic [3:0]             demand;
@@ -391,10 +399,14 @@ module mou_write_pool #(
     always_ff @(posedge clk) begin
       if (reset) begin
         ready_reg <= 1'b0;
+        offered_reg <= 1'b0;
       end else begin
         ready_reg <= accept_enable[lane];
+        offered_reg <= offer_valid[lane];
       end
     end
+
+    assign share_offered[lane] = offered_reg;
   end
 
   // EVENTS
