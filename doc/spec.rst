@@ -921,11 +921,13 @@ is an estimate.
 The first complete sign-off run measured 129.5 mW, 89.9 mW of it in the
 macros while their clocks ran every cycle, and the old grid dropped 5.35%.
 With the register-file clocks gated by their access enables and the grid
-rebuilt, the sign-off run of the current RTL measured 60.8 mW, 21.4 mW of it
-in the register files (1.78 mW each, under the specification's 2.5 mW), and
-a drop of 1.20% on VSS and 1.12% on VDD, a margin of half the limit. Its
-worst points lie below the north register files west of the centre, among
-the ingress queues' clock buffers.
+rebuilt, the sign-off run of the route with clock-gate copies (commit
+f0e693b, the RTL before the fix of R16) measured 61.2 mW, 21.4 mW of it in
+the register files (1.78 mW each, under the specification's 2.5 mW), and a
+drop of 1.44% on VSS and 1.65% on VDD, against the limit of 2.4%. Its worst
+points lie at the clock buffers of the issue stage's launch registers, at
+(127.7, 84.0) um. The run before it, without the copies, dropped 1.20% and
+1.12% at 60.8 mW.
 
 ``make grid-estimate`` solves the grid of a database at sign-off's feed
 points and resistances, with the cells at a placed run's positions or spread

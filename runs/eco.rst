@@ -225,6 +225,14 @@ Tool traps
 - Extraction is kept in the database and added 70 MB to it. The repair
   session destroys the parasitics before it writes.
 
+Later runs
+----------
+
+On the route with clock-gate copies the stage also balances the port
+registers' clocks before its repair, and its route of the changed nets alone,
+with the other nets' wires held, ran out of memory at 4.3 million markers.
+The stage now routes every net again (runs/routed_copies.rst).
+
 Not checked
 -----------
 

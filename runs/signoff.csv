@@ -1,7 +1,7 @@
 name,figure,value
 mou,bench_cycles,6743
 mou,bench_issue_rate,4
-mou,bench_load_latency_cycles,5
+mou,bench_load_latency_cycles,6
 mou,bench_mixed_end_ns,6856
 mou,bench_mixed_issue_rate,4
 mou,bench_mixed_start_ns,4634

@@ -2,38 +2,38 @@
 
 The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the south edge of each compute-array quadrant. It takes loads and stores from eight array request ports, holds each operation until the ordering token it waits for is present, issues it to one of four address-interleaved cache-bank channels, and returns load results in order on eight consumer ports. The quadrant's 576-bit DMA fill bus crosses the block with two register stages. The block is built flat in ASAP7 for a 900 MHz core clock and a 100 MHz APB clock, with twelve `fakeregfile_128x64` macros.
 
-![Routed layout of the current RTL](runs/img/routed.png)
+![Routed layout of the design](runs/img/routed.png)
 
-The picture is the detailed route of the current RTL (runs/routed_current.rst), made by `scripts/layout_image.tcl` without the supply wiring.
+The picture is the detailed route with clock-gate copies (runs/routed_copies.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The sign-off run of the current RTL at commit 48c2823 (`build/signoff/mou-record`, recorded in runs/signoff.csv) passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew of the gated ingress trees. The run judged the detailed route without its ECO stage, whose repair reaches +0.2 ps setup and +5.0 ps hold but whose route of the changed nets did not finish. Every open item stands in `signoff/pending` and below. The database was made by the flow as of commit b7f1024. Later commits add clock-gate copies at placement and make the ECO stage route every net again, and neither has run to a routed database.
+The design is **not signed off**. The latest sign-off run, at commit f0e693b (`build/signoff/mou`, recorded in runs/signoff.csv), judged the detailed route without its ECO stage. It passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew, which the clock-gate copies brought close to their limits. The ECO's repair reaches +1.5 ps setup and +5.0 ps hold on that database, but its route of the changed nets ran out of memory, so the stage now routes every net again, and that has not been run. The write-pool fix of R16 came after this run, so the RTL at the head of the repository has not been through layout. Every open item stands in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures from layout come from the sign-off run at commit 48c2823 on the detailed route without its ECO stage (runs/routed_current.rst). Function figures come from `make function` at commit b735aad. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+Layout figures come from the sign-off run at commit f0e693b on the detailed route without its ECO stage, on the RTL before the fix of R16 (runs/routed_copies.rst). Function figures come from `make function` at commit 495a8d5, which holds that fix. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | `make function` at commit b735aad |
+| issues a cycle, workload run | at least 3.95 | 4.00 | `make function` at commit 495a8d5 |
 | responses a cycle, workload run | at least 3.95 | 3.998 | same run |
 | responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same run |
 | token turnaround | at most 5 cycles | 4 | same run, `turnaround` |
-| load response to consumer port | at most 7 cycles | 5 | same run, `latency` |
+| load response to consumer port | at most 7 cycles | 6, with the flood step | same run, `latency +flood` |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same run |
-| mutants caught | sign-off's bars | 30 of 30, 19 of 20 (survivor 97 is equivalent, doc/spec.rst, Test plan) | `make function` at commit b735aad |
-| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | -149.6 ps, 152 endpoints (register-file write data); the ECO's repair reads +0.2 ps but its route did not finish | sign-off at 48c2823, runs/routed_current.rst |
-| hold at FF, both modes | no negative slack | -59.9 ps, 82 endpoints (scan links into ingress queues 6 and 7); ECO repair +5.0 ps, not routed | same |
-| scan shift at 10 ns | no negative slack | +664.0 ps setup at SS | same |
-| port-register skew and clock-pin slew | sign-off's clocks check | 164.7 ps against 55.5 at SS on 135 registers, 466.4 ps against 60 at TT on 123 pins, all in the ingress gated trees | same |
-| SLVT share | at most 32% | 8.23% | `make cell-report` on the same database |
+| mutants caught | sign-off's bars | 30 of 30, 19 of 20 (survivor 97 is equivalent, doc/spec.rst, Test plan) | same run |
+| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | -176.8 ps, 95 endpoints (register-file write data); the ECO's repair reads +1.5 ps but has not been routed | sign-off at f0e693b, runs/routed_copies.rst |
+| hold at FF, both modes | no negative slack | -65.9 ps, 482 endpoints; ECO repair +5.0 ps, not routed | same |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 748 pins over 0.32 ns at SS, worst 0.967 ns; ECO repair leaves 207, not routed | same |
+| port-register skew and clock-pin slew | sign-off's clocks check | 59.8 ps against 55.5 at SS on 32 registers, 147.2 ps against 60 at TT on 7 pins | same |
+| SLVT share | at most 32% | 8.39% | `make cell-report` on the same database |
 | starting utilization | 53% | 52.8% of the core by the current synthesis | doc/spec.rst, Outline |
 | outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | flow/config.mk |
-| cells | about 95,000 placed | 77,117 synthesized, 92,343 placed | sign-off at 48c2823 |
+| cells | about 95,000 placed | 77,117 synthesized, 92,966 placed | sign-off at f0e693b |
 | signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | same |
-| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.20% VSS, 1.12% VDD at 60.8 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
+| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.44% VSS, 1.65% VDD at 61.2 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers, 0 DRC beyond stock classes (60 of 300 windows), LVS clean | same |
 | scan chains | every register but synchronizer first stages | 33 chains, 13,462 flops shift correctly | `make scan-shift` on the same database |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run, at commit b7f1024 |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run at f0e693b |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -49,13 +49,12 @@ It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `eco` repairs slew, setup and hold on the routed database with extracted parasitics and routes the whole design again within the new guides (runs/eco.rst). `SKIP_ECO=1` finishes the detailed route without it |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `eco` balances the port registers' clocks, repairs slew, setup and hold on the routed database with extracted parasitics and routes the whole design again within the new guides (runs/eco.rst, runs/routed_copies.rst). `SKIP_ECO=1` finishes the detailed route without it |
 | `make views` | hand-off views from the routed database into `build/views`: GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
 | `make place-report` | timing at both corners, global route and a picture of the placed design |
 | `make grid-estimate` | resistive estimate of the supply grid on the floorplan database, solved in ngspice, with cells at a placed run's power |
-| `make latency-flood` | the latency run with its head-into-flood step at seed 5, outside the listed runs; it fails on the current RTL (R16) |
 | `make model` | the Murphi models, token messages and the issue pipeline at three sizes (needs the rumur package; not run in CI); `make model-counterexamples` runs the earlier arbitration rules and passes when each breaks the turnaround bound |
 
 `THREADS` (default 8) sets the threads of the flow steps up to global routing, and `ROUTE_THREADS` (default 12) those of detailed routing, the ECO and finishing. Results repeat exactly only at the same counts. The detailed route needs about 37 GB at 12 threads and must run alone on the machine. `DRT_ITERATIONS=1` stops detailed routing after the first repair iteration that follows the initial route, as in the first full pass. Build results go to `build/`, which is not committed.
@@ -84,9 +83,9 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Setup at SS (-149.6 ps) and hold at FF (-59.9 ps) and slew (711 pins over 0.32 ns at SS) on the detailed route. The ECO stage repairs them to +0.2 ps, +5.0 ps and 241 clock pins by its own extraction, which matched sign-off before repair, but its detailed route counted about 2 million markers at 42 GB and was stopped, because the router assigned every net again beside the old wires. The stage now removes every signal wire first, which makes its route a full one of about 2 h 20 min, and it has not run since (runs/routed_current.rst). `make signoff SKIP_ECO=1` finishes without the stage.
-- Port skew 164.7 ps and clock-pin slew 466 ps in the gated trees of ingress queues 4 to 7. Their registers lie on both sides of a north register file, and the tree's trunks cross it on scarce M4 to M7 tracks. Moving the clock gates to their registers and buffering far sinks were tried at global route and did not close it. A copy of the clock gate for each group of registers that lies over 40 um from the rest brought the worst port register from 196.0 to 73.0 ps at the global-route estimate at SS; it is now in `flow/detail_place.tcl` and has not been routed.
-- Under a flood of one queue by three or four lanes, later loads that become the head reach their port 9 cycles after they are due (R16 of doc/design_review.rst). `make latency-flood` runs the step outside the listed runs and fails.
-- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views` was run on this database (VIEWS_ONLY=1); its figures are in runs/routed_current.rst.
+- Setup at SS (-176.8 ps), hold at FF (-65.9 ps) and slew (748 pins over 0.32 ns at SS) on the detailed route. The ECO stage repairs them to +1.5 ps, +5.0 ps and 207 pins by its own extraction, which matched sign-off before repair. Its route of the changed nets alone, with every other net's wires held, counted 4.3 million markers on the held wires and ran out of memory at 44.5 GB, as a route with all guides kept had done before (runs/routed_copies.rst). The stage therefore routes every net again, which takes as long as the detailed route (2 h 45 min) and has not been run. `make signoff SKIP_ECO=1` finishes without the stage.
+- Port skew 59.8 ps against 55.5 at SS on 32 registers of ingress queues 4 and 6, and clock-pin slew 147.2 ps against 60 at TT on 7 pins, after the clock-gate copies at placement (164.7 ps and 466 ps before). The ECO's clock steps buffer early port registers and lift the gates of late ones one level; they brought the widest register from 57.0 to 52.7 ps at the global-route estimate and have not been routed.
+- The write-pool fix of R16 (head responses after a flood, doc/design_review.rst) is in the RTL and passes the bench, coverage and mutants, but it has not been through synthesis or layout, so the layout figures above are of the RTL before it.
+- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views` was last run on the earlier route (runs/routed_current.rst), not on this one.
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
