@@ -44,9 +44,10 @@ FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); $(call settings,PLACEMENT); cat flo
 GLOBAL_KEY    := $(shell (echo $(FLOORPLAN_KEY); $(call settings,CLOCK TREE); cat flow/place.tcl flow/fill.tcl flow/scan.tcl) | sha1sum | cut -c1-16)
 PLACE_KEY     := $(shell echo $(GLOBAL_KEY) $(call key,flow/detail_place.tcl) | sha1sum | cut -c1-16)
 CTS_KEY       := $(shell (echo $(PLACE_KEY); $(call settings,ROUTING); cat flow/cts.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
-GRT_KEY       := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING); cat flow/global_route.tcl) | sha1sum | cut -c1-16)
+GLOBAL_ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING); cat flow/global_route.tcl) | sha1sum | cut -c1-16)
+GRT_KEY       := $(shell (echo $(GLOBAL_ROUTE_KEY); cat flow/grt_clock.tcl flow/grt_repair.tcl flow/clock_steps.tcl flow/eco_timing.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 ROUTE_KEY     := $(shell (echo $(GRT_KEY) $(ROUTE_THREADS) $(DRT_ITERATIONS); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
-ECO_KEY       := $(shell (echo $(ROUTE_KEY); cat flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
+ECO_KEY       := $(shell (echo $(ROUTE_KEY); cat flow/eco.tcl flow/clock_steps.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 # SKIP_ECO=1 finishes the detailed route as it stands, without the ECO stage.
 SKIP_ECO      ?=
 FINAL_KEY     := $(shell (echo $(if $(SKIP_ECO),$(ROUTE_KEY) no-eco,$(ECO_KEY)); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
@@ -55,7 +56,7 @@ fresh = [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
 
 .DEFAULT_GOAL := place
 
-.PHONY: function test-model synth floorplan global-place place cts grt route eco final gds views signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
+.PHONY: function test-model synth floorplan global-place place cts global-route grt route eco final gds views signoff own-checks scan-shift reset-x cell-report clock-report test-own-checks ci-flow flow-checks check-floorplan test-flow early grid-estimate place-report ci
 
 # SYNTHESIS
 synth:
@@ -96,10 +97,22 @@ cts: place
 	  echo $(CTS_KEY) > $(STAMPS)/cts; fi
 
 # ROUTING
-grt: cts
+# The flow's global route and its repair give 5_1_grt_stock.odb. The clock
+# changes of grt_clock.tcl follow (5_1_grt_clock.odb), and the repair of
+# grt_repair.tcl, judged on fresh estimates, writes 5_1_grt.odb, which
+# detailed routing reads.
+global-route: cts
+	@if $(call fresh,global-route,$(GLOBAL_ROUTE_KEY)); then echo "global-route: up to date"; else \
+	  rm -f $(STAMPS)/global-route && \
+	  $(ORFS) do-5_1_grt && \
+	  cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_stock.odb && \
+	  echo $(GLOBAL_ROUTE_KEY) > $(STAMPS)/global-route; fi
+
+grt: global-route
 	@if $(call fresh,grt,$(GRT_KEY)); then echo "grt: up to date"; else \
 	  rm -f $(STAMPS)/grt && \
-	  $(ORFS) do-5_1_grt && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_grt_clock && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
 	  echo $(GRT_KEY) > $(STAMPS)/grt; fi
 
 route: grt

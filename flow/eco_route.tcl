@@ -3,23 +3,36 @@ load_design 5_4_eco_repair.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # OLD WIRES
-# The router was given the old wires of unchanged nets twice, and both times
-# its first pass ran away: with every guide kept it counted about two million
-# markers at 42 GB, and with the unchanged nets' guides removed, so that only
-# the 4,353 changed nets were routed, 4.3 million at 44.5 GB before the
-# machine ran out of memory. The markers lay on the old wires of unchanged
-# nets. Every signal wire is therefore removed, and the whole design is routed
-# again within the incremental global route's guides.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# With every wire and guide kept, the router's first three iterations route
+# only the nets without wires, though its track assignment still takes every
+# guide and its passes still cover the whole block. In a trial of 40 new
+# buffers (78 nets) on the earlier route the first pass stayed bounded: 1,331
+# markers at 90% after 56 minutes at 6 threads and 34 GB, when it was stopped
+# to free the machine, so its convergence has not been seen. With the 4,353
+# changed nets of a full ECO it ran away twice: with every guide kept it
+# counted about two million markers at 42 GB, and with the unchanged nets'
+# guides removed 4.3 million at 44.5 GB, when the machine ran out of memory.
+# Above ECO_INCREMENTAL_NETS changed nets (500, between the two cases) every
+# signal wire is therefore removed, and the whole design is routed again
+# within the incremental global route's guides. eco_check.tcl fails on any
+# marker that either way leaves.
+source $::env(OBJECTS_DIR)/5_4_eco_figures.tcl
+set incremental_limit [expr {[info exists ::env(ECO_INCREMENTAL_NETS)] ? $::env(ECO_INCREMENTAL_NETS) : 500}]
+set changed_nets [dict get $changes nets]
+if {$changed_nets <= $incremental_limit} {
+  utl::info FLW 713 "eco_route.tcl: $changed_nets changed nets, routed with the other wires kept"
+} else {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  utl::info FLW 706 "eco_route.tcl: $changed_nets changed nets, over $incremental_limit, so the wires of all $destroyed routed nets are removed"
 }
-utl::info FLW 706 "eco_route.tcl: wires of $destroyed nets removed"
 
 # DETAILED ROUTING
 # Arguments as in the flow's detailed route.

@@ -32,3 +32,4 @@ grt_copies,global route (port register 57.0 ps SS and 54.3 ps FF at global-route
 route_copies,detailed route (14 iterations; 2 h 45 min at 12 threads),,,,,0,,routed_copies.rst
 eco_copies,ECO repair (route of changed nets ran out of memory at 4.3 million markers),1.5,0.0,5.0,,,,routed_copies.rst
 signoff_copies,sign-off (no ECO; port skew 59.8 ps; commit f0e693b),-176.8,-2669.0,-65.9,,0,16367,routed_copies.rst
+grt_repair_trial,global route repair trial on the database of f0e693b (fresh estimate),-9.9,-15.0,9.6,,,,grt_repair.rst

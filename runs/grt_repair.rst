@@ -1,0 +1,91 @@
+Repair after global routing, judged on fresh estimates
+======================================================
+
+The detailed route of commit f0e693b (``routed_copies.rst``) read -176.8 ps
+of setup and 748 slew misses at sign-off, where its global-route stage had
+reported +0.2 ps. This record finds why, and describes the two steps that now
+follow the flow's global route (``flow/grt_clock.tcl`` and
+``flow/grt_repair.tcl``, run by ``make grt``), with their trials on that
+route's global-route database and the runs that followed. Figures through the
+register files rest on their typical-only view and are estimates.
+
+The global-route report was stale
+---------------------------------
+
+The flow's own repair after global routing (``5_1_grt.log`` of that run)
+reported its last setup figure, +0.164 ps, before hold repair, legalization and
+the incremental route that follow it. Hold repair then inserted 355 buffers,
+legalization moved cells up to 10.4 um, and the stage ended without another
+timing report. The same database, read again in a session of its own with the
+flow's constraints and a global-route estimate, gives::
+
+   setup -114.0 ps (11 endpoints), hold -60.6 ps (439 endpoints), slew 105 pins
+
+The worst path, ``u_response3.result_data[43]`` to the write data of
+``u_reorder0``'s register file, carries two hold buffers (190 ps at SS) and a
+BUFx2 driving 69 fF, whose far pin sees 870 ps of slew. The detailed route read
+the same path at -176.8 ps: the route adds 44 to 63 ps on such long write-data
+paths, and the slew misses grew from 105 to 748 pins.
+
+Hold repair on global-route parasitics stopped at -51.7 ps after 355 buffers
+(RSZ-0064) on scan links into ingress queues 4 to 6, whose capture clocks come
+96 ps after their launch clocks at FF. The same command on placement estimates
+cleared 883 endpoints of the routed database in the ECO of that run.
+
+The slew misses that remain after repair are the 24 register-file clock pins
+and the outputs of their gates: an ICGx1 drives the macro's 26 fF clock pin
+with 392 ps at SS, against the Liberty limit of 320 ps. Sign-off counted them
+among its 748.
+
+Steps after the flow's global route
+-----------------------------------
+
+``make global-route`` runs the flow's global route and its repair and keeps
+the result as ``5_1_grt_stock.odb``. ``make grt`` then runs, each in a
+session of its own:
+
+1. ``grt_clock.tcl``: the 24 register-file clock gates become ICGx4, and the
+   clock steps of ``clock_steps.tcl`` (shared with the ECO) buffer registers
+   far from their clock drivers and balance the port registers: early ones get
+   a buffer, the gates of late ones move up one level. The changes are
+   legalized and routed incrementally. In one session with the repair,
+   ``repair_design`` stopped on the estimate's state (EST-0104), hence the
+   separate session.
+2. ``grt_repair.tcl``: from a fresh estimate, ``repair_design`` with 25% slew
+   and 10% capacitance margins, ``repair_timing -setup`` to a 60 ps margin,
+   hold repair to 10 ps on placement estimates, legalization and incremental
+   routing; then a second round on a new fresh estimate with a 40 ps setup
+   margin, keeping the hold buffers. The result is judged on a fresh estimate
+   and written as ``5_1_grt.odb``.
+
+Trials on the database of commit f0e693b
+----------------------------------------
+
+Each trial read that run's ``5_1_grt.odb`` (the flow's stock result, RTL
+before the write-pool fix of R16) at 4 threads. Figures are worst setup at SS,
+worst hold at FF with violating endpoints, and slew misses, each on a fresh
+global-route estimate.
+
+=============================================  ==================  =================  ====
+state                                          setup               hold               slew
+=============================================  ==================  =================  ====
+stock result, read again                       -114.0 ps (11)      -60.6 ps (439)     105
+trial 1 (no clock changes; margins 40/20 ps)   +2.6 ps (0)         +5.2 ps (0)        24
+trial 4, after the clock changes               -223.4 ps (327)     -18.5 ps (216)     81
+trial 4, after round 1                         -9.9 ps (1)         -4.8 ps (3)        1
+trial 4, after round 2                         -9.9 ps (2)         +9.6 ps (0)        0
+=============================================  ==================  =================  ====
+
+In trial 1 the repair's own last figure was +22.5 ps and the fresh estimate
+after legalization +2.6 ps; the margins of trial 4 allow for that. The larger
+gates take about 110 ps out of the register files' write clocks, and the
+write-data paths then start from -223.4 ps; round 1 brought them back
+(setup repair of 878 endpoints in 13 minutes, 894 cells resized, 705 of them
+by threshold; 1,146 hold buffers, +1.2% area). The clock steps moved 167
+early port registers behind 26 new buffers and 12 gates of 300 late ones up
+one level. The two endpoints left are the enables of the clock gates
+``g_ingress[7].u_ingress.g_entry[0].u_gate.u_icg`` (-9.9 ps) and
+``u_response0.u_input_gate.u_icg`` (-5.1 ps), which repair could not reach
+(RSZ-0062); the next endpoint has 18.3 ps and the rest of the clk group 46 ps
+or more. Trials 2 and 3 stopped on EST-0104 and led to the separate clock
+session.
