@@ -10,10 +10,12 @@ source $::env(PROJECT_DIR)/flow/eco_timing.tcl
 set block [ord::get_db_block]
 
 # REGISTER-FILE CLOCK GATES
-# Synthesis gives every register-file clock gate an ICGx1, which drives the
-# macro's clock pin with a slew of 392 ps at SS against the Liberty limit of
-# 320 ps: 24 pins of the sign-off run of commit f0e693b. They become ICGx4,
-# which is in DONT_USE_CELLS like every gate, so repair never sizes them.
+# Placement (place.tcl) makes every register-file clock gate an ICGx4, since
+# an ICGx1 drives the macro's clock pin with a slew of 392 ps at SS against
+# the Liberty limit of 320 ps (24 pins of the sign-off run of commit f0e693b).
+# A database placed before that rule gets its gates sized here; on one placed
+# after it the step finds none. The gates are in DONT_USE_CELLS, so repair
+# never sizes them.
 proc upsize_macro_gates {} {
   global block
   set macro_gates 0
@@ -33,7 +35,7 @@ proc upsize_macro_gates {} {
       }
     }
   }
-  utl::info FLW 720 "grt_repair.tcl: $macro_gates register-file clock gates from ICGx1 to ICGx4"
+  utl::info FLW 720 "grt_clock.tcl: $macro_gates register-file clock gates from ICGx1 to ICGx4"
 }
 
 proc fresh_figures {label} {

@@ -120,6 +120,20 @@ foreach inst [$block getInsts] {
 # 32 chains on clk and one on pclk. Once placed, a domain is cut into columns
 # of equal count and each column into chains of equal count, and a chain runs
 # up and down its column in 2.16 um bands. Before placement the order is by name.
+# Within a chain, the flops on one clock net (one clock gate, or the ungated
+# clock) follow each other, in the order of the bands, and the nets take
+# their turns as the bands first reach them. A link between two gated trees
+# sees their skew with almost no data delay. In the run of the RTL of commit
+# 495a8d5 the database after the tree held 7,091 hold buffers, 2,270 of which
+# drive scan inputs directly, and 1,236 stood in the window where its global
+# route overflowed (runs/grt_repair.rst).
+
+# Net on a flop's clock pin, before the tree
+proc clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
 set chain_counts {clk 32 pclk 1}
 set first_port {clk 0 pclk 32}
 set band [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
@@ -145,7 +159,16 @@ foreach domain {clk pclk} {
           set row [expr {$y / $band}]
           list $row [expr {$row % 2 ? -$x : $x}] [lindex $item 1]
         }]
-        lappend groups [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $item 2 }]
+        set snake [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $item 2 }]
+        set by_clock {}
+        foreach inst $snake {
+          dict lappend by_clock [clock_net $inst] $inst
+        }
+        set chain {}
+        dict for {net insts} $by_clock {
+          lappend chain {*}$insts
+        }
+        lappend groups $chain
       }
     }
   } else {

@@ -89,3 +89,58 @@ one level. The two endpoints left are the enables of the clock gates
 (RSZ-0062); the next endpoint has 18.3 ps and the rest of the clk group 46 ps
 or more. Trials 2 and 3 stopped on EST-0104 and led to the separate clock
 session.
+
+Global route of the RTL with the fix of R16
+-------------------------------------------
+
+The flow was run from synthesis on the RTL of commit 495a8d5 (the write-pool
+fix of R16) at 8 threads. Synthesis to the end of the tree took 16 minutes;
+the tree's hold repair inserted 1,117 buffers for 5,120 endpoints. The global
+route did not converge at the platform's 25% adjustment. Its congestion
+reports counted gcells with overflow every five extra iterations::
+
+   round 1 (30 extra iterations):  1,247  1,024  935  779  747
+   NDR taken off clknet_0_g_ingress[4].u_ingress.head_clk (GRT-0273)
+   round 2:                        1,084  909  805  667  819
+
+It was stopped in the second round, 78 minutes after it began. The earlier
+route, on the RTL before the fix, had reached no overflow after 24 extra
+iterations. The overflow lies at x 110 to 160 um and y 70 to 110 um, around
+and between the register files of reorder buffers 3 and 4 in the north row,
+and is horizontal: long east-west nets (write data of reorder buffers 0 and
+2, read data of reorder buffer 4, gated clocks of ingress queues 4 and 5)
+cross the register files, where only the upper layers are free. Between
+x 110 and 160 um above y 60 um, the database after the tree holds 3,852
+logic cells from synthesis, 1,236 hold buffers, 597 placement buffers, 359
+clock-tree cells and the registers of the issue stage, the write pool and
+ingress queues 4 to 6.
+
+Hold buffers ahead of the global route
+--------------------------------------
+
+The database after the tree of that run held 7,091 cells named ``hold*``.
+The tree's hold repair reported 1,117 insertions for 5,120 endpoints and
+4.7% more cell area, so most insertions placed a string of cells. Sorted by the pins that
+they drive, 2,270 of them feed scan inputs directly, and 1,888 stand within
+four logic levels before register-file inputs. Two causes follow from the
+placement rules:
+
+- Scan chains are stitched by location alone, so neighbouring flops of a
+  chain often sit behind different clock gates. A shift link has almost no
+  data delay, and the skew between two gated trees becomes a hold miss.
+- The register-file clock gates were ICGx1 until the tree was built, so the
+  write clocks came about 110 ps late at SS, and the tree's hold repair padded
+  the write data against them. The gates become ICGx4 only after the global
+  route (``grt_clock.tcl``), when the padding is already in place and then
+  costs setup: the trial above started its repair from -223.4 ps.
+
+From this run on, ``scan.tcl`` keeps the flops of one clock net together
+within each chain (in the order of the chain's bands), and ``place.tcl``
+makes the register-file clock gates ICGx4 where it places them beside their
+macros, before the tree; ``grt_clock.tcl`` then finds none to size.
+
+With both rules, from synthesis of the same RTL at 3 threads, the tree's hold
+repair took 2,856 endpoints (5,120 before) and added 2.1% of cell area (4.7%
+before), and the widest setup skew that the tree's report gives fell from 302
+to 221 ps. Detailed placement made 75 gate copies for 612 far registers (65
+for 459 before).
