@@ -46,8 +46,11 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan.tcl
 # The placer's routability mode stopped at a weighted congestion of 1.19 at
 # 0.62, and global routing of the clocked design then overflowed on M4 and M6
 # between the north macros (84 edges). At 0.58 the same design routed with
-# none. The lowest density that fits is 0.54.
-export PLACE_DENSITY        = 0.58
+# none, but the RTL with the write-pool fix of R16 overflowed at 0.58 beside
+# reorder buffer 3's register file, even with scan chains kept to their clock
+# nets (276 gcells after two rounds); at 0.56 it converged (runs/grt_repair.rst).
+# The lowest density that fits is 0.54.
+export PLACE_DENSITY        = 0.56
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 

@@ -144,3 +144,45 @@ repair took 2,856 endpoints (5,120 before) and added 2.1% of cell area (4.7%
 before), and the widest setup skew that the tree's report gives fell from 302
 to 221 ps. Detailed placement made 75 gate copies for 612 far registers (65
 for 459 before).
+
+Its global route (3 threads) still overflowed, though less. Gcells with
+overflow every five extra iterations::
+
+   round 1:  846  757  605  483  361
+   NDR taken off clknet_0_g_ingress[5].u_ingress.g_entry[0].entry_clk
+   round 2:  669  498  369  352  276
+   round 3:  708  462  392                (stopped)
+
+Each round that follows the removal of a clock net's NDR starts higher and
+ends near 270 to 360, so the route was stopped in its third round. 249 of the
+276 gcells at the end of round 2 are horizontal, at x 110 to 150 um and y 70
+to 115 um, over and beside the register file of reorder buffer 3. Of the
+nets through them that keep a name, most are the write data of reorder
+buffers 0 to 4 (139 nets), ``result_data`` (39), the read data of reorder
+buffer 4 (27) and ingress queue registers. The placer put the write pool's
+2,294 cells east of the middle (mean x 182.9 um; 80% of them between x 148.7
+and 212.7 um), while the register files of reorder buffers 0 to 3 stand at
+x 24 to 125 um: their write data run west along the north row, and every
+bus to a western register file passes the cut at x 110 to 150 um, beside and
+over register files whose lower layers are blocked. Centring the pool, or
+holding the write-data buses below the north row, would lower the number of
+buses through any cut; neither has been tried.
+
+At a placement density of 0.56, with both placement rules, the same RTL
+(again from synthesis at 3 threads) routed globally with no overflow after
+22 extra iterations::
+
+   round 1:  520  100  10  2   (then none)
+
+   M2              638167        340573           53.37%             0 /  0 /  0
+   M3              889655        535602           60.20%             0 /  0 /  0
+   M4              687446        275131           40.02%             0 /  0 /  0
+   M5              694305        294724           42.45%             0 /  0 /  0
+   M6              474874        168211           35.42%             0 /  0 /  0
+   M7              486521         90370           18.57%             0 /  0 /  0
+   Total          3870968       1704611           44.04%             0 /  0 /  0
+
+The tree's hold repair there took 2,874 endpoints with 231 insertions, and
+the flow's repair after global routing ended at +0.6 ps setup (its own
+figure) with 718 hold insertions and hold at +5.0 ps. ``flow/config.mk`` now
+places at 0.56.
