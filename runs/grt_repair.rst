@@ -186,3 +186,21 @@ The tree's hold repair there took 2,874 endpoints with 231 insertions, and
 the flow's repair after global routing ended at +0.6 ps setup (its own
 figure) with 718 hold insertions and hold at +5.0 ps. ``flow/config.mk`` now
 places at 0.56.
+
+``make grt`` then ran on that database at 3 threads (10 minutes). Figures
+on fresh estimates::
+
+   stock result      setup -106.2 ps (220), hold -16.0 ps (357), slew 2
+   after the clock steps (4 far sinks to 2 buffers; 122 early port registers
+   behind 18 buffers; 6 gates of 189 late ones moved up one level; no gate
+   left to size)     setup  -45.5 ps (26),  hold -15.7 ps (78),  slew 2
+   read again        setup  -36.9 ps (5),   hold -30.5 ps (334), slew 2
+   round 1           setup   +9.4 ps (0),   hold  +6.9 ps (0),   slew 0
+   round 2           setup  +55.9 ps (0),   hold  +9.3 ps (0),   slew 0
+
+The stock stage had again reported its setup (+0.6 ps) before its hold
+repair. The same figures read 15 ps apart on hold between the end of the
+clock session and the start of the repair session, which reads the written
+database; the repair judges the latter. This database (``5_1_grt.odb`` of the
+RTL of commit 495a8d5 with the flow of this commit) is the next detailed
+route's input; it has not been routed.

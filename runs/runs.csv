@@ -33,3 +33,6 @@ route_copies,detailed route (14 iterations; 2 h 45 min at 12 threads),,,,,0,,rou
 eco_copies,ECO repair (route of changed nets ran out of memory at 4.3 million markers),1.5,0.0,5.0,,,,routed_copies.rst
 signoff_copies,sign-off (no ECO; port skew 59.8 ps; commit f0e693b),-176.8,-2669.0,-65.9,,0,16367,routed_copies.rst
 grt_repair_trial,global route repair trial on the database of f0e693b (fresh estimate),-9.9,-15.0,9.6,,,,grt_repair.rst
+grt_head_058,global route (stopped in its second round; 819 gcells with overflow; RTL of 495a8d5 at density 0.58),,,,819,,,grt_repair.rst
+grt_scan_058,global route (stopped in its third round; 276 gcells with overflow at the end of round 2; scan chains by clock net; gates ICGx4 at placement),,,,276,,,grt_repair.rst
+grt_scan_056,global route and grt stage (density 0.56; fresh estimate after repair),55.9,0.0,9.3,0,,,grt_repair.rst
