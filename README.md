@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the detailed route with clock-gate copies (runs/routed_copies.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The latest sign-off run, at commit f0e693b (`build/signoff/mou`, recorded in runs/signoff.csv), judged the detailed route without its ECO stage. It passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew, which the clock-gate copies brought close to their limits. The ECO's repair reaches +1.5 ps setup and +5.0 ps hold on that database, but its route of the changed nets ran out of memory, so the stage now routes every net again, and that has not been run. The write-pool fix of R16 came after this run, so the RTL at the head of the repository has not been through layout. Every open item stands in `signoff/pending` and below.
+The design is **not signed off**. The latest sign-off run, at commit f0e693b (`build/signoff/mou`, recorded in runs/signoff.csv), judged the detailed route without its ECO stage. It passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew. Since then the flow repairs after global routing on fresh estimates (`make grt`, runs/grt_repair.rst): the stock stage's last report had been stale, and the database of that route read -114.0 ps of setup where it reported +0.2 ps. Placement keeps each clock net's flops together in the scan chains, sizes the register-file clock gates before the tree and places at a density of 0.56. The RTL with the write-pool fix of R16 now routes globally with no overflow and reads +55.9 ps setup, +9.3 ps hold and no slew miss on a fresh estimate after `make grt`; it has not been routed in detail. Every open item stands in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -83,9 +83,10 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Setup at SS (-176.8 ps), hold at FF (-65.9 ps) and slew (748 pins over 0.32 ns at SS) on the detailed route. The ECO stage repairs them to +1.5 ps, +5.0 ps and 207 pins by its own extraction, which matched sign-off before repair. Its route of the changed nets alone, with every other net's wires held, counted 4.3 million markers on the held wires and ran out of memory at 44.5 GB, as a route with all guides kept had done before (runs/routed_copies.rst). The stage therefore routes every net again, which takes as long as the detailed route (2 h 45 min) and has not been run. `make signoff SKIP_ECO=1` finishes without the stage.
+- Setup at SS (-176.8 ps), hold at FF (-65.9 ps) and slew (748 pins over 0.32 ns at SS) on the detailed route of f0e693b. Their cause was a stale report at global route: hold repair, legalization and the incremental route came after the stage's last setup figure, and the register-file clock gates (ICGx1) broke the slew limit on 24 pins. `make grt` now judges and repairs on fresh estimates with margins for the route; on the RTL of 495a8d5 it reads +55.9 ps setup, +9.3 ps hold and no slew miss, not yet routed (runs/grt_repair.rst). The ECO stage routes up to 500 changed nets with the other wires kept, and above that every net again: a route of 4,353 changed nets with the other wires held ran out of memory, and a trial of 78 changed nets stayed bounded at 1,331 markers at 90% of its first pass, when it was stopped, so its convergence has not been seen.
 - Port skew 59.8 ps against 55.5 at SS on 32 registers of ingress queues 4 and 6, and clock-pin slew 147.2 ps against 60 at TT on 7 pins, after the clock-gate copies at placement (164.7 ps and 466 ps before). The ECO's clock steps buffer early port registers and lift the gates of late ones one level; they brought the widest register from 57.0 to 52.7 ps at the global-route estimate and have not been routed.
-- The write-pool fix of R16 (head responses after a flood, doc/design_review.rst) is in the RTL and passes the bench, coverage and mutants, but it has not been through synthesis or layout, so the layout figures above are of the RTL before it.
+- The write-pool fix of R16 (head responses after a flood, doc/design_review.rst) is in the RTL and passes the bench, coverage and mutants. It has been through synthesis and global routing (runs/grt_repair.rst) but not through detailed routing, so the sign-off figures above are of the RTL before it.
+- Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
 - No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views` was last run on the earlier route (runs/routed_current.rst), not on this one.
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
