@@ -187,6 +187,12 @@ the flow's repair after global routing ended at +0.6 ps setup (its own
 figure) with 718 hold insertions and hold at +5.0 ps. ``flow/config.mk`` now
 places at 0.56.
 
+.. image:: img/global_route_056.png
+
+The picture is that placement after ``make grt`` (``5_1_grt.odb``), drawn by
+``scripts/layout_image.tcl`` without the supply wiring and reduced to 640
+pixels.
+
 ``make grt`` then ran on that database at 3 threads (10 minutes). Figures
 on fresh estimates::
 
@@ -202,5 +208,5 @@ The stock stage had again reported its setup (+0.6 ps) before its hold
 repair. The same figures read 15 ps apart on hold between the end of the
 clock session and the start of the repair session, which reads the written
 database; the repair judges the latter. This database (``5_1_grt.odb`` of the
-RTL of commit 495a8d5 with the flow of this commit) is the next detailed
-route's input; it has not been routed.
+RTL of commit 495a8d5 with the flow of commit d7ae1c0, which places at 0.56)
+is the next detailed route's input; it has not been routed.

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the detailed route with clock-gate copies (runs/routed_copies.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The latest sign-off run, at commit f0e693b (`build/signoff/mou`, recorded in runs/signoff.csv), judged the detailed route without its ECO stage. It passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew. Since then the flow repairs after global routing on fresh estimates (`make grt`, runs/grt_repair.rst): the stock stage's last report had been stale, and the database of that route read -114.0 ps of setup where it reported +0.2 ps. Placement keeps each clock net's flops together in the scan chains, sizes the register-file clock gates before the tree and places at a density of 0.56. The RTL with the write-pool fix of R16 now routes globally with no overflow and reads +55.9 ps setup, +9.3 ps hold and no slew miss on a fresh estimate after `make grt`; it has not been routed in detail. Every open item stands in `signoff/pending` and below.
+The design is **not signed off**. The latest sign-off run, at commit f0e693b (`build/signoff/mou`, recorded in runs/signoff.csv), judged the detailed route without its ECO stage. It passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew. Since then the flow repairs after global routing on fresh estimates (`make grt`, runs/grt_repair.rst): the stock stage's last report had been stale, and the database of that route read -114.0 ps of setup where it reported +0.2 ps. Placement keeps each clock net's flops together in the scan chains, sizes the register-file clock gates before the tree and places at a density of 0.56. The RTL with the write-pool fix of R16 now routes globally with no overflow and reads +55.9 ps setup, +9.3 ps hold and no slew miss on a fresh estimate after `make grt` (flow of commit d7ae1c0, RTL of 495a8d5, runs/grt_repair.rst); it has not been routed in detail. Every open item stands in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Setup at SS (-176.8 ps), hold at FF (-65.9 ps) and slew (748 pins over 0.32 ns at SS) on the detailed route of f0e693b. Their cause was a stale report at global route: hold repair, legalization and the incremental route came after the stage's last setup figure, and the register-file clock gates (ICGx1) broke the slew limit on 24 pins. `make grt` now judges and repairs on fresh estimates with margins for the route; on the RTL of 495a8d5 it reads +55.9 ps setup, +9.3 ps hold and no slew miss, not yet routed (runs/grt_repair.rst). The ECO stage routes up to 500 changed nets with the other wires kept, and above that every net again: a route of 4,353 changed nets with the other wires held ran out of memory, and a trial of 78 changed nets stayed bounded at 1,331 markers at 90% of its first pass, when it was stopped, so its convergence has not been seen.
+- Setup at SS (-176.8 ps), hold at FF (-65.9 ps) and slew (748 pins over 0.32 ns at SS) on the detailed route of f0e693b. Their cause was a stale report at global route: hold repair, legalization and the incremental route came after the stage's last setup figure, and the register-file clock gates (ICGx1) broke the slew limit on 24 pins. `make grt` now judges and repairs on fresh estimates with margins for the route; with the flow of commit d7ae1c0 on the RTL of 495a8d5 it reads +55.9 ps setup, +9.3 ps hold and no slew miss, not yet routed (runs/grt_repair.rst). The ECO stage routes up to 500 changed nets with the other wires kept, and above that every net again: a route of 4,353 changed nets with the other wires held ran out of memory, and a trial of 78 changed nets stayed bounded at 1,331 markers at 90% of its first pass, when it was stopped, so its convergence has not been seen.
 - Port skew 59.8 ps against 55.5 at SS on 32 registers of ingress queues 4 and 6, and clock-pin slew 147.2 ps against 60 at TT on 7 pins, after the clock-gate copies at placement (164.7 ps and 466 ps before). The ECO's clock steps buffer early port registers and lift the gates of late ones one level; they brought the widest register from 57.0 to 52.7 ps at the global-route estimate and have not been routed.
 - The write-pool fix of R16 (head responses after a flood, doc/design_review.rst) is in the RTL and passes the bench, coverage and mutants. It has been through synthesis and global routing (runs/grt_repair.rst) but not through detailed routing, so the sign-off figures above are of the RTL before it.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
