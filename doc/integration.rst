@@ -178,10 +178,10 @@ Views
 
 ``make views`` writes the views from the routed database into
 ``build/views``. The views made so far come from the detailed route without
-its ECO stage, which misses setup by 149.6 ps at SS and hold by 59.9 ps at
-FF, and whose port registers of ingress queues 4 to 7 are clocked up to
-164.7 ps late (runs/routed_current.rst). They serve floorplanning and early
-timing of the quadrant, not its sign-off.
+its ECO stage, which misses setup by 10.1 ps at SS on one clock gate's
+enable, slew on 21 loads of one net and clock-pin slew on 11 registers, and
+passes hold and port skew (runs/routed_head.rst). They serve floorplanning
+and early timing of the quadrant, not its sign-off.
 
 .. list-table::
    :header-rows: 1

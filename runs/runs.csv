@@ -36,3 +36,5 @@ grt_repair_trial,global route repair trial on the database of f0e693b (fresh est
 grt_head_058,global route (stopped in its second round; 819 gcells with overflow; RTL of 495a8d5 at density 0.58),,,,819,,,grt_repair.rst
 grt_scan_058,global route (stopped in its third round; 276 gcells with overflow at the end of round 2; scan chains by clock net; gates ICGx4 at placement),,,,276,,,grt_repair.rst
 grt_scan_056,global route and grt stage (density 0.56; fresh estimate after repair),55.9,0.0,9.3,0,,,grt_repair.rst
+route_head,detailed route (10 iterations; 2 h 40 min at 12 threads; RTL of 495a8d5 at density 0.56),,,,,0,,routed_head.rst
+signoff_head,sign-off (no ECO; port skew 40.2 ps; 21 slew pins; clock-pin slew 82.4 ps on 11 pins; commit 3b5797d),-10.1,-31.5,4.3,,0,16063,routed_head.rst

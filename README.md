@@ -4,13 +4,13 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 ![Routed layout of the design](runs/img/routed.png)
 
-The picture is the detailed route with clock-gate copies (runs/routed_copies.rst), made by `scripts/layout_image.tcl` without the supply wiring.
+The picture is the detailed route of the RTL with the write-pool fix of R16 (runs/routed_head.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The latest sign-off run, at commit f0e693b (`build/signoff/mou`, recorded in runs/signoff.csv), judged the detailed route without its ECO stage. It passes routing, DRC, LVS, IR drop, power and every function, structure and constraint check. Open are setup and hold, slew, and the port skew and clock-pin slew. Since then the flow repairs after global routing on fresh estimates (`make grt`, runs/grt_repair.rst): the stock stage's last report had been stale, and the database of that route read -114.0 ps of setup where it reported +0.2 ps. Placement keeps each clock net's flops together in the scan chains, sizes the register-file clock gates before the tree and places at a density of 0.56. The RTL with the write-pool fix of R16 now routes globally with no overflow and reads +55.9 ps setup, +9.3 ps hold and no slew miss on a fresh estimate after `make grt` (flow of commit d7ae1c0, RTL of 495a8d5, runs/grt_repair.rst); it has not been routed in detail. Every open item stands in `signoff/pending` and below.
+The design is **not signed off**. The latest sign-off run, with `--record` on the build of commit 3b5797d (`build/signoff/mou-record`, recorded in runs/signoff.csv), judged the detailed route of the RTL of 495a8d5 without its ECO stage. It passes routing, DRC, LVS, IR drop, power, hold, port skew and every function, structure and constraint check. Three local misses are open: setup by 10.1 ps on the enable of one clock gate from `req7_valid`, slew of 0.332 ns at SS on 21 loads of one 64-input select net, and clock-pin slew of 82.4 ps at TT on the 11 registers of one leaf buffer placed 34 um from them. The ECO stage, which is meant for them, has not been routed to the end on this design. Every open item stands in `signoff/pending` and below.
 
 ## Targets and results
 
-Layout figures come from the sign-off run at commit f0e693b on the detailed route without its ECO stage, on the RTL before the fix of R16 (runs/routed_copies.rst). Function figures come from `make function` at commit 495a8d5, which holds that fix. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+Layout figures come from the sign-off run on the build of commit 3b5797d, on the detailed route without its ECO stage (runs/routed_head.rst). Function figures come from `make function` at commit 495a8d5, the RTL of that route. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,19 +21,20 @@ Layout figures come from the sign-off run at commit f0e693b on the detailed rout
 | load response to consumer port | at most 7 cycles | 6, with the flood step | same run, `latency +flood` |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same run |
 | mutants caught | sign-off's bars | 30 of 30, 19 of 20 (survivor 97 is equivalent, doc/spec.rst, Test plan) | same run |
-| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | -176.8 ps, 95 endpoints (register-file write data); the ECO's repair reads +1.5 ps but has not been routed | sign-off at f0e693b, runs/routed_copies.rst |
-| hold at FF, both modes | no negative slack | -65.9 ps, 482 endpoints; ECO repair +5.0 ps, not routed | same |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 748 pins over 0.32 ns at SS, worst 0.967 ns; ECO repair leaves 207, not routed | same |
-| port-register skew and clock-pin slew | sign-off's clocks check | 59.8 ps against 55.5 at SS on 32 registers, 147.2 ps against 60 at TT on 7 pins | same |
-| SLVT share | at most 32% | 8.39% | `make cell-report` on the same database |
+| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | -10.1 ps on 4 endpoints (enables of ingress 7's entry-0 clock gate and its copy from `req7_valid`); shift mode passes | sign-off on the build of 3b5797d, runs/routed_head.rst |
+| hold at FF, both modes | no negative slack | +4.3 ps | same |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew over 0.32 ns on 21 pins at SS and 27 at FF, worst 0.350 ns at FF, all on one net; capacitance passes | same |
+| port-register skew | sign-off's clocks check | 40.2 ps at SS against 55.5 (passes) | same |
+| clock-pin slew | 60 ps at TT | 82.4 ps on 11 pins of one leaf net | same |
+| SLVT share | at most 32% | 9.38% | `make cell-report` on the same database |
 | starting utilization | 53% | 52.8% of the core by the current synthesis | doc/spec.rst, Outline |
 | outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | flow/config.mk |
-| cells | about 95,000 placed | 77,117 synthesized, 92,966 placed | sign-off at f0e693b |
+| cells | about 95,000 placed | 77,364 synthesized, 93,555 placed | sign-off on the build of 3b5797d |
 | signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | same |
-| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.44% VSS, 1.65% VDD at 61.2 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers, 0 DRC beyond stock classes (60 of 300 windows), LVS clean | same |
-| scan chains | every register but synchronizer first stages | 33 chains, 13,462 flops shift correctly | `make scan-shift` on the same database |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run at f0e693b |
+| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.30% VSS, 1.30% VDD at 61.2 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 10 iterations, 0 DRC beyond stock classes (60 of 300 windows), LVS clean | same |
+| scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift` on the same database |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run on the build of 3b5797d |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -83,10 +84,11 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Setup at SS (-176.8 ps), hold at FF (-65.9 ps) and slew (748 pins over 0.32 ns at SS) on the detailed route of f0e693b. Their cause was a stale report at global route: hold repair, legalization and the incremental route came after the stage's last setup figure, and the register-file clock gates (ICGx1) broke the slew limit on 24 pins. `make grt` now judges and repairs on fresh estimates with margins for the route; with the flow of commit d7ae1c0 on the RTL of 495a8d5 it reads +55.9 ps setup, +9.3 ps hold and no slew miss, not yet routed (runs/grt_repair.rst). The ECO stage routes up to 500 changed nets with the other wires kept, and above that every net again: a route of 4,353 changed nets with the other wires held ran out of memory, and a trial of 78 changed nets stayed bounded at 1,331 markers at 90% of its first pass, when it was stopped, so its convergence has not been seen.
-- Port skew 59.8 ps against 55.5 at SS on 32 registers of ingress queues 4 and 6, and clock-pin slew 147.2 ps against 60 at TT on 7 pins, after the clock-gate copies at placement (164.7 ps and 466 ps before). The ECO's clock steps buffer early port registers and lift the gates of late ones one level; they brought the widest register from 57.0 to 52.7 ps at the global-route estimate and have not been routed.
-- The write-pool fix of R16 (head responses after a flood, doc/design_review.rst) is in the RTL and passes the bench, coverage and mutants. It has been through synthesis and global routing (runs/grt_repair.rst) but not through detailed routing, so the sign-off figures above are of the RTL before it.
+- Setup -10.1 ps at SS on the enable of ingress 7's entry-0 clock gate (and one of its copies) from `req7_valid`. The gate is clocked 110 ps ahead of the registers that set the port budget's reference, and its enable runs through an AND5 and eight buffers from the north pin. A threshold swap of the gate alone met that path in a scratch session but made another miss by 9.6 ps.
+- Slew over 0.32 ns on 21 pins at SS (27 at FF, worst 0.350 ns), all loads of one BUFx10 net: a select of reorder buffer 6's 64-bit write-data multiplexer, 64 inputs over 41 um. The net has to be split, which needs a routed ECO.
+- Clock-pin slew 82.4 ps at TT against 60 on 11 registers of ingress 5, whose leaf buffer stands 34 um from them. The clock steps only move sinks farther than 40 um.
+- The ECO stage routes up to 500 changed nets with the other wires kept, and above that every net again. A trial of 78 changed nets on an earlier route stayed bounded at 1,331 markers at 90% of its first pass, when it was stopped, so the stage's route has not been seen to converge, and it has not been run on this design.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
-- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views` was last run on the earlier route (runs/routed_current.rst), not on this one.
+- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1` has been run on this route (runs/routed_head.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
