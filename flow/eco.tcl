@@ -52,6 +52,61 @@ global_route -start_incremental
 set clock_buffer_tag eco
 source $::env(PROJECT_DIR)/flow/clock_steps.tcl
 
+# LEAF BUFFERS AWAY FROM THEIR REGISTERS
+# Legalization can leave a leaf buffer beside its dummy load, 30 um or more
+# from its registers, whose clock pins then break the 60 ps slew limit. The
+# slew on such a net comes from its wire, so it is nearly the same at every
+# corner. A leaf buffer with a register over 55 ps at the slow corner, and
+# with no branch of the tree below it, moves to the middle of its registers
+# with its dummy loads. Its input net, driven by a larger buffer higher in
+# the tree, takes the length instead, and the arrival changes little.
+set leaf_slew_limit 55.0
+set relocated {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $leaf_slew_limit} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]] || [dict exists $relocated [$leaf getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set branches 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set instance [$iterm getInst]
+    set master [$instance getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+      continue
+    }
+    # Dummy loads have no output net; anything else is a branch of the tree.
+    set driving 0
+    foreach output [$instance getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set driving 1
+      }
+    }
+    if {$driving} {
+      incr branches
+    } else {
+      lappend dummies $instance
+    }
+  }
+  if {$count == 0 || $branches > 0} continue
+  foreach instance [concat [list $leaf] $dummies] {
+    $instance setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    dict set relocated [$instance getName] $instance
+  }
+}
+utl::info FLW 714 "eco.tcl: [dict size $relocated] leaf buffers and dummy loads moved to the middle of their registers"
+
 # Slew, capacitance and fanout
 repair_on_placement_estimates repair_design -verbose
 
@@ -89,6 +144,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[dict exists $relocated $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -112,7 +168,7 @@ utl::info FLW 703 "eco.tcl: $moved resized cells moved by legalization"
 # Nets of new and resized cells and nets whose pins changed lose their wires.
 # The incremental global route has already removed those it rerouted.
 set changed_nets {}
-foreach inst [concat $added $resized] {
+foreach inst [concat $added $resized [dict values $relocated]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -145,7 +201,7 @@ foreach net [$block getNets] {
 write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
 
 set changes [dict create added [llength $added] resized [llength $resized] threshold_swaps $swapped \
-  removed $removed moved $moved nets [dict size $changed_nets]]
+  removed $removed moved $moved relocated [dict size $relocated] nets [dict size $changed_nets]]
 set figures [open $::env(OBJECTS_DIR)/5_4_eco_figures.tcl w]
 puts $figures [list set before $before]
 puts $figures [list set changes $changes]
