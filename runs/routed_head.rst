@@ -6,7 +6,7 @@ R16, through the flow of commit 3b5797d: placement at a density of 0.56,
 ``make grt`` (``runs/grt_repair.rst``), ``make route`` at 12 threads and
 ``make final SKIP_ECO=1``. Sign-off ran twice on the result, once from
 ``make signoff SKIP_ECO=1`` and once with ``--record``, which wrote
-``runs/signoff.csv``. The ECO stage was not run. Figures through the register
+``runs/signoff.csv``. The ECO stage's route was started and stopped (below). Figures through the register
 files rest on their typical-only view and are estimates.
 
 .. image:: img/routed.png
@@ -107,15 +107,48 @@ parasitics at SS.
   is inside the 40 um at which the clock steps move far sinks to a new
   buffer, so none of them caught it.
 
-The ECO stage is meant for such misses, but its route has not yet been run
-to the end on this design (``runs/routed_copies.rst``). Its repair session
-was started on this database after the sign-off run.
+ECO stage
+---------
+
+``make eco`` then ran on this route at 12 threads. Its repair session, with
+its own extraction, read the same misses and repaired them on placement
+estimates::
+
+   before setup    -9.6 ps (2 endpoints), hold     3.2 ps (0 endpoints), slew 27 pins, capacitance 0 pins
+   clock_steps.tcl: 4355 port registers, 3 over 40 ps early moved to 1 new buffers, ...
+   eco.tcl: 2 leaf buffers and dummy loads moved to the middle of their registers
+   repair setup     1.2 ps (0 endpoints), hold     5.9 ps (0 endpoints), slew 0 pins, capacitance 0 pins
+   eco.tcl: 5 cells added, 1 resized (1 threshold swaps), 0 removed
+   eco.tcl: 14 nets changed, 0 of them still had wires
+
+The step that moves leaf buffers is new in ``flow/eco.tcl``: a leaf buffer
+with a register over 55 ps of clock slew at the slow corner, and no branch
+of the tree below it, moves with its dummy loads to the middle of its
+registers. Its first version also moved ``clkbuf_2_3_0_clk``, a buffer of
+the trunk, because two clock gates on its net read over 55 ps, and it was
+stopped before routing. The version that branches exclude moved only the
+leaf of ingress 5 and its dummy load.
+
+With 14 changed nets, ``eco_route.tcl`` kept every other wire and guide, and
+the router ran away as in the full ECO of the earlier route::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 2070665 violations.
+   elapsed time = 00:12:15, memory = 42053.78 (MB).
+
+It was stopped there, with 2 GB of the machine left. The trial of 78 changed
+nets that stayed bounded (1,331 markers at 90%) had repaired and routed in
+one session, where this stage writes ``5_4_eco_repair.odb`` and routes it in
+a second one. Whether the router reads the stored guides or the wires of the
+unchanged nets differently after that reload has not been found out. The
+ECO's database, its route and its figures after routing are therefore not
+recorded, and ``make eco`` did not write its stamp.
 
 Not run
 -------
 
-The ECO stage's route, ``make signoff`` from a clean checkout and the release
-run. ``make views VIEWS_ONLY=1`` built every view from this database; its
+The ECO stage's route to the end (stopped as above), ``make signoff`` from a
+clean checkout and the release run. ``make views VIEWS_ONLY=1`` built every view from this database; its
 IR map step failed on the first try because the sign-off run had not yet
 written its report, and ``make ir-map`` then drew it from the ``--record``
 run (``img/ir_map.svg``, ``ir_worst.csv``).

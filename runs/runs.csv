@@ -38,3 +38,4 @@ grt_scan_058,global route (stopped in its third round; 276 gcells with overflow 
 grt_scan_056,global route and grt stage (density 0.56; fresh estimate after repair),55.9,0.0,9.3,0,,,grt_repair.rst
 route_head,detailed route (10 iterations; 2 h 40 min at 12 threads; RTL of 495a8d5 at density 0.56),,,,,0,,routed_head.rst
 signoff_head,sign-off (no ECO; port skew 40.2 ps; 21 slew pins; clock-pin slew 82.4 ps on 11 pins; commit 3b5797d),-10.1,-31.5,4.3,,0,16063,routed_head.rst
+eco_head,ECO (5 cells added; 1 leaf buffer moved; 14 nets; route with other wires kept stopped at 2.07 million markers at 30% of the first pass and 42 GB),1.2,0.0,5.9,,,,routed_head.rst
