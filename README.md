@@ -50,7 +50,7 @@ It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, repairs slew, setup and hold on the routed database with extracted parasitics and routes the whole design again within the new guides (runs/eco.rst, runs/routed_copies.rst). `SKIP_ECO=1` finishes the detailed route without it |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, moves leaf clock buffers that stand away from their registers, repairs slew, setup and hold on the routed database with extracted parasitics, and routes up to 500 changed nets with the other wires kept or above that the whole design again within the new guides (runs/eco.rst, runs/routed_copies.rst, runs/routed_head.rst). `SKIP_ECO=1` finishes the detailed route without it |
 | `make views` | hand-off views from the routed database into `build/views`: GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
@@ -87,7 +87,7 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - Setup -10.1 ps at SS on the enable of ingress 7's entry-0 clock gate (and one of its copies) from `req7_valid`. The gate is clocked 110 ps ahead of the registers that set the port budget's reference, and its enable runs through an AND5 and eight buffers from the north pin. A threshold swap of the gate alone met that path in a scratch session but made another miss by 9.6 ps.
 - Slew over 0.32 ns on 21 pins at SS (27 at FF, worst 0.350 ns), all loads of one BUFx10 net: a select of reorder buffer 6's 64-bit write-data multiplexer, 64 inputs over 41 um. The net has to be split, which needs a routed ECO.
 - Clock-pin slew 82.4 ps at TT against 60 on 11 registers of ingress 5, whose leaf buffer stands 34 um from them. The clock steps only move sinks farther than 40 um.
-- The ECO stage's route has not converged on any design. On this route its repair cleared setup and slew on placement estimates with 5 new cells, one threshold swap and one moved leaf buffer (14 changed nets), but the route of those nets with the other wires kept ran away to 2.07 million markers at 30% of its first pass and 42 GB and was stopped (runs/routed_head.rst). A trial that repaired and routed in one session had stayed bounded, so the second session's reload of the database is the suspect. Above 500 changed nets the stage removes every wire and routes the whole design again, which has not been run to the end.
+- The ECO stage's route has not converged on this block. On this route its repair cleared setup and slew on placement estimates with 5 new cells, one threshold swap and one moved leaf buffer (14 changed nets), but the route of those nets with the other wires kept ran away to 2.07 million markers at 30% of its first pass and 42 GB and was stopped (runs/routed_head.rst). A trial that repaired and routed in one session had stayed bounded, so the second session's reload of the database is the suspect. Above 500 changed nets the stage removes every wire and routes the whole design again, which has not been run to the end.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
 - No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1` has been run on this route (runs/routed_head.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
