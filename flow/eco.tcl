@@ -12,7 +12,13 @@ proc net_terminals {net} {
 }
 
 # TIMING BEFORE
-annotate_parasitics $::env(OBJECTS_DIR)/5_4_eco_before.spef
+# The routed database's parasitics come from eco_extract.tcl. Extracting here
+# would reorder every wire before the database is written, and the router
+# then counted about two million markers on the reordered wires of unchanged
+# nets within 30% of its first pass.
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
+}
 set before [timing_figures]
 report_figures before $before
 report_paths

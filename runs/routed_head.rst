@@ -136,13 +136,31 @@ the router ran away as in the full ECO of the earlier route::
    Completing 30% with 2070665 violations.
    elapsed time = 00:12:15, memory = 42053.78 (MB).
 
-It was stopped there, with 2 GB of the machine left. The trial of 78 changed
-nets that stayed bounded (1,331 markers at 90%) had repaired and routed in
-one session, where this stage writes ``5_4_eco_repair.odb`` and routes it in
-a second one. Whether the router reads the stored guides or the wires of the
-unchanged nets differently after that reload has not been found out. The
-ECO's database, its route and its figures after routing are therefore not
-recorded, and ``make eco`` did not write its stamp.
+It was stopped there, with 2 GB of the machine left. The ECO's database, its
+route and its figures after routing are therefore not recorded, and
+``make eco`` did not write its stamp.
+
+The trial of 78 changed nets that had stayed bounded (1,331 markers at 90%)
+ran no extraction. The repair session here extracts the routed database
+before it writes ``5_4_eco_repair.odb``, and extraction reorders wires. A
+comparison of the two databases, net by net, shows it::
+
+   90423 common nets; length differs 90423; count differs 90423; ordered flag differs 90423
+   5_2_route.odb       _000000_  241 entries, 112 shapes, not ordered
+   5_4_eco_repair.odb  _000000_  106 entries,  23 shapes, ordered
+
+Every unchanged net reached the router with its wire rewritten, which would
+explain markers on the old wires of unchanged nets, as in both earlier ECO
+routes. The extraction now runs in a session of its own
+(``flow/eco_extract.tcl``), which writes only the SPEF that the repair
+session reads. With that change the repair session gave the same figures
+as before (``before setup -9.6 ps``, ``hold 3.2 ps``, ``slew 27 pins``, then
+``repair setup 1.2 ps``, ``hold 5.9 ps``, ``slew 0 pins``, 14 nets changed),
+and the same comparison found no unchanged net whose wire differs::
+
+   90423 common nets; length differs 0; count differs 0; ordered flag differs 0
+
+The route of the ECO with this change has not been run.
 
 Not run
 -------

@@ -87,7 +87,7 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - Setup -10.1 ps at SS on the enable of ingress 7's entry-0 clock gate (and one of its copies) from `req7_valid`. The gate is clocked 110 ps ahead of the registers that set the port budget's reference, and its enable runs through an AND5 and eight buffers from the north pin. A threshold swap of the gate alone met that path in a scratch session but made another miss by 9.6 ps.
 - Slew over 0.32 ns on 21 pins at SS (27 at FF, worst 0.350 ns), all loads of one BUFx10 net: a select of reorder buffer 6's 64-bit write-data multiplexer, 64 inputs over 41 um. The net has to be split, which needs a routed ECO.
 - Clock-pin slew 82.4 ps at TT against 60 on 11 registers of ingress 5, whose leaf buffer stands 34 um from them. The clock steps only move sinks farther than 40 um.
-- The ECO stage's route has not converged on this block. On this route its repair cleared setup and slew on placement estimates with 5 new cells, one threshold swap and one moved leaf buffer (14 changed nets), but the route of those nets with the other wires kept ran away to 2.07 million markers at 30% of its first pass and 42 GB and was stopped (runs/routed_head.rst). A trial that repaired and routed in one session had stayed bounded, so the second session's reload of the database is the suspect. Above 500 changed nets the stage removes every wire and routes the whole design again, which has not been run to the end.
+- The ECO stage's route has not converged on this block. On this route its repair cleared setup and slew on placement estimates with 5 new cells, one threshold swap and one moved leaf buffer (14 changed nets), but the route of those nets with the other wires kept ran away to 2.07 million markers at 30% of its first pass and 42 GB and was stopped (runs/routed_head.rst). The repair session's extraction had reordered the wire of every net before it wrote the database; extraction now runs in a session of its own and leaves the wires as routed, but the ECO's route has not been run with that change. Above 500 changed nets the stage removes every wire and routes the whole design again, which has not been run to the end.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
 - No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1` has been run on this route (runs/routed_head.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
