@@ -3,19 +3,14 @@ load_design 5_4_eco_repair.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # OLD WIRES
-# With every wire and guide kept, the router's first three iterations route
-# only the nets without wires, though its track assignment still takes every
-# guide and its passes still cover the whole block. In a trial of 40 new
-# buffers (78 nets) on the earlier route the first pass stayed bounded: 1,331
-# markers at 90% after 56 minutes at 6 threads and 34 GB, when it was stopped
-# to free the machine, so its convergence has not been seen. With the 4,353
-# changed nets of a full ECO it ran away twice: with every guide kept it
-# counted about two million markers at 42 GB, and with the unchanged nets'
-# guides removed 4.3 million at 44.5 GB, when the machine ran out of memory.
-# Above ECO_INCREMENTAL_NETS changed nets (500, between the two cases) every
-# signal wire is therefore removed, and the whole design is routed again
-# within the incremental global route's guides. eco_check.tcl fails on any
-# marker that either way leaves.
+# Up to ECO_INCREMENTAL_NETS changed nets (500) only those are routed, and the
+# other wires stay, though track assignment still takes every guide and each
+# pass covers the whole block. Above that every signal wire is removed and
+# the whole design is routed again within the incremental global route's
+# guides. Both earlier incremental routes ran away (about two million markers
+# at 42 GB) on wires that the repair session's extraction had reordered,
+# which eco_extract.tcl now avoids. eco_check.tcl fails on any marker that
+# either way leaves.
 source $::env(OBJECTS_DIR)/5_4_eco_figures.tcl
 set incremental_limit [expr {[info exists ::env(ECO_INCREMENTAL_NETS)] ? $::env(ECO_INCREMENTAL_NETS) : 500}]
 set changed_nets [dict get $changes nets]
