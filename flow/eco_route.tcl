@@ -7,10 +7,10 @@ set block [ord::get_db_block]
 # other wires stay, though track assignment still takes every guide and each
 # pass covers the whole block. Above that every signal wire is removed and
 # the whole design is routed again within the incremental global route's
-# guides. Both earlier incremental routes ran away (about two million markers
-# at 42 GB) on wires that the repair session's extraction had reordered,
-# which eco_extract.tcl now avoids. eco_check.tcl fails on any marker that
-# either way leaves.
+# guides. The earlier incremental routes, which ran away to about two million
+# markers at 42 GB, read wires that the repair session's extraction had
+# reordered; eco_extract.tcl now leaves them as routed. eco_check.tcl fails
+# on any marker that either way leaves.
 source $::env(OBJECTS_DIR)/5_4_eco_figures.tcl
 set incremental_limit [expr {[info exists ::env(ECO_INCREMENTAL_NETS)] ? $::env(ECO_INCREMENTAL_NETS) : 500}]
 set changed_nets [dict get $changes nets]
