@@ -9,16 +9,16 @@ mou,bench_random_queue_issue_rate,4
 mou,bench_random_queue_response_rate,3.997
 mou,bench_response_rate,3.998
 mou,bench_token_turnaround_cycles,4
-mou,cell_area_um2,12691.8
+mou,cell_area_um2,12692.4
 mou,core_area_um2,27584.9
 mou,die_area_um2,29160
 mou,excepted_endpoints,180
 mou,exceptions,14
-mou,hold_slack_ns,0.004328
+mou,hold_slack_ns,0.003279
 mou,max_delays_ns,1.111
 mou,period_ns,1.111
-mou,power_mw,61.1632
-mou,setup_slack_ns,-0.010125
+mou,power_mw,61.1754
+mou,setup_slack_ns,0.000116
 mou,synth_cells,77364
 mou,timed_endpoints,59172
-mou,wire_length_um,991828
+mou,wire_length_um,992000

@@ -4,13 +4,13 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 ![Routed layout of the design](runs/img/routed.png)
 
-The picture is the detailed route of the RTL with the write-pool fix of R16 (runs/routed_head.rst), made by `scripts/layout_image.tcl` without the supply wiring.
+The picture is the detailed route of the RTL with the write-pool fix of R16 after its ECO stage (runs/routed_eco.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The latest sign-off run, with `--record` on the build of commit 3b5797d (`build/signoff/mou-record`, recorded in runs/signoff.csv), judged the detailed route of the RTL of 495a8d5 without its ECO stage. It passes routing, DRC, LVS, IR drop, power, hold, port skew and every function, structure and constraint check. Three local misses are open: setup by 10.1 ps on the enable of one clock gate from `req7_valid`, slew of 0.332 ns at SS on 21 loads of one 64-input select net, and clock-pin slew of 82.4 ps at TT on the 11 registers of one leaf buffer placed 34 um from them. The ECO stage repairs them on estimates, but its route ran away and was stopped. Every open item stands in `signoff/pending` and below.
+The design is **not signed off**. The latest sign-off run, with `--record` on the build of commit eff6115 (`build/signoff/mou-record`, recorded in runs/signoff.csv and runs/routed_eco.rst), judged the detailed route of the RTL of 495a8d5 after its ECO stage, which repaired setup, slew and one far leaf clock buffer and then routed the whole design again. It passes setup, hold, port skew, clock-pin slew, routing, DRC, LVS, IR drop, power and every function, structure and constraint check. One local miss is open: slew of 0.330 ns at FF (0.32 allowed) on 16 loads of one BUFx10 select net of reorder buffer 6; SS and TT pass. That run's verdict reads FAIL only because the pending list still held rows for slack and clocks, whose items all passed; the rows are removed. Every open item stands in `signoff/pending` and below.
 
 ## Targets and results
 
-Layout figures come from the sign-off run on the build of commit 3b5797d, on the detailed route without its ECO stage (runs/routed_head.rst). Function figures come from `make function` at commit 495a8d5, the RTL of that route. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+Layout figures come from the `--record` sign-off run on the build of commit eff6115, on the detailed route after its ECO stage (runs/routed_eco.rst). Function figures come from `make function` at commit 495a8d5, the RTL of that route. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,20 +21,20 @@ Layout figures come from the sign-off run on the build of commit 3b5797d, on the
 | load response to consumer port | at most 7 cycles | 6, with the flood step | same run, `latency +flood` |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same run |
 | mutants caught | sign-off's bars | 30 of 30, 19 of 20 (survivor 97 is equivalent, doc/spec.rst, Test plan) | same run |
-| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | -10.1 ps on 4 endpoints (enables of ingress 7's entry-0 clock gate and its copy from `req7_valid`); shift mode passes | sign-off on the build of 3b5797d, runs/routed_head.rst |
-| hold at FF, both modes | no negative slack | +4.3 ps | same |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew over 0.32 ns on 21 pins at SS and 27 at FF, worst 0.350 ns at FF, all on one net; capacitance passes | same |
-| port-register skew | sign-off's clocks check | 40.2 ps at SS against 55.5 (passes) | same |
-| clock-pin slew | 60 ps at TT | 82.4 ps on 11 pins of one leaf net | same |
-| SLVT share | at most 32% | 9.38% | `make cell-report` on the same database |
+| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +0.1 ps (enable of ingress 7's entry-0 clock gate from `req7_valid`); shift mode passes | sign-off on the build of eff6115, runs/routed_eco.rst |
+| hold at FF, both modes | no negative slack | +3.3 ps | same |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slew over 0.32 ns on 16 pins at FF, worst 0.330 ns, all on one net; SS (0.308 ns) and TT (0.312 ns) pass; capacitance passes | same |
+| port-register skew | sign-off's clocks check | 38.4 ps at SS against 55.5 (passes) | same |
+| clock-pin slew | 60 ps at TT | 44.6 ps (passes) | same |
+| SLVT share | at most 32% | 9.38% | `make cell-report` on the ECO's database, build of eff6115 |
 | starting utilization | 53% | 52.8% of the core by the current synthesis | doc/spec.rst, Outline |
 | outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | flow/config.mk |
-| cells | about 95,000 placed | 77,364 synthesized, 93,555 placed | sign-off on the build of 3b5797d |
+| cells | about 95,000 placed | 77,364 synthesized, 93,555 placed before the ECO's 5 cells | sign-off on the build of 3b5797d; synthesized count again on the build of eff6115 |
 | signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | same |
-| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.30% VSS, 1.30% VDD at 61.2 mW, register files 21.4 mW (estimate) | same, runs/img/ir_map.svg |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 10 iterations, 0 DRC beyond stock classes (60 of 300 windows), LVS clean | same |
+| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.30% VSS, 1.30% VDD at 61.2 mW, register files 21.4 mW (estimate) | sign-off on the build of eff6115, runs/img/ir_map.svg |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 10 iterations of the ECO's route (2 h 43 min at 12 threads), DRC and LVS pass | sign-off on the build of eff6115 |
 | scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift` on the same database |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run on the build of 3b5797d |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run on the build of eff6115 |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -84,11 +84,9 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Setup -10.1 ps at SS on the enable of ingress 7's entry-0 clock gate (and one of its copies) from `req7_valid`. The gate is clocked 110 ps ahead of the registers that set the port budget's reference, and its enable runs through an AND5 and eight buffers from the north pin. A threshold swap of the gate alone met that path in a scratch session but made another miss by 9.6 ps.
-- Slew over 0.32 ns on 21 pins at SS (27 at FF, worst 0.350 ns), all loads of one BUFx10 net: a select of reorder buffer 6's 64-bit write-data multiplexer, 64 inputs over 41 um. The net has to be split, which needs a routed ECO.
-- Clock-pin slew 82.4 ps at TT against 60 on 11 registers of ingress 5, whose leaf buffer stands 34 um from them. The clock steps only move sinks farther than 40 um.
-- The ECO stage's route has not converged on this block. On this route its repair cleared setup and slew on placement estimates with 5 new cells, one threshold swap and one moved leaf buffer (14 changed nets), but the route of those nets with the other wires kept ran away to 2.07 million markers at 30% of its first pass and 42 GB and was stopped (runs/routed_head.rst). The repair session's extraction had reordered the wire of every net before it wrote the database; extraction now runs in a session of its own and leaves the wires as routed, but the ECO's route has not been run with that change. Above 500 changed nets the stage removes every wire and routes the whole design again, which has not been run to the end.
+- Slew of 0.330 ns at FF against 0.32 on 16 loads of `net14429`, a BUFx10 select of reorder buffer 6's write-data multiplexer whose 63 loads reach 40 um north of its driver; SS (0.308 ns) and TT (0.312 ns) pass. On the route that the ECO read, this net was under the limit; the ECO split its neighbour, and the route of the whole design that followed moved this one over. The same split needs another ECO round and another full route (about 3 hours), not run.
+- The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again by default, so `make signoff` from a clean checkout takes two full detailed routes, about 6.5 hours in all.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
-- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1` has been run on this route (runs/routed_head.rst).
+- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1` was run on the route without the ECO (runs/routed_head.rst), not yet on the ECO's route.
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
