@@ -201,5 +201,7 @@ to 640 pixels. ``make ir-map`` redrew ``img/ir_map.svg`` and
 Not run
 -------
 
-A second ECO round for ``net14429``; ``make views`` on this route;
-``make signoff`` from a clean checkout and the release run.
+A second ECO round for ``net14429``; ``make signoff`` from a clean checkout
+and the release run. ``make views VIEWS_ONLY=1
+SIGNOFF_OUT=build/signoff/mou-record`` was run on this route after the
+sign-off run and built every view; its abstract check passed.

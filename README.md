@@ -87,6 +87,6 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - Slew of 0.330 ns at FF against 0.32 on 16 loads of `net14429`, a BUFx10 select of reorder buffer 6's write-data multiplexer whose 63 loads reach 40 um north of its driver; SS (0.308 ns) and TT (0.312 ns) pass. On the route that the ECO read, this net was under the limit; the ECO split its neighbour, and the route of the whole design that followed moved this one over. The same split needs another ECO round and another full route (about 3 hours), not run.
 - The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again by default, so `make signoff` from a clean checkout takes two full detailed routes, about 6.5 hours in all.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
-- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1` was run on the route without the ECO (runs/routed_head.rst), not yet on the ECO's route.
+- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1 SIGNOFF_OUT=build/signoff/mou-record` built every view from the ECO's route on the build of eff6115, and the abstract check passed (runs/routed_eco.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
