@@ -114,7 +114,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 utl::info FLW 714 "eco.tcl: [dict size $relocated] leaf buffers and dummy loads moved to the middle of their registers"
 
 # Slew, capacitance and fanout
-repair_on_placement_estimates repair_design -verbose
+# The route that follows moves every wire. On the route of 495a8d5 a select
+# net at 307 ps (4% under the 320 ps limit) read 330 ps at FF once the whole
+# design was routed again, so nets within 10% of a limit are repaired too.
+set eco_slew_margin 10
+set eco_cap_margin 10
+repair_on_placement_estimates repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 
 # Setup, by threshold and size swaps first
 repair_on_placement_estimates repair_timing -setup -sequence vt_swap,sizeup,swap -skip_gate_cloning -skip_buffering -verbose
