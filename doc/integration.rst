@@ -177,11 +177,11 @@ Views
 =====
 
 ``make views`` writes the views from the routed database into
-``build/views``. The views made so far come from the detailed route without
-its ECO stage, which misses setup by 10.1 ps at SS on one clock gate's
-enable, slew on 21 loads of one net and clock-pin slew on 11 registers, and
-passes hold and port skew (runs/routed_head.rst). They serve floorplanning
-and early timing of the quadrant, not its sign-off.
+``build/views``. The views made so far come from the detailed route after
+its ECO stage on the build of commit eff6115 (runs/routed_eco.rst), which
+passes setup, hold, port skew and clock-pin slew at sign-off and misses slew
+at FF on 16 loads of one net (0.330 ns against 0.32). They serve
+floorplanning and timing of the quadrant, not its sign-off.
 
 .. list-table::
    :header-rows: 1
