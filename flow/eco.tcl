@@ -121,9 +121,12 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 repair_on_placement_estimates repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 
-# Setup, by threshold and size swaps first
-repair_on_placement_estimates repair_timing -setup -sequence vt_swap,sizeup,swap -skip_gate_cloning -skip_buffering -verbose
-repair_on_placement_estimates repair_timing -setup -verbose
+# Setup, by threshold and size swaps first. The route of the whole design
+# that follows took 0.7 ps from the repaired estimate on the route of
+# 495a8d5, and sign-off 0.4 ps more, so setup is repaired to a margin.
+set eco_setup_margin 5
+repair_on_placement_estimates repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap,sizeup,swap -skip_gate_cloning -skip_buffering -verbose
+repair_on_placement_estimates repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
 # Hold
 repair_on_placement_estimates repair_timing -hold -hold_margin 5 -verbose
