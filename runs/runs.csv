@@ -44,3 +44,5 @@ eco_full_route,ECO route of the whole design again within the new guides (commit
 signoff_eco,sign-off with --record on the ECO route (port skew 38.4 ps; clock-pin slew 44.6 ps; 16 slew pins at FF on net14429; slack and clocks rows stale in pending; commit eff6115),0.1,0.0,3.3,,0,16063,routed_eco.rst
 eco_margin_repair,ECO repair step with slew and capacitance margins of 10% on the route of 495a8d5 (commit cc54261; scratch folder; 18 cells added; 40 nets; estimates on the extraction; not routed),2.0,0.0,5.9,,,,routed_eco.rst
 eco_margin_repair_setup,ECO repair step with slew and capacitance margins of 10% and a setup margin of 5 ps on the route of 495a8d5 (scratch folder; 18 cells added; 2 resized; 42 nets; estimates on the extraction; not routed),8.4,0.0,5.9,,,,routed_eco.rst
+release_route,clean-checkout detailed route (commit b589af4; key of the earlier build's route; database identical by SHA-1; 10 iterations; 2 h 54 min at 12 threads; 36.1 GB),,,,,0,,release.rst
+release_eco,clean-checkout ECO with margins (commit f2c5438; 18 cells added; 42 nets; full route 10 iterations 2 h 38 min at 12 threads; 35.6 GB; stage check on own extraction; slew 0 pins),3.6,0.0,2.8,,0,,release.rst

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the detailed route of the RTL with the write-pool fix of R16 after its ECO stage (runs/routed_eco.rst), made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The latest sign-off run, with `--record` on the build of commit eff6115 (`build/signoff/mou-record`, recorded in runs/signoff.csv and runs/routed_eco.rst), judged the detailed route of the RTL of 495a8d5 after its ECO stage, which repaired setup, slew and one far leaf clock buffer and then routed the whole design again. It passes setup, hold, port skew, clock-pin slew, routing, DRC, LVS, IR drop, power and every function, structure and constraint check. One local miss is open: slew of 0.330 ns at FF (0.32 allowed) on 16 loads of one BUFx10 select net of reorder buffer 6; SS and TT pass. That run's verdict reads FAIL only because the pending list still held rows for slack and clocks, whose items all passed; the rows are removed. Every open item stands in `signoff/pending` and below.
+The design is **not signed off**. The latest sign-off run, with `--record` on the build of commit eff6115 (`build/signoff/mou-record`, recorded in runs/signoff.csv and runs/routed_eco.rst), judged the detailed route of the RTL of 495a8d5 after its ECO stage, which repaired setup, slew and one far leaf clock buffer and then routed the whole design again. It passes setup, hold, port skew, clock-pin slew, routing, DRC, LVS, IR drop, power and every function, structure and constraint check. One local miss is open: slew of 0.330 ns at FF (0.32 allowed) on 16 loads of one BUFx10 select net of reorder buffer 6; SS and TT pass. That run's verdict reads FAIL only because the pending list still held rows for slack and clocks, whose items all passed; the rows are removed. Every open item stands in `signoff/pending` and below. A release run from a clean checkout has reached the end of its ECO stage with the ECO's new margins: 0 router markers, and at the stage check setup +3.6 ps, hold +2.8 ps and no slew miss (runs/release.rst); its finishing, sign-off and views have not run yet.
 
 ## Targets and results
 
@@ -84,9 +84,9 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Slew of 0.330 ns at FF against 0.32 on 16 loads of `net14429`, a BUFx10 select of reorder buffer 6's write-data multiplexer whose 63 loads reach 40 um north of its driver; SS (0.308 ns) and TT (0.312 ns) pass. On the route that the ECO read, this net was under the limit; the ECO split its neighbour, and the route of the whole design that followed moved this one over. The ECO stage now repairs slew within 10% of the limit, which splits this net on the same route (runs/routed_eco.rst, repair step only); its routed result waits for the release run.
+- Slew of 0.330 ns at FF against 0.32 on 16 loads of `net14429`, a BUFx10 select of reorder buffer 6's write-data multiplexer whose 63 loads reach 40 um north of its driver; SS (0.308 ns) and TT (0.312 ns) pass. On the route that the ECO read, this net was under the limit; the ECO split its neighbour, and the route of the whole design that followed moved this one over. The ECO stage now repairs slew within 10% of the limit, which splits this net on the same route (runs/routed_eco.rst, repair step only); the release run's ECO route shows no slew miss at its stage check (runs/release.rst), and sign-off has not judged it yet.
 - The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again by default, so `make signoff` from a clean checkout takes two full detailed routes, about 6.5 hours in all.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
-- No release run: `make signoff` from a clean checkout and the `--release` run have not been run, so release 1.0 is not named. `make views VIEWS_ONLY=1 SIGNOFF_OUT=build/signoff/mou-record` built every view from the ECO's route on the build of eff6115, and the abstract check passed (runs/routed_eco.rst).
+- Release run incomplete: `make signoff` from a clean checkout has run to the end of its ECO stage (runs/release.rst); `make final`, sign-off, the own checks, `make views` and the `--release` run have not run on it, so release 1.0 is not named. `make views VIEWS_ONLY=1 SIGNOFF_OUT=build/signoff/mou-record` built every view from the ECO's route on the build of eff6115, and the abstract check passed (runs/routed_eco.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
