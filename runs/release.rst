@@ -59,6 +59,12 @@ on its own extraction at the slow and fast corners::
      - 0 in 10 iterations, 2 h 43 min
      - 0 in 10 iterations, 2 h 38 min
 
+.. image:: img/release_eco.png
+
+The picture is this route (``5_4_eco.odb`` of the release clone), drawn by
+``scripts/layout_image.tcl`` without the supply wiring and reduced to 640
+pixels.
+
 The slew miss of the earlier ECO is gone at the stage check, which judges
 the fast corner that sign-off missed it at. Sign-off has not judged this
 route yet.
