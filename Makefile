@@ -47,7 +47,7 @@ CTS_KEY       := $(shell (echo $(PLACE_KEY); $(call settings,ROUTING); cat flow/
 GLOBAL_ROUTE_KEY := $(shell (echo $(CTS_KEY); $(call settings,DETAILED ROUTING); cat flow/global_route.tcl) | sha1sum | cut -c1-16)
 GRT_KEY       := $(shell (echo $(GLOBAL_ROUTE_KEY); cat flow/grt_clock.tcl flow/grt_repair.tcl flow/clock_steps.tcl flow/eco_timing.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 ROUTE_KEY     := $(shell (echo $(GRT_KEY) $(ROUTE_THREADS) $(DRT_ITERATIONS); $(call settings,FINISHING)) | sha1sum | cut -c1-16)
-ECO_KEY       := $(shell (echo $(ROUTE_KEY); cat flow/eco_extract.tcl flow/eco.tcl flow/clock_steps.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
+ECO_KEY       := $(shell (echo $(ROUTE_KEY); cat flow/eco_load.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_steps.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 # SKIP_ECO=1 finishes the detailed route as it stands, without the ECO stage.
 SKIP_ECO      ?=
 FINAL_KEY     := $(shell (echo $(if $(SKIP_ECO),$(ROUTE_KEY) no-eco,$(ECO_KEY)); cat flow/config.mk flow/final.tcl) | sha1sum | cut -c1-16)
@@ -124,17 +124,20 @@ route: grt
 # ECO
 # Slew, setup and hold repair on the routed database. The stage reads the
 # route before its fill cells (5_2_route.odb), and its result replaces
-# 5_route.odb, which finishing reads. Extraction, repair, detailed route and
-# the timing check run in sessions of their own, so that the router does not
-# share its memory with the timer's parasitics and reads wires that no
-# extraction has reordered.
+# 5_route.odb, which finishing reads. Extraction, repair, detailed route,
+# extraction again and the timing check run in sessions of their own, so
+# that the router does not share its memory with the timer's parasitics and
+# reads wires that no extraction has reordered.
 eco: route
 	@if $(call fresh,eco,$(ECO_KEY)); then echo "eco: up to date"; else \
 	  rm -f $(STAMPS)/eco && \
-	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_0_eco_extract && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_0_eco_extract \
+	    ECO_EXTRACT_ODB=5_2_route.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef && \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_1_eco_repair && \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_2_eco_route && \
-	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_3_eco_check && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_3_eco_extract \
+	    ECO_EXTRACT_ODB=5_4_eco.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_4_eco_check && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 	  echo $(ECO_KEY) > $(STAMPS)/eco; fi
 

@@ -1,6 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
-source $::env(PROJECT_DIR)/flow/eco_timing.tcl
+source $::env(PROJECT_DIR)/flow/eco_load.tcl
+load_extracted 5_2_route.odb $::env(OBJECTS_DIR)/5_4_eco_before.spef
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -16,9 +15,6 @@ proc net_terminals {net} {
 # would reorder every wire before the database is written, and the router
 # then counted about two million markers on the reordered wires of unchanged
 # nets within 30% of its first pass.
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
-}
 set before [timing_figures]
 report_figures before $before
 report_paths

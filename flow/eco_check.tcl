@@ -1,10 +1,8 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_1_grt.sdc
-source $::env(PROJECT_DIR)/flow/eco_timing.tcl
+source $::env(PROJECT_DIR)/flow/eco_load.tcl
+load_extracted 5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco_after.spef
 source $::env(OBJECTS_DIR)/5_4_eco_figures.tcl
 
 # TIMING AFTER
-annotate_parasitics $::env(OBJECTS_DIR)/5_4_eco_after.spef
 set after [timing_figures]
 report_paths
 report_figures before $before
