@@ -177,11 +177,10 @@ Views
 =====
 
 ``make views`` writes the views from the routed database into
-``build/views``. The views made so far come from the detailed route after
-its ECO stage on the build of commit eff6115 (runs/routed_eco.rst), which
-passes setup, hold, port skew and clock-pin slew at sign-off and misses slew
-at FF on 16 loads of one net (0.330 ns against 0.32). They serve
-floorplanning and timing of the quadrant, not its sign-off.
+``build/views``. The views of release 1.0 come from the release run,
+``make signoff`` at commit df4490f from a clean checkout, whose routed
+database passed sign-off (runs/release.rst). The IR map is that run's, at
+61.2 mW with the register files at 21.4 mW (an estimate).
 
 .. list-table::
    :header-rows: 1

@@ -46,3 +46,7 @@ eco_margin_repair,ECO repair step with slew and capacitance margins of 10% on th
 eco_margin_repair_setup,ECO repair step with slew and capacitance margins of 10% and a setup margin of 5 ps on the route of 495a8d5 (scratch folder; 18 cells added; 2 resized; 42 nets; estimates on the extraction; not routed),8.4,0.0,5.9,,,,routed_eco.rst
 release_route,clean-checkout detailed route (commit b589af4; key of the earlier build's route; database identical by SHA-1; 10 iterations; 2 h 54 min at 12 threads; 36.1 GB),,,,,0,,release.rst
 release_eco,clean-checkout ECO with margins (commit f2c5438; 18 cells added; 42 nets; full route 10 iterations 2 h 38 min at 12 threads; 35.6 GB; stage check on own extraction; slew 0 pins),3.6,0.0,2.8,,0,,release.rst
+signoff_release_a535ab4,sign-off of the release run's ECO route (commit a535ab4; setup at SS from req7_valid to two ingress gate enables; 1 router corner-spacing marker on M3; slew passes; port skew 38.3 ps; clock-pin slew 44.1 ps),-11.7,-17.6,2.8,,1,16067,release.rst
+release_eco_sdc,clean-checkout ECO with the SDC read after the extraction (commit df4490f; 16 cells added; 2 resized; 40 nets; full route 9 iterations 2 h 22 min at 12 threads; 35.9 GB; stage check on own extraction),1.0,0.0,2.9,,0,,release.rst
+signoff_release,sign-off of the release run (make signoff at commit df4490f from a clean checkout; SIGNOFF PASS; port skew 39.1 ps; clock-pin slew 44.0 ps; IR 1.31%; own checks pass),1.1,0.0,2.9,,0,16067,release.rst
+signoff_release_flag,signoff run --release on the same database (SIGNOFF PASS; 41 min),1.1,0.0,2.9,,0,16067,release.rst

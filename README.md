@@ -4,37 +4,37 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 ![Routed layout of the design](runs/img/routed.png)
 
-The picture is the detailed route of the RTL with the write-pool fix of R16 after its ECO stage (runs/routed_eco.rst), made by `scripts/layout_image.tcl` without the supply wiring.
+The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **not signed off**. The latest sign-off run, with `--record` on the build of commit eff6115 (`build/signoff/mou-record`, recorded in runs/signoff.csv and runs/routed_eco.rst), judged the detailed route of the RTL of 495a8d5 after its ECO stage, which repaired setup, slew and one far leaf clock buffer and then routed the whole design again. It passes setup, hold, port skew, clock-pin slew, routing, DRC, LVS, IR drop, power and every function, structure and constraint check. One local miss is open: slew of 0.330 ns at FF (0.32 allowed) on 16 loads of one BUFx10 select net of reorder buffer 6; SS and TT pass. That run's verdict reads FAIL only because the pending list still held rows for slack and clocks, whose items all passed; the rows are removed. Every open item stands in `signoff/pending` and below. A release run from a clean checkout has reached the end of its ECO stage with the ECO's new margins: 0 router markers, and at the stage check setup +3.6 ps, hold +2.8 ps and no slew miss (runs/release.rst); its finishing, sign-off and views have not run yet.
+The design is **signed off**. Release 1.0 (tag `v1.0`) is `make signoff` from a clean checkout at commit df4490f (runs/release.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents and runs/.
 
 ## Targets and results
 
-Layout figures come from the `--record` sign-off run on the build of commit eff6115, on the detailed route after its ECO stage (runs/routed_eco.rst). Function figures come from `make function` at commit 495a8d5, the RTL of that route. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+Every figure comes from the release run at commit df4490f: its sign-off run (`build/signoff/mou`) and the own checks that `make signoff` runs after it, recorded in runs/release.rst. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | `make function` at commit 495a8d5 |
-| responses a cycle, workload run | at least 3.95 | 3.998 | same run |
-| responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same run |
-| token turnaround | at most 5 cycles | 4 | same run, `turnaround` |
-| load response to consumer port | at most 7 cycles | 6, with the flood step | same run, `latency +flood` |
-| RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same run |
-| mutants caught | sign-off's bars | 30 of 30, 19 of 20 (survivor 97 is equivalent, doc/spec.rst, Test plan) | same run |
-| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +0.1 ps (enable of ingress 7's entry-0 clock gate from `req7_valid`); shift mode passes | sign-off on the build of eff6115, runs/routed_eco.rst |
-| hold at FF, both modes | no negative slack | +3.3 ps | same |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slew over 0.32 ns on 16 pins at FF, worst 0.330 ns, all on one net; SS (0.308 ns) and TT (0.312 ns) pass; capacitance passes | same |
-| port-register skew | sign-off's clocks check | 38.4 ps at SS against 55.5 (passes) | same |
-| clock-pin slew | 60 ps at TT | 44.6 ps (passes) | same |
-| SLVT share | at most 32% | 9.38% | `make cell-report` on the ECO's database, build of eff6115 |
+| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, release run |
+| responses a cycle, workload run | at least 3.95 | 3.998 | same |
+| responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same |
+| token turnaround | at most 5 cycles | 4 | same |
+| load response to consumer port | at most 7 cycles | 6 | same |
+| RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same |
+| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | same |
+| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +1.1 ps (`req6_valid` to ingress 6's entry-0 clock gate enable); shift mode +690 ps | sign-off, release run |
+| hold at FF, both modes | no negative slack | +2.9 ps | same |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over; worst slew 0.306 ns against 0.32 | same |
+| port-register skew | sign-off's clocks check | 39.1 ps at SS against 55.6 | same |
+| clock-pin slew | 60 ps at TT | 44.0 ps | same |
+| SLVT share | at most 32% | 9.38% | `make cell-report`, release run |
 | starting utilization | 53% | 52.8% of the core by the current synthesis | doc/spec.rst, Outline |
-| outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | flow/config.mk |
-| cells | about 95,000 placed | 77,364 synthesized, 93,555 placed before the ECO's 5 cells | sign-off on the build of 3b5797d; synthesized count again on the build of eff6115 |
-| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | same |
-| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.30% VSS, 1.30% VDD at 61.2 mW, register files 21.4 mW (estimate) | sign-off on the build of eff6115, runs/img/ir_map.svg |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 10 iterations of the ECO's route (2 h 43 min at 12 threads), DRC and LVS pass | sign-off on the build of eff6115 |
-| scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift` on the same database |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x` after the sign-off run on the build of eff6115 |
+| outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | sign-off's goals, release run |
+| cells | about 95,000 placed | 77,364 synthesized; 93,571 placed with taps after the ECO | sign-off and `make cell-report`, release run |
+| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | sign-off, release run |
+| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.31% VDD, 1.30% VSS at 61.2 mW, register files 21.4 mW (estimate) | sign-off, release run, runs/img/ir_map.svg |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 9 iterations of the ECO's route (2 h 22 min at 12 threads), DRC and LVS pass | release run |
+| scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift`, release run |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x`, release run |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -50,7 +50,7 @@ It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, moves leaf clock buffers that stand away from their registers, repairs slew and capacitance within 10% of their limits, setup to a margin of 5 ps, and hold, on the routed database with extracted parasitics, and routes the whole design again within the new guides (`ECO_INCREMENTAL_NETS=N` routes up to N changed nets with the other wires kept instead, a mode that has not finished on this block) (runs/eco.rst, runs/routed_copies.rst, runs/routed_head.rst). `SKIP_ECO=1` finishes the detailed route without it |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, moves leaf clock buffers that stand away from their registers, repairs slew and capacitance within 10% of their limits, setup to a margin of 5 ps, and hold, on the routed database with its extraction read ahead of the SDC as sign-off reads it, and routes the whole design again within the new guides (`ECO_INCREMENTAL_NETS=N` routes up to N changed nets with the other wires kept instead, a mode that has not finished on this block) (runs/eco.rst, runs/routed_copies.rst, runs/routed_head.rst). `SKIP_ECO=1` finishes the detailed route without it |
 | `make views` | hand-off views from the routed database into `build/views`: GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
@@ -82,11 +82,11 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 ## Open items
 
-Every open sign-off item stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. These are known limits of release 1.0:
 
-- Slew of 0.330 ns at FF against 0.32 on 16 loads of `net14429`, a BUFx10 select of reorder buffer 6's write-data multiplexer whose 63 loads reach 40 um north of its driver; SS (0.308 ns) and TT (0.312 ns) pass. On the route that the ECO read, this net was under the limit; the ECO split its neighbour, and the route of the whole design that followed moved this one over. The ECO stage now repairs slew within 10% of the limit, which splits this net on the same route (runs/routed_eco.rst, repair step only); the release run's ECO route shows no slew miss at its stage check (runs/release.rst), and sign-off has not judged it yet.
-- The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again by default, so `make signoff` from a clean checkout takes two full detailed routes, about 6.5 hours in all.
+- Setup at SS has 1.1 ps of slack on the input paths from `reqN_valid` to the ingress clock gates. The gate's clock pin sits higher in the tree than the register that the port budgets count from, so these paths lose about 0.1 ns of the array ports' 445 ps budget. The full route in the ECO stage took 7.4 ps from the repaired estimate.
+- The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again, so `make signoff` from a clean checkout takes two full detailed routes, about seven and a half hours in all with sign-off (1 h 7 min to global route, 2 h 54 min for the first route, 2 h 46 min for the ECO stage and finishing, 47 min for sign-off and the own checks, in the release run).
+- The router's own count missed one corner-spacing marker on the first ECO route of the release run, which sign-off found (runs/release.rst). The flow has no DRC check of the whole die of its own, because one `check_drc` session of the whole die exceeded 35 GB.
 - Global routing converges only at a density of 0.56 (22 extra iterations), with the overflow at 0.58 beside reorder buffer 3's register file. The placer puts the write pool east of the middle, so the write data of the western reorder buffers cross the north row; centring the pool or holding those buses below the north row has not been tried.
-- Release run incomplete: `make signoff` from a clean checkout has run to the end of its ECO stage (runs/release.rst); `make final`, sign-off, the own checks, `make views` and the `--release` run have not run on it, so release 1.0 is not named. `make views VIEWS_ONLY=1 SIGNOFF_OUT=build/signoff/mou-record` built every view from the ECO's route on the build of eff6115, and the abstract check passed (runs/routed_eco.rst).
 - With `INGRESS_DEPTH` 2 one port alone sustains two operations in three cycles. The aggregate rate of four a cycle is met.
 - The clock report records insertion and skew at the port registers without judging them, because sign-off's clocks check does.
