@@ -8,8 +8,8 @@ stage's key shows which inputs it read: ``make grt`` at commit eff6115,
 ``make route`` at b589af4, a first ``make eco`` at f2c5438 whose sign-off
 failed (below), and ``make signoff`` at df4490f, which ran the ECO stage
 again with its corrected timing sessions, finishing, sign-off and the own
-checks. The commits between these change only the ECO's scripts and
-documents. The run ends with SIGNOFF PASS for ``mou``, and the
+checks. The commits between these change only the ECO stage's scripts and
+recipe, the pending list and documents. The run ends with SIGNOFF PASS for ``mou``, and the
 ``--release`` run on the same database also passes. Release 1.0 is this
 run, tagged ``v1.0``. Figures through the register files rest on their
 typical-only view and are estimates.
@@ -75,9 +75,9 @@ the fast corner that sign-off missed it at.
 Finishing and sign-off at a535ab4
 ---------------------------------
 
-``make signoff`` then finished this route (``make final``, about 10 min) and
-ran sign-off (about 36 min) and the own checks, at commit a535ab4, whose
-commits after f2c5438 change only documents. Sign-off failed on two items
+``make signoff`` then finished this route and ran sign-off and the own
+checks, 47 min in all, at commit a535ab4, whose commits after f2c5438 change
+only documents. Sign-off failed on two items
 and on the stale pending row::
 
    FAIL  electrical   13 of 14 items passed, 352 s
@@ -196,8 +196,7 @@ repaired estimate. The input paths to the ingress gate enables are the
 block's tightest: the gate's clock pin sits higher in the tree than the
 register that the budgets count from (0.26 against 0.37 ns at SS in the
 path report of a535ab4), so those paths lose about 0.1 ns of the array
-ports' budget.
-Restructuring them is left for a later release.
+ports' budget. Restructuring them is left for a later release.
 
 Release run
 -----------
@@ -208,8 +207,11 @@ and figures in 41 min::
 
    SIGNOFF PASS mou: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``runs/signoff.csv`` was not recorded again, because the record check
-passed (every main figure within 2% of the file).
+The record check of both runs passed (every main figure within 2% of
+``runs/signoff.csv``). A third run with ``--record`` on the same database
+then wrote the release figures into ``runs/signoff.csv`` (setup +1.1 ps,
+hold +2.9 ps, 61.17 mW, 991,470 um of wire) and also ended with
+``SIGNOFF PASS``.
 
 Views
 -----
@@ -227,8 +229,3 @@ route. ``runs/img/ir_map.svg`` and ``runs/ir_worst.csv`` are the IR map of
 this run, and ``runs/img/routed.png`` is its layout, drawn by
 ``scripts/layout_image.tcl`` without the supply wiring and reduced to 640
 pixels.
-
-Not run
--------
-
-``signoff run --record`` on this database.

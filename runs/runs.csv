@@ -50,3 +50,4 @@ signoff_release_a535ab4,sign-off of the release run's ECO route (commit a535ab4;
 release_eco_sdc,clean-checkout ECO with the SDC read after the extraction (commit df4490f; 16 cells added; 2 resized; 40 nets; full route 9 iterations 2 h 22 min at 12 threads; 35.9 GB; stage check on own extraction),1.0,0.0,2.9,,0,,release.rst
 signoff_release,sign-off of the release run (make signoff at commit df4490f from a clean checkout; SIGNOFF PASS; port skew 39.1 ps; clock-pin slew 44.0 ps; IR 1.31%; own checks pass),1.1,0.0,2.9,,0,16067,release.rst
 signoff_release_flag,signoff run --release on the same database (SIGNOFF PASS; 41 min),1.1,0.0,2.9,,0,16067,release.rst
+signoff_release_record,signoff run --record on the release database (SIGNOFF PASS; writes runs/signoff.csv),1.1,0.0,2.9,,0,16067,release.rst

@@ -9,16 +9,16 @@ mou,bench_random_queue_issue_rate,4
 mou,bench_random_queue_response_rate,3.997
 mou,bench_response_rate,3.998
 mou,bench_token_turnaround_cycles,4
-mou,cell_area_um2,12692.4
+mou,cell_area_um2,12696.1
 mou,core_area_um2,27584.9
 mou,die_area_um2,29160
 mou,excepted_endpoints,180
 mou,exceptions,14
-mou,hold_slack_ns,0.003279
+mou,hold_slack_ns,0.002854
 mou,max_delays_ns,1.111
 mou,period_ns,1.111
-mou,power_mw,61.1754
-mou,setup_slack_ns,0.000116
+mou,power_mw,61.1729
+mou,setup_slack_ns,0.0011
 mou,synth_cells,77364
 mou,timed_endpoints,59172
-mou,wire_length_um,992000
+mou,wire_length_um,991470
