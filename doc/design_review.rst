@@ -228,7 +228,10 @@ the flow results are kept in ``runs/``.
      - high
      - Each port of a register file is clocked through its own clock gate,
        enabled by that port's access.
-     - power figure of the next complete sign-off run, which has not run yet
+     - power report of the release run: register files 21.4 mW (1.78 mW
+       each, an estimate from their typical-only view) and 61.2 mW in all at
+       the mixed phase, against 58 mW and 129.5 mW in the first complete
+       sign-off run (runs/routed_current.rst, runs/release.rst)
 
 Cases that held
 ---------------
@@ -248,8 +251,12 @@ and they held.
      - backpressure
    * - Both ``INTERLEAVE`` copies are equal after each reset alone, after
        both together, and after ``rst_n`` during the reload that follows
-       ``presetn``.
-     - core_reset, apb_reset, reset_min
+       ``presetn``, with a write in flight across the clocks when the reset
+       comes, with a written value held pending in the core, or with a write
+       that waits for the reload.
+     - core_reset, apb_reset, reset_min (the steps with a pending value or a
+       waiting write were added after the release run;
+       runs/function_checks.rst)
    * - The minimum reset lengths clear every clock, pipeline and handshake.
      - reset_min
    * - Four operations issue a cycle with ``DEPTH`` 2 ingress queues.

@@ -1149,7 +1149,13 @@ the *MOU design review* that each one covers.
    * - ``+test=reset_min``
      - Each reset alone and both together at the minimum lengths, from a
        random traffic state, asserted in each cycle of a transfer between the
-       clocks.
+       clocks. Then, with a written ``INTERLEAVE`` value held pending in the
+       core behind an operation that waits for its token: ``presetn`` alone
+       (the reload must return the pending value), ``rst_n`` 0, 2, 4 or 6
+       ``pclk`` cycles into the reload that follows ``presetn``, and the same
+       with a further write started in the first ``pclk`` cycle after
+       ``presetn``, which waits for the reload and must be the value that
+       both copies end with.
      - C3
    * - ``+test=random +seed=2 +interleave=12``
      - As seed 1, with channels chosen by ``addr[13:12]``.

@@ -84,3 +84,41 @@ No coverage exclusion is used. The one branch not reached is the increment
 arm of ``advance`` in ``mou_ingress.sv`` line 66. With ``INGRESS_DEPTH`` 2 the
 storage behind the head has one entry, so the pointer always wraps to 0 and
 that arm cannot be reached. The two survivors are the two described above.
+
+Reload with a pending write, after release 1.0
+----------------------------------------------
+
+The design review lists, among the cases that held, both ``INTERLEAVE``
+copies equal after ``rst_n`` during the reload that follows ``presetn``, with
+a write pending or in flight. The bench at release 1.0 reset each domain
+during a write in flight and pulsed ``rst_n`` during a reload, but it never
+reset the APB side while the core held a written value pending, so the reload
+of a pending value was not shown. The ``reset_min`` run now ends with these
+steps (``reload_with_pending_write`` in the bench): an operation waits for a
+token that is not sent, so the unit is not empty and a written value stays
+pending in the core; then ``presetn`` alone, after which the register must
+read the pending value; ``rst_n`` 0, 2, 4 or 6 ``pclk`` cycles into the
+reload, after which the register must read the pending value or the reset
+value 6; and the same with a further write started in the first ``pclk``
+cycle after ``presetn``, which waits for the reload and must be the value
+read. Each step ends with traffic routed by the value read and with
+``STATUS`` as expected.
+
+On the bad input, a copy of the RTL whose reload answers with the applied
+value in place of the newest received one (``mou_apb.sv``, the
+``INDEX_INTERLEAVE`` arm of the snapshot), the bench at release 1.0 passed
+all twelve runs, and with these steps ``reset_min`` fails with two errors::
+
+   ERROR at 80341.0 ns, cycle 72314: INTERLEAVE reads 0000000b, expected 00000009
+   ERROR at 84090.0 ns, cycle 75689: rst_n 6 APB cycles into the reload (variant 1): INTERLEAVE reads 9, pending value was 11
+   BENCH FAIL: 2 errors in test reset_min
+
+On the design, ``make function`` (sign-off's design, bench, coverage and
+mutants checks) passes: the twelve runs pass, lines 100% (720 of 720),
+branches 99.54% (216 of 217, the ``mou_ingress.sv`` line 66 arm above),
+mutants 30 of 30 and control mutants 19 of 20 caught, with survivor 97 the
+``woken_won`` case above. ``reset_min`` runs 80,369 ``clk`` cycles, 8 us of
+simulated time more than before. Sign-off's ``gatesim`` check with the new
+bench also passes on the release run's synthesized and final netlists
+(24 of 24 runs, each from four initial states). The bench figures are
+unchanged.

@@ -3626,6 +3626,94 @@ module mou_tb;
     if (value == INTERLEAVE_RESET) configure_interleave(new_value);
   endtask
 
+  // An APB reset reloads INTERLEAVE from the core, which answers with the newest value it has
+  // received, applied or pending. Here the core holds a written value pending behind an
+  // operation that waits for a token, and presetn reloads it. Variant 0 resets nothing else,
+  // variant 1 pulses rst_n during the reload, and variant 2 also writes a further value in the
+  // first APB cycle after presetn, which waits for the reload, and pulses rst_n while it waits.
+  // Each ends with both copies equal: the register reads the value that traffic is routed by.
+  task automatic reload_with_pending_write(input int variant, input int offset);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit slave_error;
+    bit done;
+    bit allowed;
+    int gate;
+    int held;
+    int new_value;
+    int late_value;
+    int value;
+
+    new_value = apb_interleave == 9 ? 11 : 9;
+    late_value = 13;
+    gate = bench::allocate_token();
+    held = bench::directed_op(bench::random_below(PORTS), bench::random_below(CHANNELS), 1'b0);
+    bench::set_wait(held, gate, 1'b0);
+    bench::queue_op(held);
+    cycles(20);
+    if (op_ingress[held] < 0) bench::error($sformatf("%s was not taken in", bench::op_text(held)));
+    write_register(REG_INTERLEAVE, new_value, 1'b0);
+    apb_interleave = new_value;
+    interleave_now = new_value;
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_PENDING]) bench::error("STATUS shows no pending INTERLEAVE while an operation waits for its token");
+
+    done = 1'b1;
+    slave_error = 1'b0;
+    fork
+      begin
+        pulse_apb_reset(0);
+        if (variant == 2) begin
+          service_immediate = 1'b1;
+          apb_access(1'b1, REG_INTERLEAVE, late_value, unused, slave_error, done);
+        end
+      end
+      begin
+        if (variant > 0) begin
+          while (presetn) @(negedge pclk);
+          while (!presetn) @(negedge pclk);
+          repeat (offset) @(posedge pclk);
+          pulse_core_reset(0);
+        end
+      end
+    join
+    @(negedge clk);
+    if (variant == 2 && (!done || slave_error))
+      bench::error($sformatf("INTERLEAVE write after the APB reset: done %0d, apb_pslverr %0d", done, slave_error));
+
+    if (variant == 0) begin
+      // The reload must find the pending value. The held operation is then let go, and the
+      // value applies once the unit is empty.
+      expect_register(REG_INTERLEAVE, new_value);
+      send_message(0, gate);
+      wait_idle(1000);
+      wait_config();
+      token_free.push_back(gate);
+      value = new_value;
+    end else begin
+      expect_config_after_reset();
+      read_register(REG_INTERLEAVE, data);
+      value = int'(data);
+      // The core answers the reload with the pending value, or with its reset value once rst_n
+      // has cleared it. A write that waited for the reload lands after it.
+      if (variant == 2) allowed = value == late_value;
+      else allowed = value == new_value || value == INTERLEAVE_RESET;
+      if (!allowed)
+        bench::error($sformatf("rst_n %0d APB cycles into the reload (variant %0d): INTERLEAVE reads %0d, pending value was %0d",
+                               offset, variant, value, new_value));
+      wait_config();
+    end
+    apb_interleave = value;
+    interleave_now = value;
+
+    read_register(REG_STATUS, status);
+    if (status[STATUS_MASK_ERROR]) bench::error("MASK_ERROR set without a cause");
+    probe_traffic();
+    check_status();
+    if (value != 9) configure_interleave(9);
+  endtask
+
   task automatic resets_in_traffic();
     random_settings();
     port_gap_percent = 0;
@@ -3683,6 +3771,9 @@ module mou_tb;
     for (int transfer = 0; transfer < 5; transfer++)
       for (int hit = 0; hit < 3; hit++)
         for (int offset = 0; offset < 8; offset++) reset_in_transfer(transfer, hit, offset);
+    reload_with_pending_write(0, 0);
+    for (int variant = 1; variant < 3; variant++)
+      for (int offset = 0; offset < 8; offset += 2) reload_with_pending_write(variant, offset);
     check_counters();
   endtask
 

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **signed off**. Release 1.0 (tag `v1.0`) is `make signoff` from a clean checkout at commit df4490f (runs/release.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents and runs/.
+The design is **signed off**. Release 1.0 (tag `v1.0`) is `make signoff` from a clean checkout at commit df4490f (runs/release.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
 
 ## Targets and results
 
