@@ -51,3 +51,5 @@ release_eco_sdc,clean-checkout ECO with the SDC read after the extraction (commi
 signoff_release,sign-off of the release run (make signoff at commit df4490f from a clean checkout; SIGNOFF PASS; port skew 39.1 ps; clock-pin slew 44.0 ps; IR 1.31%; own checks pass),1.1,0.0,2.9,,0,16067,release.rst
 signoff_release_flag,signoff run --release on the same database (SIGNOFF PASS; 41 min),1.1,0.0,2.9,,0,16067,release.rst
 signoff_release_record,signoff run --record on the release database (SIGNOFF PASS; writes runs/signoff.csv),1.1,0.0,2.9,,0,16067,release.rst
+function_reload_step,bench with the reload-with-pending-write step (commit 823ed9f; make function: 12 runs pass; lines 100%; branches 99.54%; mutants 30 of 30; control 19 of 20; a reload that answers the applied value fails reset_min),,,,,,,function_checks.rst
+gatesim_reload_step,sign-off's gatesim check with that bench on the release run's synthesized and final netlists (commit 823ed9f; 24 of 24 runs pass),,,,,,,function_checks.rst
