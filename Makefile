@@ -244,7 +244,21 @@ function:
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-ci: function test-model test-own-checks test-views reset-x ci-flow
+# The error capture change of release 1.1 is a patch on a copy of the RTL and
+# the bench, since the released RTL is locked.
+EC_WORK   := build/error_capture
+EC_SOURCE := $(EC_WORK)/src
+.PHONY: error-capture-source error-capture-function
+error-capture-source:
+	rm -rf $(EC_SOURCE) && mkdir -p $(EC_SOURCE)
+	cp -r rtl tb $(EC_SOURCE)/
+	patch -s -p1 -d $(EC_SOURCE) < eco/error_capture/rtl.patch
+	patch -s -p1 -d $(EC_SOURCE) < eco/error_capture/tb.patch
+
+error-capture-function: error-capture-source
+	signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants --out build/signoff/error_capture_function
+
+ci: function error-capture-function test-model test-own-checks test-views reset-x ci-flow
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the final database and netlist
