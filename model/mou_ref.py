@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import sys
 from collections import deque
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 
 # SIZES
@@ -26,6 +27,7 @@ TOKEN_MESSAGES = 0x01C
 TOKEN_ERRORS = 0x020
 RESPONSE_ERRORS = 0x024
 MASK_ERRORS = 0x028
+ERROR_CAPTURE = 0x02C
 
 ID_VALUE = 0x4D4F_5501
 INTERLEAVE_RESET = 6
@@ -38,6 +40,20 @@ STATUS_TOKEN_ERROR = 1 << 4
 STATUS_RESPONSE_ERROR = 1 << 5
 STATUS_MASK_ERROR = 1 << 6
 STATUS_STICKY = STATUS_TOKEN_ERROR | STATUS_RESPONSE_ERROR | STATUS_MASK_ERROR
+
+# ERROR_CAPTURE fields, release 1.1
+CAPTURE_VALID = 1 << 31
+CLASS_TOKEN = 1
+CLASS_RESPONSE = 2
+CLASS_MASK = 3
+SOURCE_RELEASE = 2
+DETAIL_FREE_SLOT = 1 << 15
+
+STICKY_OF_CLASS = {
+    CLASS_TOKEN: STATUS_TOKEN_ERROR,
+    CLASS_RESPONSE: STATUS_RESPONSE_ERROR,
+    CLASS_MASK: STATUS_MASK_ERROR,
+}
 
 COUNTER_OFFSETS = {
     ISSUED: "issued",
@@ -79,10 +95,15 @@ def align(data, size, offset):
 class Scoreboard:
     def __init__(self):
         self.present = [False] * TOKENS
+        self.failed = []
 
     def update(self, sets, consumes):
-        """Apply one cycle of sets and consumes, return the number of erroneous sets."""
+        """Apply one cycle of sets and consumes, return the number of erroneous sets.
+
+        The positions in sets of the erroneous ones are left in failed.
+        """
         errors = 0
+        self.failed = []
 
         consumed = set()
         for token in consumes:
@@ -93,12 +114,10 @@ class Scoreboard:
             consumed.add(token)
 
         landed = set()
-        for token in sets:
-            if token in landed:
+        for position, token in enumerate(sets):
+            if token in landed or (self.present[token] and token not in consumed):
                 errors += 1
-                continue
-            if self.present[token] and token not in consumed:
-                errors += 1
+                self.failed.append(position)
                 continue
             landed.add(token)
 
@@ -156,6 +175,36 @@ class Counters:
 
 
 @dataclass
+class Cycle:
+    """Events of one clock cycle, applied together at its end."""
+    sets: list = field(default_factory=list)        # (source, token)
+    consumes: list = field(default_factory=list)
+    errors: list = field(default_factory=list)      # (class, source, detail)
+    status_clear: int = 0
+    capture_clear: bool = False
+
+
+@dataclass
+class ErrorCapture:
+    valid: bool = False
+    error_class: int = 0
+    source: int = 0
+    detail: int = 0
+
+    def word(self):
+        return (int(self.valid) << 31) | (self.error_class << 28) | (self.source << 24) | self.detail
+
+    def update(self, errors, clear):
+        """One edge: the clear acts first, so an error of its cycle is kept."""
+        if self.valid and not clear:
+            return
+        self.valid = self.valid and not clear
+        if errors:
+            self.error_class, self.source, self.detail = min(errors)
+            self.valid = True
+
+
+@dataclass
 class ReorderBuffer:
     head: int = 0
     tail: int = 0
@@ -206,8 +255,14 @@ class Arbiter:
 # UNIT
 
 class Mou:
-    def __init__(self, ingress_depth=INGRESS_DEPTH):
+    """The unit at transaction level. Each call is a cycle of its own unless made inside cycle().
+
+    error_capture selects release 1.1, which adds ERROR_CAPTURE. Release 1.0 is the default.
+    """
+
+    def __init__(self, ingress_depth=INGRESS_DEPTH, error_capture=False):
         self.ingress_depth = ingress_depth
+        self.error_capture = error_capture
         self.reset()
 
     def reset(self):
@@ -222,6 +277,48 @@ class Mou:
         self.interleave = INTERLEAVE_RESET
         self.interleave_register = INTERLEAVE_RESET
         self.interleave_pending = False
+        self.capture = ErrorCapture()
+        self.open_cycle = None
+
+    def apb_reset(self):
+        """presetn alone: the APB side reloads INTERLEAVE from the core, and the core keeps its state."""
+
+    # cycles
+
+    @contextmanager
+    def cycle(self):
+        """Calls made inside fall in one cycle: token sets and consumes land together at its end."""
+        if self.open_cycle is not None:
+            yield
+            return
+        events = Cycle()
+        self.open_cycle = events
+        try:
+            yield
+        finally:
+            # A reset inside the cycle drops its events.
+            if self.open_cycle is events:
+                self.open_cycle = None
+                self._end_cycle(events)
+
+    def _end_cycle(self, events):
+        events.sets.sort(key=lambda item: item[0])
+        errors = self.scoreboard.update([token for _, token in events.sets], events.consumes)
+        self.counters.add("token_errors", errors)
+        for position in self.scoreboard.failed:
+            source, token = events.sets[position]
+            events.errors.append((CLASS_TOKEN, source, token))
+
+        # An error in the cycle of a clear is kept.
+        self.sticky &= ~events.status_clear
+        for error_class, _, _ in events.errors:
+            self.sticky |= STICKY_OF_CLASS[error_class]
+        if self.error_capture:
+            self.capture.update(events.errors, events.capture_clear)
+
+    def _record_error(self, error_class, source, detail):
+        with self.cycle():
+            self.open_cycle.errors.append((error_class, source, detail))
 
     # configuration
 
@@ -254,15 +351,15 @@ class Mou:
         self.queues[port].append(operation)
         return operation
 
-    def token_message(self, token):
+    def token_message(self, token, port=0):
         self.counters.add("token_messages")
-        self._set_tokens([token])
+        self._set_tokens([(port, token)])
 
-    def _set_tokens(self, tokens, consumes=()):
-        errors = self.scoreboard.update(tokens, consumes)
-        if errors:
-            self.sticky |= STATUS_TOKEN_ERROR
-            self.counters.add("token_errors", errors)
+    def _set_tokens(self, sets, consumes=()):
+        """Sets are (source, token): token port 0 or 1, or SOURCE_RELEASE + channel."""
+        with self.cycle():
+            self.open_cycle.sets.extend(sets)
+            self.open_cycle.consumes.extend(consumes)
 
     # issue
 
@@ -307,7 +404,8 @@ class Mou:
             port = self.arbiters[channel].select(woken, plain)
             if port is not None:
                 grants.append(port)
-        return [self.issue(port) for port in grants]
+        with self.cycle():
+            return [self.issue(port) for port in grants]
 
     def issue(self, port, slot=None):
         """Grant the head of a port, return the request it puts on its channel."""
@@ -340,8 +438,8 @@ class Mou:
         if shape is None:
             shape = (8, 0)
             mask = 0xFF
-            self.sticky |= STATUS_MASK_ERROR
             self.counters.add("mask_errors")
+            self._record_error(CLASS_MASK, channel, (port << 8) | operation.mask)
         size, offset = shape
 
         reorder = self.reorder[port]
@@ -361,7 +459,7 @@ class Mou:
         if not request.store:
             self.counters.add("loads_issued")
         if request.release is not None:
-            self._set_tokens([request.release])
+            self._set_tokens([(SOURCE_RELEASE + channel, request.release)])
         self._apply_interleave()
         return request
 
@@ -370,8 +468,9 @@ class Mou:
         bank = self.completion[channel]
         slot = tag & 0x7F
         if tag >> 7 != 0 or slot not in bank:
-            self.sticky |= STATUS_RESPONSE_ERROR
             self.counters.add("response_errors")
+            free_slot = DETAIL_FREE_SLOT if tag >> 7 == 0 else 0
+            self._record_error(CLASS_RESPONSE, channel, free_slot | (tag & 0x3FF))
             return False
         entry = bank.pop(slot)
         result = align(data & ((1 << 64) - 1), entry.size, entry.offset)
@@ -408,6 +507,8 @@ class Mou:
             return self.status(), False
         if offset in COUNTER_OFFSETS:
             return getattr(self.counters, COUNTER_OFFSETS[offset]), False
+        if offset == ERROR_CAPTURE and self.error_capture:
+            return self.capture.word(), False
         return 0, True
 
     def apb_write(self, offset, value):
@@ -421,7 +522,13 @@ class Mou:
             self._apply_interleave()
             return False
         if offset == STATUS:
-            self.sticky &= ~(value & STATUS_STICKY)
+            with self.cycle():
+                self.open_cycle.status_clear |= value & STATUS_STICKY
+            return False
+        if offset == ERROR_CAPTURE and self.error_capture:
+            if value & CAPTURE_VALID:
+                with self.cycle():
+                    self.open_cycle.capture_clear = True
             return False
         return True
 

@@ -258,3 +258,220 @@ def test_present_waiters_still_yield_to_a_plain_head_at_the_limit():
     assert mou.select()[0].store
     assert mou.head(0) is None
     assert mou.arbiters[2].starvation_count == 0
+
+
+# ERROR CAPTURE
+
+def read_capture(mou):
+    word, slave_error = mou.apb_read(mou_ref.ERROR_CAPTURE)
+    assert not slave_error
+    return word
+
+
+def capture_word(error_class, source, detail):
+    return mou_ref.CAPTURE_VALID | error_class << 28 | source << 24 | detail
+
+
+def clear_capture(mou):
+    assert mou.apb_write(mou_ref.ERROR_CAPTURE, mou_ref.CAPTURE_VALID) is False
+
+
+def release_on_channel(mou, channel, token, port=0):
+    """A store on the channel that releases the token, issued and accepted."""
+    mou.submit(port, True, channel << 6, release=token)
+    mou.issue(port)
+    mou.accept(channel)
+
+
+def illegal_load(mou, port, channel, mask):
+    mou.submit(port, False, channel << 6, mask=mask)
+    return mou.issue(port)
+
+
+def test_release_1_0_has_no_error_capture():
+    mou = Mou()
+    mou.token_message(3)
+    mou.token_message(3)
+    assert mou.apb_read(mou_ref.ERROR_CAPTURE) == (0, True)
+    assert mou.apb_write(mou_ref.ERROR_CAPTURE, mou_ref.CAPTURE_VALID) is True
+
+
+def test_error_capture_is_mapped_and_clear_after_reset():
+    mou = Mou(error_capture=True)
+    assert mou.apb_read(mou_ref.ERROR_CAPTURE) == (0, False)
+    assert mou.apb_write(mou_ref.ERROR_CAPTURE, 0) is False
+    assert mou.apb_write(mou_ref.ERROR_CAPTURE, 0xFFFF_FFFF) is False
+    assert read_capture(mou) == 0
+
+
+@pytest.mark.parametrize("port", [0, 1])
+def test_capture_token_message_error(port):
+    mou = Mou(error_capture=True)
+    mou.token_message(0x5A, port=1 - port)
+    mou.token_message(0x5A, port=port)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_TOKEN, port, 0x5A)
+
+
+@pytest.mark.parametrize("channel", range(4))
+def test_capture_release_error(channel):
+    mou = Mou(error_capture=True)
+    mou.token_message(0xC3)
+    release_on_channel(mou, channel, 0xC3)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_TOKEN, 2 + channel, 0xC3)
+    assert mou.apb_read(mou_ref.TOKEN_ERRORS) == (1, False)
+
+
+@pytest.mark.parametrize("tag, detail", [
+    (0x011, 0x8011),
+    (0x07F, 0x807F),
+    (0x080, 0x0080),
+    (0x3FF, 0x03FF),
+])
+def test_capture_response_error(tag, detail):
+    mou = Mou(error_capture=True)
+    assert not mou.respond(2, tag, 0)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_RESPONSE, 2, detail)
+
+
+@pytest.mark.parametrize("port, channel, mask", [(0, 0, 0x00), (5, 3, 0x06), (7, 1, 0x81)])
+def test_capture_mask_error(port, channel, mask):
+    mou = Mou(error_capture=True)
+    request = illegal_load(mou, port, channel, mask)
+    assert request.mask == 0xFF
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_MASK, channel, port << 8 | mask)
+
+
+def test_capture_ignores_legal_loads_stores_and_good_responses():
+    mou = Mou(error_capture=True)
+    mou.submit(0, True, 0x40, mask=0x06)
+    mou.submit(1, False, 0x40, mask=0x0C)
+    mou.issue(0)
+    load = mou.issue(1)
+    mou.accept(1)
+    mou.accept(1)
+    assert mou.respond(1, load.tag, 0)
+    assert read_capture(mou) == 0
+
+
+def test_capture_keeps_the_first_error():
+    mou = Mou(error_capture=True)
+    mou.respond(3, 0x200, 0)
+    mou.token_message(9)
+    mou.token_message(9, port=1)
+    illegal_load(mou, 2, 0, 0x05)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_RESPONSE, 3, 0x0200)
+
+
+def test_capture_priority_in_one_cycle():
+    mou = Mou(error_capture=True)
+    mou.token_message(0x21)
+    mou.submit(0, True, 1 << 6, release=0x21)
+    mou.issue(0)
+    with mou.cycle():
+        illegal_load(mou, 4, 0, 0x06)
+        mou.respond(1, 0x001, 0)
+        mou.accept(1)
+        mou.respond(0, 0x101, 0)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_TOKEN, 3, 0x21)
+
+    clear_capture(mou)
+    with mou.cycle():
+        illegal_load(mou, 6, 0, 0x18)
+        mou.respond(3, 0x002, 0)
+        mou.respond(1, 0x302, 0)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_RESPONSE, 1, 0x0302)
+
+    clear_capture(mou)
+    mou.submit(6, False, 2 << 6, mask=0x0E)
+    mou.submit(3, False, 1 << 6, mask=0x00)
+    mou.select()
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_MASK, 1, 3 << 8)
+
+
+def test_capture_lowest_token_source_in_one_cycle():
+    mou = Mou(error_capture=True)
+    mou.token_message(0x40)
+    mou.submit(0, True, 0 << 6, release=0x41)
+    mou.submit(1, True, 2 << 6, release=0x40)
+    mou.issue(0)
+    mou.issue(1)
+    with mou.cycle():
+        mou.accept(2)
+        mou.accept(0)
+        mou.token_message(0x41, port=1)
+        mou.token_message(0x41, port=0)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_TOKEN, 1, 0x41)
+    assert mou.apb_read(mou_ref.TOKEN_ERRORS) == (3, False)
+
+
+def test_clear_then_capture_again():
+    mou = Mou(error_capture=True)
+    mou.respond(1, 0x011, 0)
+    first = capture_word(mou_ref.CLASS_RESPONSE, 1, 0x8011)
+    assert mou.apb_write(mou_ref.ERROR_CAPTURE, 0x7FFF_FFFF) is False
+    assert read_capture(mou) == first
+
+    clear_capture(mou)
+    assert read_capture(mou) == first & ~mou_ref.CAPTURE_VALID
+
+    mou.token_message(7)
+    mou.token_message(7)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_TOKEN, 0, 7)
+
+
+def test_clear_in_the_cycle_of_an_error_keeps_the_error():
+    mou = Mou(error_capture=True)
+    mou.respond(1, 0x011, 0)
+    with mou.cycle():
+        clear_capture(mou)
+        mou.respond(3, 0x0A5, 0)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_RESPONSE, 3, 0x00A5)
+
+    with mou.cycle():
+        mou.respond(0, 0x000, 0)
+        clear_capture(mou)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_RESPONSE, 0, 0x8000)
+
+
+def test_capture_and_sticky_bits_clear_apart():
+    mou = Mou(error_capture=True)
+    mou.respond(0, 0x100, 0)
+    word = read_capture(mou)
+    mou.apb_write(mou_ref.STATUS, mou_ref.STATUS_STICKY)
+    assert read_capture(mou) == word
+
+    mou.respond(0, 0x100, 0)
+    clear_capture(mou)
+    assert mou.status() & mou_ref.STATUS_RESPONSE_ERROR
+    assert mou.apb_read(mou_ref.RESPONSE_ERRORS) == (2, False)
+
+
+def test_core_reset_clears_the_capture():
+    mou = Mou(error_capture=True)
+    illegal_load(mou, 1, 2, 0x07)
+    assert read_capture(mou) != 0
+    mou.reset()
+    assert read_capture(mou) == 0
+    mou.respond(2, 0x011, 0)
+    assert read_capture(mou) == capture_word(mou_ref.CLASS_RESPONSE, 2, 0x8011)
+
+
+def test_apb_reset_leaves_the_capture():
+    mou = Mou(error_capture=True)
+    illegal_load(mou, 1, 2, 0x07)
+    word = read_capture(mou)
+    mou.apb_reset()
+    assert read_capture(mou) == word
+    mou.respond(0, 0x011, 0)
+    assert read_capture(mou) == word
+
+
+def test_sticky_bit_clear_in_the_cycle_of_its_error_keeps_it():
+    mou = Mou()
+    mou.respond(0, 0x100, 0)
+    with mou.cycle():
+        mou.apb_write(mou_ref.STATUS, mou_ref.STATUS_RESPONSE_ERROR)
+        mou.respond(1, 0x100, 0)
+    assert mou.status() & mou_ref.STATUS_RESPONSE_ERROR
+    mou.apb_write(mou_ref.STATUS, mou_ref.STATUS_RESPONSE_ERROR)
+    assert not mou.status() & mou_ref.STATUS_RESPONSE_ERROR
