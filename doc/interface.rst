@@ -333,9 +333,9 @@ The APB interface follows the AMBA APB protocol with ``pready`` and
 and then access cycles until ``apb_pready`` is high. ``apb_pready`` is a
 register, so every access has at least one wait state. Accesses served in the
 ``pclk`` domain (``ID`` and ``INTERLEAVE`` reads, and every error) take one.
-Accesses that need the core (``INTERLEAVE`` writes, ``STATUS`` and the
-counters) cross to ``clk`` and back and take a few ``pclk`` cycles more.
-Software must not rely on the number.
+Accesses that need the core (``INTERLEAVE`` writes, ``STATUS``, the counters
+and, from release 1.1, ``ERROR_CAPTURE``) cross to ``clk`` and back and take a
+few ``pclk`` cycles more. Software must not rely on the number.
 
 Ports in reset
 ==============
@@ -442,6 +442,10 @@ The registers are 32 bits wide at word-aligned byte offsets of
      - ``MASK_ERRORS``
      - RO
      - Loads with an illegal mask, counted at channel acceptance
+   * - 0x02C
+     - ``ERROR_CAPTURE``
+     - RO, W1C
+     - First error recorded while its valid bit is clear (release 1.1 only)
 
 Access rules
 ------------
@@ -456,6 +460,8 @@ Access rules
   ``clk`` domain, are cleared by ``rst_n`` only, and a write of 1 clears them.
   The write completes after the core has taken it, so a following read sees
   the cleared bits. An error in the cycle of the clear leaves its bit set.
+- ``ERROR_CAPTURE`` follows the same rules as ``STATUS``. In release 1.0,
+  0x02C is unmapped.
 
 INTERLEAVE
 ----------
@@ -516,6 +522,95 @@ STATUS
      - A load with an illegal mask was accepted by a channel
 
 Bits 3:2 and 31:7 read as 0.
+
+ERROR_CAPTURE
+-------------
+
+Release 1.1 adds this register so that software can find which token, tag or
+port caused an error, since the counters and ``STATUS`` only say that one
+happened. It is a
+patch on the release 1.0 RTL, which itself is unchanged. The counters and the
+``STATUS`` bits behave as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - Bits
+     - Field
+     - Access
+     - Description
+   * - 31
+     - ``VALID``
+     - W1C
+     - An error is held
+   * - 30:28
+     - ``CLASS``
+     - RO
+     - 1 token, 2 response, 3 mask
+   * - 27:24
+     - ``SOURCE``
+     - RO
+     - Where the error was found (see below)
+   * - 15:0
+     - ``DETAIL``
+     - RO
+     - Identity of the failing token, response or load (see below)
+
+Bits 23:16 read as 0, and so do the fields that a class leaves unused. Every
+field reads 0 after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - ``CLASS``
+     - ``SOURCE``
+     - ``DETAIL``
+   * - 1, token
+     - 0 and 1 for a message on ``tok0`` and ``tok1``, 2 to 5 for the
+       release of an operation accepted on channel 0 to 3
+     - 7:0 the token ID
+   * - 2, response
+     - The channel of the response, 0 to 3
+     - 9:0 the tag as returned. 15 is set when ``tag[9:7]`` is 0 and the
+       slot was not outstanding, and clear when ``tag[9:7]`` is not 0.
+   * - 3, mask
+     - The channel of the load, 0 to 3
+     - 7:0 the load's mask as requested, 10:8 its consumer queue (the
+       request port)
+
+The register holds the first error recorded while ``VALID`` is clear. Later
+errors are counted and set their ``STATUS`` bits as before but leave the
+register as it is. Each error is found in one ``clk`` cycle, registered with
+its identity at the edge that ends that cycle, and held in ``ERROR_CAPTURE``
+from the next edge:
+
+- token: found as the set reaches the scoreboard, and held from the second
+  edge after the edge that accepted the message on ``tokN`` or the releasing
+  operation on its channel
+- response: found as the lane drops the response, and held from the third
+  edge after the edge that accepted it on ``chN_rsp``
+- mask: found as the load reaches its channel request buffer, in the cycle
+  after its grant, and held from the second edge after the grant. This comes
+  before the count in ``MASK_ERRORS``, which waits for the channel to accept
+  the load.
+
+When several errors are found in one cycle, a token error is taken before a
+response error and a response error before a mask error, and within a class
+the lowest ``SOURCE`` is taken.
+
+A write with bit 31 set clears ``VALID`` at one ``clk`` edge, and the write
+completes after that. An error held from that same edge is kept, so ``VALID``
+stays set with the new error. After a clear the other fields keep the last
+error until the next one, so software must check ``VALID`` before it reads
+them. A write with bit 31 clear leaves the register as it is. A write to
+``STATUS`` leaves this register, and a write to this register leaves
+``STATUS``.
+
+The register lives in the ``clk`` domain and is read through the same core
+snapshot as ``STATUS``. ``rst_n`` alone clears it, and ``presetn`` alone leaves
+it as it is.
 
 Outcomes
 ========
@@ -634,3 +729,31 @@ testbench must accept both.
        normally.
    * - Write of 1 to a sticky bit in the cycle its error occurs again
      - The bit stays set.
+   * - Several errors found in one cycle (release 1.1)
+     - ``ERROR_CAPTURE`` takes a token error first, then a response error,
+       then a mask error, and the lowest ``SOURCE`` within a class. Each
+       error is counted as in release 1.0.
+   * - Two or more sets of one clear token in one cycle (release 1.1)
+     - The set from the lowest ``SOURCE`` sets the bit, and each other set is
+       an error as in release 1.0. With ``VALID`` clear, ``ERROR_CAPTURE``
+       takes the second lowest with the token ID, unless a set of another
+       token from a lower ``SOURCE`` fails in the same cycle.
+   * - Error found while ``VALID`` is set (release 1.1)
+     - Counted and its ``STATUS`` bit set. ``ERROR_CAPTURE`` is unchanged.
+   * - Clear of ``VALID`` at the edge from which a new error is held
+       (release 1.1)
+     - ``VALID`` stays set and the other fields take the new error.
+   * - Load with an illegal mask that waits in its channel request buffer
+       (release 1.1)
+     - ``ERROR_CAPTURE`` can hold the error before ``MASK_ERRORS`` counts it
+       and before ``MASK_ERROR`` is set. If a core reset comes before the
+       acceptance, the load is lost and never counted, and the reset clears
+       ``ERROR_CAPTURE`` too.
+   * - ``rst_n`` alone with ``VALID`` set (release 1.1)
+     - Every field reads 0 after the reset.
+   * - ``presetn`` alone with ``VALID`` set (release 1.1)
+     - ``ERROR_CAPTURE`` is unchanged. A read waits for the reload and then
+       returns the held error.
+   * - APB access to ``ERROR_CAPTURE`` during a core reset (release 1.1)
+     - As for ``STATUS``. The access waits, and a read returns the value
+       before or after the reset.

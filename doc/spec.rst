@@ -62,6 +62,9 @@ Units
      - 1 each
      - APB registers and every clock crossing, event counters and sticky error
        bits
+   * - ``mou_error_capture``
+     - 1
+     - ``ERROR_CAPTURE`` register, release 1.1 only
    * - ``mou_sram_2p``, ``mou_clock_gate``, ``mou_sync``, ``mou_reset_sync``
      - many
      - Wrappers of the macro, the ICG cell and the synchronizers
@@ -453,6 +456,108 @@ from the acceptance (E0) instead.
 A channel must not return a response in the cycle of its request's
 acceptance. This is an integration rule, and the unit does not check it.
 
+Error capture
+=============
+
+Release 1.1 adds the ``ERROR_CAPTURE`` register, which holds the class,
+source and identity of the first error recorded while its ``VALID`` bit is
+clear. Its fields and access rules are given in the *MOU interface*
+document, section ERROR_CAPTURE. The change is a patch on the release 1.0 RTL
+(``eco/error_capture``), which make applies to a copy. The released RTL, its
+database and its sign-off stay as they are, and the physical change is an ECO
+on the release 1.0 database. The counters and ``STATUS`` bits are unchanged.
+
+Identity registers
+------------------
+
+Each source registers the identity of its error in the cycle in which release
+1.0 already finds the error. The new registers take the error terms that
+release 1.0 computes and never compute them again, so there is no second
+token-bit read, slot check or mask decode. Every new register is a plain flop
+with a synchronous reset, loaded every cycle, except where the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Class
+     - Error term of release 1.0
+     - New registers
+     - Found in the cycle before
+   * - token
+     - The set error of each of the six sources in the scoreboard, whose
+       register ``error_flags`` gives the source
+     - ``error_id``, the token of the lowest failing source, or 0
+     - E1 of the token loop, where the set reaches its bit
+   * - response
+     - A valid align stage without a lookup hit, which the lane reports as
+       ``response_error``
+     - ``align_tag_reg`` (gated with the align stage) and ``error_tag_reg``,
+       the dropped tag or 0, in each lane
+     - E2 of the lane pipeline, where the response is dropped
+   * - mask
+     - A load arriving at its channel request buffer with the illegal-mask
+       flag of its launch register
+     - ``launch_mask`` beside each launch register (gated with it), holding
+       the requested mask, and one stage of ``mask_error_valid``,
+       ``mask_error_channel``, ``mask_error_queue`` and ``mask_error_mask``
+       for the lowest failing channel
+     - E3 of the issue pipeline, where the load reaches its buffer
+
+The launch register already replaces an illegal load mask with ``8'hFF``, so
+the requested mask needs a register of its own. Its consumer queue is the
+port of the one-hot registered grant of its channel. A mask error is found
+when the load reaches its buffer, one cycle after its grant, but counted in
+``MASK_ERRORS`` only when the channel accepts it. A load held in its buffer by
+``chN_req_ready`` can therefore be in ``ERROR_CAPTURE`` long before it is
+counted.
+
+Capture register
+----------------
+
+``mou_error_capture`` sits beside the counters. It takes the six token flags
+with ``error_id``, the four lanes' ``response_error`` and tags, and the mask
+stage. An error found in the cycle before edge N is registered with its
+identity at N and held in ``ERROR_CAPTURE`` from N + 1, which is E2 of the
+token loop for a token error, E3 of the lane pipeline for a response error
+and E4 of the issue pipeline for a mask error. The counters and ``STATUS``
+show a token error one cycle later and a response error two cycles later.
+They show a mask error two cycles after the channel accepts the load.
+
+When several errors reach it at one edge, a token error is taken before a
+response error and a response error before a mask error, and within a class
+the lowest source. Within the token class the lowest failing source is the
+one whose ID ``error_id`` holds, so the two always agree.
+
+- ``VALID`` is a plain flop without a clock gate. At each edge it takes
+  ``(VALID & ~clear) | error``, so a clear at the edge of a new error leaves
+  it set.
+- ``CLASS``, ``SOURCE`` and ``DETAIL`` sit behind a ``mou_clock_gate``
+  enabled by the reset or by an error while ``VALID`` is clear or being
+  cleared. They draw no clock power in normal operation. A clear alone does
+  not open the gate, so the fields keep the last error after it.
+
+The gate never blocks the clear or the reset of ``VALID``, and a part that
+leaves scan with ``VALID`` set is cleared by ``rst_n`` or by a write.
+
+Read and clear
+--------------
+
+The APB side decodes 0x02C in the ``pclk`` domain. A read goes to the core as
+a register read of index 11, and the core's snapshot takes the register at
+the edge of the command, as for ``STATUS``. A write goes to the core as the
+clear command that ``STATUS`` uses, with bit 3 of its argument set from bit 31
+of the data and bits 2:0 clear, so it never clears a sticky bit. A write to
+``STATUS`` sends bit 3 clear. The core registers the clear for one cycle, so
+it acts at the second edge after the command, like the sticky-bit clear.
+Neither access answers with ``apb_pslverr``.
+
+The register uses the existing command and snapshot, so it adds no crossing.
+It lives in the ``clk`` domain and is reset by the core reset only, after the
+``rst_n`` synchronizer. ``presetn`` alone leaves it, and a read after
+``presetn`` waits for the reload like any access and then returns it.
+
 Memories
 ========
 
@@ -572,10 +677,10 @@ While ``rst_n`` alone is low:
 
 - Every ``clk`` register is cleared: queues, token bits, arbiters, channel
   buffers and credits, outstanding bits, lanes, the pool, reorder valid bits
-  and pointers, output FIFOs, counters, sticky error bits, and the core copy
-  of the configuration (``INTERLEAVE`` 6, not valid, nothing pending). Macro
-  contents are left as they are, because valid and outstanding bits guard
-  them.
+  and pointers, output FIFOs, counters, sticky error bits, ``ERROR_CAPTURE``
+  in release 1.1, and the core copy of the configuration (``INTERLEAVE`` 6,
+  not valid, nothing pending). Macro contents are left as they are, because
+  valid and outstanding bits guard them.
 - Every ``reqN_ready``, ``tokN_ready`` and ``chN_rsp_ready`` is low, and every
   ``chN_req_valid`` and ``rspN_valid`` is low.
 - The fill bus keeps passing data. Its registers have no reset.
@@ -594,7 +699,8 @@ While ``presetn`` alone is low:
 
 - The APB registers and the ``pclk`` side of every crossing are cleared,
   ``apb_pready`` is low, and nothing is sent to the core. The core's
-  configuration, counters and sticky bits are unchanged.
+  configuration, counters, sticky bits and, in release 1.1,
+  ``ERROR_CAPTURE`` are unchanged.
 - The core runs on. Its ports behave as if nothing happened.
 
 Configuration resend and reload
@@ -663,7 +769,8 @@ Crossings
 ---------
 
 Every crossing is in ``mou_apb``. The APB side sends one command at a time
-(configuration word, register read, sticky-bit clear or reload) as a held
+(configuration word, register read, sticky-bit clear or reload, and in
+release 1.1 the ``ERROR_CAPTURE`` clear, which is a clear command) as a held
 word with a request level, and the core answers with an acknowledge level and
 a held snapshot for reads. The core also has a configuration request level,
 which its reset raises and the next configuration word clears. Each level
