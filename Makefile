@@ -258,6 +258,63 @@ error-capture-source:
 error-capture-function: error-capture-source
 	signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants --out build/signoff/error_capture_function
 
+# ERROR CAPTURE ECO
+# The patched RTL is synthesized as the reference of the change. The ECO
+# enters the change's own logic (eco/error_capture/eco_logic.v, bound to the
+# release netlist by eco/error_capture/taps.tsv) into the finished release
+# database, places it among the locked release cells, routes only the nets
+# that it changed with every other net frozen as special wiring, splices
+# their wires back and finishes the database in $(EC_WORK).
+EC_ABS     := $(abspath $(EC_WORK))
+EC_RESULTS := $(EC_ABS)/results
+EC_STAMPS  := $(EC_ABS)/stamps
+EC_VERILOG  = $(abspath $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/error_capture/design.json"))["files"]))'))
+EC_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk VERILOG_FILES="$(EC_VERILOG)" \
+	WORK_HOME=$(EC_ABS) RESULTS_DIR=$(EC_RESULTS) LOG_DIR=$(EC_ABS)/logs REPORTS_DIR=$(EC_ABS)/reports OBJECTS_DIR=$(EC_ABS)/objects \
+	DONT_USE_CELLS="$(DONT_USE)"
+EC_SOURCE_KEY = $(shell cat rtl/*.sv tb/*.sv eco/error_capture/rtl.patch eco/error_capture/tb.patch | sha1sum | cut -c1-16)
+EC_SYNTH_KEY  = $(shell (echo "$(DONT_USE)" $(EC_SOURCE_KEY); $(call settings,FLOORPLAN); cat constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
+EC_ECO_KEY    = $(shell (echo $(FINAL_KEY) $(ROUTE_THREADS); cat eco/error_capture/eco_logic.v eco/error_capture/taps.tsv flow/error_capture/*) | sha1sum | cut -c1-16)
+ec_fresh = [ "$$(cat $(EC_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
+OPENROAD_PY = openroad -python -no_splash -exit
+
+.PHONY: error-capture-synth eco-error-capture
+error-capture-synth: error-capture-source
+	@mkdir -p $(EC_STAMPS)
+	@if $(call ec_fresh,synth,$(EC_SYNTH_KEY)); then echo "error-capture-synth: up to date"; else \
+	  rm -f $(EC_STAMPS)/synth && \
+	  $(EC_ORFS) NUM_CORES=$(THREADS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  cp $(EC_RESULTS)/1_2_yosys.v $(EC_RESULTS)/1_synth.v && \
+	  echo $(EC_SYNTH_KEY) > $(EC_STAMPS)/synth; fi
+
+eco-error-capture: final error-capture-synth
+	@if $(call ec_fresh,eco,$(EC_ECO_KEY)); then echo "eco-error-capture: up to date"; else \
+	  rm -f $(EC_STAMPS)/eco && mkdir -p $(EC_ABS)/logs $(EC_ABS)/objects $(EC_ABS)/reports && \
+	  EC_LIB_FILES="$(call orfs_value,LIB_FILES)" EC_DONT_USE="$(DONT_USE)" EC_PATCH_SOURCE=eco/error_capture/eco_logic.v \
+	  EC_PATCH_STAT=$(EC_ABS)/reports/patch_stat.txt EC_PATCH_JSON=$(EC_ABS)/objects/patch.json EC_PATCH_NETLIST=$(EC_RESULTS)/patch.v \
+	    yosys -c flow/error_capture/synth_patch.tcl > $(EC_ABS)/logs/7_0_patch.log && \
+	  $(OPENROAD_PY) flow/error_capture/insert.py --input $(RESULTS)/6_final.odb --output $(EC_RESULTS)/7_1_insert.odb \
+	    --patch $(EC_ABS)/objects/patch.json --taps eco/error_capture/taps.tsv --changes $(EC_ABS)/objects/changes.json > $(EC_ABS)/logs/7_1_insert.log && \
+	  EC_PLACE_INPUT=$(EC_RESULTS)/7_1_insert.odb EC_PLACE_CELLS=$(EC_ABS)/objects/changes_cells.txt EC_PLACE_OUTPUT=$(EC_RESULTS)/7_2_place.odb EC_PLACE_FIGURES=$(EC_ABS)/objects/place_figures.tcl \
+	    openroad -no_splash -threads $(ROUTE_THREADS) -exit flow/error_capture/place.tcl > $(EC_ABS)/logs/7_2_place.log && \
+	  $(OPENROAD_PY) flow/error_capture/hookup.py --input $(EC_RESULTS)/7_2_place.odb --output $(EC_RESULTS)/7_3_hookup.odb \
+	    --taps eco/error_capture/taps.tsv --changes $(EC_ABS)/objects/changes.json --nets $(EC_ABS)/objects/free_nets.txt > $(EC_ABS)/logs/7_3_hookup.log && \
+	  cp $(RESULTS)/6_final.sdc $(EC_RESULTS)/6_final.sdc && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/access.tcl RUN_LOG_NAME_STEM=7_4_access \
+	    EC_ACCESS_INPUT=7_3_hookup.odb EC_ACCESS_OUTPUT=7_4_access.odb && \
+	  $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_5_frozen.odb \
+	    --nets $(EC_ABS)/objects/free_nets.txt > $(EC_ABS)/logs/7_5_freeze.log && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_6_route \
+	    EC_ROUTE_INPUT=7_5_frozen.odb EC_ROUTE_OUTPUT=7_6_route_frozen.odb && \
+	  $(OPENROAD_PY) flow/error_capture/splice_nets.py --input $(EC_RESULTS)/7_4_access.odb --routed $(EC_RESULTS)/7_6_route_frozen.odb \
+	    --output $(EC_RESULTS)/7_7_splice.odb --nets $(EC_ABS)/objects/free_nets.txt > $(EC_ABS)/logs/7_7_splice.log && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_8_finish \
+	    EC_FINISH_INPUT=$(EC_RESULTS)/7_7_splice.odb && \
+	  cp $(EC_RESULTS)/6_final.sdc $(EC_RESULTS)/6_1_fill.sdc && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_final.sdc do-6_report do-gds && \
+	  echo $(EC_ECO_KEY) > $(EC_STAMPS)/eco; fi
+
 ci: function error-capture-function test-model test-own-checks test-views reset-x ci-flow
 
 # OWN CHECKS

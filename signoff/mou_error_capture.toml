@@ -5,3 +5,12 @@ design = "eco/error_capture/design.json"
 synth = "build/error_capture/results/1_synth.v"
 odb = "build/error_capture/results/6_final.odb"
 gds = "build/error_capture/results/6_final.gds"
+
+# ECO
+# The change is entered into the finished release database. Release cells keep
+# their places, the clock tree keeps its cells and places, and nothing is drawn
+# on the supply-only layers.
+[frozen]
+start = "build/flow/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
