@@ -273,7 +273,7 @@ EC_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk VERILOG_FILES="$(EC_VERILOG)" \
 	WORK_HOME=$(EC_ABS) RESULTS_DIR=$(EC_RESULTS) LOG_DIR=$(EC_ABS)/logs REPORTS_DIR=$(EC_ABS)/reports OBJECTS_DIR=$(EC_ABS)/objects \
 	DONT_USE_CELLS="$(DONT_USE)"
-EC_SOURCE_KEY = $(shell cat rtl/*.sv tb/*.sv eco/error_capture/rtl.patch eco/error_capture/tb.patch | sha1sum | cut -c1-16)
+EC_SOURCE_KEY = $(shell cat rtl/*.sv eco/error_capture/rtl.patch | sha1sum | cut -c1-16)
 EC_SYNTH_KEY  = $(shell (echo "$(DONT_USE)" $(EC_SOURCE_KEY); $(call settings,FLOORPLAN); cat constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
 EC_ECO_KEY    = $(shell (echo $(FINAL_KEY) $(ROUTE_THREADS); cat eco/error_capture/eco_logic.v eco/error_capture/taps.tsv flow/error_capture/*) | sha1sum | cut -c1-16)
 ec_fresh = [ "$$(cat $(EC_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
@@ -304,11 +304,12 @@ eco-error-capture: final error-capture-synth
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/access.tcl RUN_LOG_NAME_STEM=7_4_access \
 	    EC_ACCESS_INPUT=7_3_hookup.odb EC_ACCESS_OUTPUT=7_4_access.odb && \
 	  $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_5_frozen.odb \
-	    --nets $(EC_ABS)/objects/free_nets.txt > $(EC_ABS)/logs/7_5_freeze.log && \
+	    --nets $(EC_ABS)/objects/free_nets.txt --cells $(EC_ABS)/objects/changes_cells.txt \
+	    --free-out $(EC_ABS)/objects/routed_nets.txt > $(EC_ABS)/logs/7_5_freeze.log && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_6_route \
 	    EC_ROUTE_INPUT=7_5_frozen.odb EC_ROUTE_OUTPUT=7_6_route_frozen.odb && \
 	  $(OPENROAD_PY) flow/error_capture/splice_nets.py --input $(EC_RESULTS)/7_4_access.odb --routed $(EC_RESULTS)/7_6_route_frozen.odb \
-	    --output $(EC_RESULTS)/7_7_splice.odb --nets $(EC_ABS)/objects/free_nets.txt > $(EC_ABS)/logs/7_7_splice.log && \
+	    --output $(EC_RESULTS)/7_7_splice.odb --nets $(EC_ABS)/objects/routed_nets.txt > $(EC_ABS)/logs/7_7_splice.log && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_8_finish \
 	    EC_FINISH_INPUT=$(EC_RESULTS)/7_7_splice.odb && \
 	  cp $(EC_RESULTS)/6_final.sdc $(EC_RESULTS)/6_1_fill.sdc && \

@@ -7,6 +7,8 @@ parser.add_argument("--input", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--nets", required=True, help="file of the nets left free to route")
 parser.add_argument("--undo", action="store_true")
+parser.add_argument("--cells", help="new cells: nets whose low wires cross them are routed too")
+parser.add_argument("--free-out", help="file of every net left free, written here")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -36,6 +38,59 @@ if args.undo:
 missing = [name for name in free if block.findNet(name) is None]
 if missing:
     raise SystemExit(f"free nets not in the database: {missing[:5]}")
+
+# A release wire on M1 or M2 over a signal pin of a new cell blocks the pin,
+# so its net is routed again too. These are the only unchanged nets rerouted.
+LOW_LAYERS = ("M1", "V1", "M2")
+blocking = set()
+if args.cells:
+    boxes = []
+    halo = 36
+    for name in open(args.cells).read().split():
+        for iterm in block.findInst(name).getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = iterm.getBBox()
+            boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    # Cells binned by row band for a quick overlap test
+    bins = {}
+    for box in boxes:
+        for band in range(box[1] // 2000, box[3] // 2000 + 1):
+            bins.setdefault(band, []).append(box)
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in free or net.getWire() is None:
+            continue
+        path_itr = odb.dbWirePathItr()
+        path_itr.begin(net.getWire())
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        hit = False
+        while not hit and path_itr.getNextPath(path):
+            while path_itr.getNextShape(path_shape):
+                shape = path_shape.shape
+                layer = shape.getTechLayer() if not shape.isVia() else None
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    if via.getBottomLayer().getName() != "M1":
+                        continue
+                elif layer.getName() not in LOW_LAYERS:
+                    continue
+                x0, y0, x1, y1 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                for band in range(y0 // 2000, y1 // 2000 + 1):
+                    for box in bins.get(band, []):
+                        if x1 > box[0] and x0 < box[2] and y1 > box[1] and y0 < box[3]:
+                            hit = True
+                            break
+                    if hit:
+                        break
+                if hit:
+                    break
+        if hit:
+            blocking.add(net.getName())
+    print(f"unchanged nets over pins of new cells on M1 or M2, routed again: {len(blocking)}")
+    free |= blocking
+if args.free_out:
+    open(args.free_out, "w").write("".join(f"{name}\n" for name in sorted(free)))
 
 # The free nets are routed from scratch.
 for name in free:
