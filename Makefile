@@ -248,7 +248,7 @@ test-model:
 # the bench, since the released RTL is locked.
 EC_WORK   := build/error_capture
 EC_SOURCE := $(EC_WORK)/src
-.PHONY: error-capture-source error-capture-function
+.PHONY: error-capture-source error-capture-function error-capture-reset-x
 error-capture-source:
 	rm -rf $(EC_SOURCE) && mkdir -p $(EC_SOURCE)
 	cp -r rtl tb $(EC_SOURCE)/
@@ -316,7 +316,11 @@ eco-error-capture: final error-capture-synth
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_final.sdc do-6_report do-gds && \
 	  echo $(EC_ECO_KEY) > $(EC_STAMPS)/eco; fi
 
-ci: function error-capture-function test-model test-own-checks test-views reset-x ci-flow
+error-capture-reset-x: error-capture-source
+	$(PYTHON) scripts/reset_x_check.py --design eco/error_capture/design.json \
+	  --testbench $(EC_SOURCE)/tb/reset_x_tb.sv --work $(EC_WORK)/reset_x
+
+ci: function error-capture-function test-model test-own-checks test-views reset-x error-capture-reset-x ci-flow
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the final database and netlist

@@ -1282,6 +1282,74 @@ plain head means that some head of that channel is granted, so in a cycle in
 which the plain class did not win a woken head always did. A SAT run of
 Yosys on ``mou_issue`` with every register free found no state that tells
 the two apart, and the same run found one for a property that does not hold.
+The draw on the release 1.1 RTL leaves the same mutant, and no other.
+
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 is a patch in ``eco/error_capture`` that make
+applies with the RTL patch to a copy. It keeps the twelve runs and adds the
+steps below. Every run reads ``ERROR_CAPTURE`` at its end, and every read is
+checked against a model of the register. The model keeps each error with the
+edges at which it can reach the register, counted from the edge that accepted
+it at a port: the second for a token message or a release, the third for a
+response, and for a bad mask the edge at which the load is first on its
+channel. Where that channel took another request in the cycle before, the
+load may have waited in the buffer, and any edge from its ingress on is
+allowed. The model keeps each clear with the edges at which it can act, and
+a read may return any value that some placement of them gives.
+
+The core acts on an access at one ``clk`` edge S. A read returns the register
+as it stood before S, every field from that one edge, and a write of 1 to
+``VALID`` clears it at S + 1, where a new error is kept. A read that races a
+capture must therefore return either the value before the error or the value
+after it. For an access that starts after eight idle ``pclk`` cycles, the
+bench expects S a fixed number of ``clk`` edges after the last ``clk`` edge up
+to the access's second ``pclk`` edge. The errors run measures that number
+from reads racing a capture (4 on the patched RTL) and then expects such
+accesses exactly. Any other access may act at any edge from that ``pclk``
+edge to its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Steps of release 1.1
+   * - ``+test=errors``
+     - Each class with its identity: a double set from ``tok0``, ``tok1``
+       and the release of each channel, a bad upper tag followed in the next
+       cycle by the slot's own response, and a free slot on each channel, and
+       a bad mask on each channel from two ports. Capture, a second error
+       with ``VALID`` set, a write with bit 31 clear, a clear and a second
+       capture. Eight cases of errors at one edge (two token sources, two
+       releases, a release and ``tok1``, token and response, two responses,
+       response and mask, two masks, all three classes), each with the loser
+       on the lower ``SOURCE`` where it can be, and three with the winner one
+       edge ahead of a higher class. Twelve reads that a bad tag races at 0 to
+       11 edges after their start, then timed reads at S - 1 and S. A timed
+       clear with an error at S (lost), S + 1 (kept) and S + 2.
+   * - ``+test=apb``
+     - 0x02C read and written without ``apb_pslverr``, 0x02E unmapped. Writes
+       of ``7FFFFFFF`` to 0x02C, ``80000000`` to ``STATUS`` and ``FFFFFFFF``
+       to 0x02C: only bit 31 of a write to 0x02C clears it, and neither
+       register's write clears a bit of the other.
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic with an error held. A read started
+       during the reset returns 0. A double set on both token ports in the
+       first cycle that they are ready is held as ``tok1``.
+   * - ``+test=apb_reset``
+     - ``presetn`` alone in mid-traffic with an error held, and a read of
+       0x02C in the first ``pclk`` cycle after it, which returns the held
+       error.
+   * - ``+test=random``
+     - A read and a clear of 0x02C in traffic.
+   * - ``+test=tokens``
+     - Each double set of the run enters the model with its source.
+
+``make error-capture-reset-x`` runs the four-state reset simulation on the
+patched copy, whose testbench also reads ``ERROR_CAPTURE`` after both resets
+and requires 0.
 
 Model checking
 ==============

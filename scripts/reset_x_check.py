@@ -27,6 +27,7 @@ RUNS = [
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL in Icarus.")
     parser.add_argument("--design", default=str(ROOT / "design.json"))
+    parser.add_argument("--testbench", default=str(TESTBENCH))
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
                         help="simulate FILE in place of one file of the design")
     parser.add_argument("--work", default=str(ROOT / "build" / "reset_x"))
@@ -43,7 +44,8 @@ def main():
             return 1
         sources[sources.index(target)] = pathlib.Path(copy).resolve()
     models = [ROOT / "sim" / f"{macro}.sv" for macro in design.get("macros", [])] + [CLOCK_GATE_MODEL]
-    missing = [str(path) for path in sources + models + [TESTBENCH] if not path.is_file()]
+    testbench = pathlib.Path(args.testbench).resolve()
+    missing = [str(path) for path in sources + models + [testbench] if not path.is_file()]
     if missing:
         print(f"RESET X FAIL missing {', '.join(missing)}")
         return 1
@@ -56,7 +58,7 @@ def main():
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    command = ["iverilog", "-g2012", "-o", "reset_x.vvp", "-s", "reset_x_tb", str(TESTBENCH)] + [str(path) for path in sources + models]
+    command = ["iverilog", "-g2012", "-o", "reset_x.vvp", "-s", "reset_x_tb", str(testbench)] + [str(path) for path in sources + models]
     with open(work / "compile.log", "w") as log:
         result = subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
     if result.returncode != 0:
