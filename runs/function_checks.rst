@@ -122,3 +122,96 @@ simulated time more than before. Sign-off's ``gatesim`` check with the new
 bench also passes on the release run's synthesized and final netlists
 (24 of 24 runs, each from four initial states). The bench figures are
 unchanged.
+
+Error capture bench, release 1.1
+--------------------------------
+
+The bench of release 1.1 is ``eco/error_capture/tb.patch`` on the release
+bench and the four-state reset testbench, applied with the RTL patch to a copy
+in ``build/error_capture/src``. It keeps the twelve runs and checks every read
+of ``ERROR_CAPTURE`` against a model of the register (specification, section
+Test plan). We ran the checks below at commit 55d6366, on the RTL patch of
+commit 8d2d203.
+
+=================================  ===========================================
+run                                result
+=================================  ===========================================
+``make error-capture-function``    design, bench, coverage and mutants pass.
+                                   The twelve runs pass in 8.3 s together.
+                                   Lines 100% (796 of 796), branches 99.58%
+                                   (239 of 240, the ``mou_ingress.sv`` line 66
+                                   arm above). Mutants 30 of 30 and control
+                                   mutants 19 of 20 caught. Survivor 98 is the
+                                   ``woken_won`` case above under a new number
+``make function``                  passes on the release RTL and bench, which
+                                   are unchanged. Lines 720 of 720, branches
+                                   216 of 217, mutants 30 of 30, control 19 of
+                                   20 (survivor 97)
+``make error-capture-reset-x``     fails. Icarus rejects line 52 of the patched
+                                   ``mou_error_capture.sv``, a part-select
+                                   ``response_tag[c][9:7]`` with a loop index
+=================================  ===========================================
+
+The lock group was not applicable in this checkout, which has no
+``shared/lock`` beside it. The four-state reset simulation ran on a copy in
+which line 52 reads ``(response_tag[c] >> 7) == 10'd0``, given with
+``--replace``. All five runs passed, and the patched testbench read
+``ERROR_CAPTURE`` as 0 after both resets. With the reset of ``VALID`` also
+removed from that copy, all five failed::
+
+   ERROR: 505.300 ns ERROR_CAPTURE reads X0000000 with apb_pslverr 0 after reset, expected 00000000
+   RESET X FAIL 5 of 5 runs (minimum, rst_n longer, presetn longer, late pclk, X payloads)
+
+Each step of the new bench failed on at least one bad copy of the patched
+RTL, made in ``build/`` and never committed. Every copy below made at least
+one run fail, and the table names the step that caught it.
+
+========================================  ===============================  ===============================================================
+bad copy                                  runs failed                      step that caught it
+========================================  ===============================  ===============================================================
+token ``SOURCE`` with the releases first  tokens, errors, apb, core_reset  classes: double set from tok0, read as SOURCE 4
+response ``DETAIL[15]`` inverted          errors                           classes: bad tag on ch0
+requested mask after its swap to FF       8 of 12                          classes: bad mask from port 0
+consumer queue of ports 4 to 7 as 0 to 3  random (both), errors, apb       classes: bad mask from port 4
+dropped tag from the stage before         errors                           classes: bad tag with the slot's own response in the next cycle
+response class before token class         errors                           one edge: double release on ch3 and bad tag on ch0
+highest response channel first            errors                           one edge: responses on ch3 and ch1
+highest token source first                errors                           one edge: double sets on tok0 and tok1
+token ID of the highest failing source    errors                           one edge: double sets on tok0 and tok1
+highest mask channel first                errors                           one edge: bad masks on ch3 and ch1
+mask before response                      errors                           one edge: bad mask on ch0 and bad tag on ch2
+mask stage one edge late                  random seed 1, errors            one edge apart: bad mask, then a double set
+clear wins over a new error               errors                           error 1 edge after a clear's core edge
+fields' gate without the clear term       errors                           error 1 edge after a clear's core edge
+fields loaded by every error              9 of 12                          capture and clear: second error with VALID set
+write with bit 31 clear clears            errors, apb                      capture and clear: write with bit 31 clear
+``VALID`` behind the fields' gate         random (both), errors, apb       classes: first read after a clear
+``VALID`` read from its next state        errors                           read racing a capture 4 edges after its start
+``VALID`` without reset                   core_reset, reset_min            rst_n alone: read started in the reset
+fields' gate without the reset term       core_reset, reset_min            rst_n alone: read started in the reset
+register reset by ``presetn`` too         apb_reset                        presetn alone: read in the first pclk cycle
+``STATUS`` write of bit 31 clears         apb                              write rules: STATUS write of 80000000
+write of 0x02C clears sticky bits         apb                              write rules: STATUS after a write of 7FFFFFFF
+========================================  ===============================  ===============================================================
+
+The double set in the first cycle after ``rst_n`` failed on the first copy
+(read as ``SOURCE`` 5). Two lines from the copy whose clear wins::
+
+   ERROR at 13645.0 ns, cycle 12282: ERROR_CAPTURE reads 2200013f (VALID 0 CLASS 2 SOURCE 2 DETAIL 013f) after an error 1 edges after a clear's core edge, expected
+   ERROR at 13645.0 ns, cycle 12282: an error 1 edges after a clear's core edge leaves 2200013f (VALID 0 CLASS 2 SOURCE 2 DETAIL 013f), expected a200013f (VALID 1 CLASS 2 SOURCE 2 DETAIL 013f)
+
+The reads racing a capture found the core edge 4 ``clk`` edges after the
+access's second ``pclk`` edge. A first version took its times from
+``$realtime`` inside an integer cast, which Verilator truncates to whole
+nanoseconds, and planned the timed accesses one ``clk`` edge off on some
+seeds. It passed the twelve listed runs. We found it with seeds 21 to 40 of
+the errors run, and the bench now takes the time through a real variable.
+Seeds 21 to 40 of the errors, core_reset, apb_reset, random, apb and tokens
+runs, and 21 to 24 of reset_min, backpressure, turnaround and workload, then
+passed on the patched RTL. They are not among the listed runs.
+
+A second mutant draw (``--seed 2``) caught all five mutants in the new logic.
+It left two survivors in release 1.0 logic, ``head_reg[1]`` stuck at 0 in
+``drained`` (``mou_reorder.sv`` line 105) and ``next_wait_token[5]``
+inverted in ``match_next`` (``mou_issue.sv`` line 237). We have not analysed
+them yet. Sign-off's ``gatesim`` check was not run with the new bench.
