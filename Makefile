@@ -325,8 +325,10 @@ ci: function error-capture-function test-model test-own-checks test-views reset-
 # OWN CHECKS
 # Targets that sign-off does not measure, on the final database and netlist
 FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
 
 reset-x:
 	$(PYTHON) scripts/reset_x_check.py
@@ -337,20 +339,27 @@ cell-report:
 # Insertion delay and skew at the port registers, one corner a session
 clock-report:
 	for corner in slow fast; do \
-	  ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc CORNER_NAME=$$corner \
+	  ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=constraints/func.sdc CORNER_NAME=$$corner \
 	  LIB_FILES="$$($(ORFS) print-$${corner^^}_LIB_FILES | cut -d' ' -f2-)" \
 	  openroad -no_splash -threads 4 -exit scripts/clock_report.tcl || exit 1; done
 
 own-checks: scan-shift reset-x cell-report clock-report
+
+# The same checks on the error capture ECO's database
+EC_OWN = SCAN_NETLIST=$(EC_RESULTS)/6_final.v FINAL_ODB=$(EC_RESULTS)/6_final.odb FINAL_SPEF=$(EC_RESULTS)/6_final.spef
+.PHONY: error-capture-own-checks
+error-capture-own-checks: error-capture-reset-x
+	$(MAKE) --no-print-directory $(EC_OWN) scan-shift cell-report clock-report
 
 test-own-checks:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_scan_shift.py tests/test_reset_x.py tests/test_own_reports.py
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, and the own checks
-signoff: final
+signoff: final eco-error-capture
 	status=0; signoff run signoff/mou.toml --out build/signoff/mou || status=$$?; \
-	$(MAKE) --no-print-directory own-checks && exit $$status
+	signoff run signoff/mou_error_capture.toml --out build/signoff/mou_error_capture || status=$$?; \
+	$(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory error-capture-own-checks && exit $$status
 
 # REPORTS
 # Timing at both corners, cell use and a global route of the placed design,

@@ -14,3 +14,15 @@ gds = "build/error_capture/results/6_final.gds"
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
+except = [
+  "FILLER_*",
+  "ec_*",
+  "u_scoreboard.error_id*",
+  "u_response*.align_tag_reg*",
+  "u_response*.error_tag*",
+  "u_issue.g_launch*.launch_mask*",
+  "u_issue.mask_error_*",
+  "u_apb.capture_clear*",
+  "u_error_capture.*",
+]
+reason = "the new logic (ec_* and the registers of the patched RTL) is added on the clock tree's leaves, and fill and decap cells under the new cells' windows are removed and the space filled again"

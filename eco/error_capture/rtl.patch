@@ -1,8 +1,7 @@
-diff --git a/rtl/mou.sv b/rtl/mou.sv
-index da36a86..209f4ca 100644
+diff -ruN a/rtl/mou.sv b/rtl/mou.sv
 --- a/rtl/mou.sv
 +++ b/rtl/mou.sv
-@@ -346,6 +346,8 @@ module mou (
+@@ -346,6 +346,8 @@
    logic [1:0]       token_ready;
    logic [1:0]       token_message_count;
    logic [2:0]       token_error_count;
@@ -11,7 +10,7 @@ index da36a86..209f4ca 100644
  
    mou_scoreboard u_scoreboard (
      .clk                 (clk),
-@@ -363,7 +365,9 @@ module mou (
+@@ -363,7 +365,9 @@
      .message_valid       (message_valid),
      .message_id          (message_id),
      .token_message_count (token_message_count),
@@ -22,7 +21,7 @@ index da36a86..209f4ca 100644
    );
  
    assign tok0_ready = token_ready[0];
-@@ -382,6 +386,10 @@ module mou (
+@@ -382,6 +386,10 @@
    logic [2:0]       issued_count;
    logic [2:0]       loads_issued_count;
    logic [2:0]       mask_error_count;
@@ -33,7 +32,7 @@ index da36a86..209f4ca 100644
  
    mou_issue u_issue (
      .clk                   (clk),
-@@ -445,7 +453,11 @@ module mou (
+@@ -445,7 +453,11 @@
      .channel_buffers_empty (channel_buffers_empty),
      .issued_count          (issued_count),
      .loads_issued_count    (loads_issued_count),
@@ -46,7 +45,7 @@ index da36a86..209f4ca 100644
    );
  
    // COMPLETION BANKS
-@@ -483,6 +495,7 @@ module mou (
+@@ -483,6 +495,7 @@
    logic [3:0][6:0]  result_slot;
    logic [3:0][63:0] result_data;
    logic [3:0]       response_error;
@@ -54,7 +53,7 @@ index da36a86..209f4ca 100644
  
    mou_response u_response0 (
      .clk            (clk),
-@@ -506,7 +519,8 @@ module mou (
+@@ -506,7 +519,8 @@
      .result_queue   (result_queue[0]),
      .result_slot    (result_slot[0]),
      .result_data    (result_data[0]),
@@ -64,7 +63,7 @@ index da36a86..209f4ca 100644
    );
  
    mou_response u_response1 (
-@@ -531,7 +545,8 @@ module mou (
+@@ -531,7 +545,8 @@
      .result_queue   (result_queue[1]),
      .result_slot    (result_slot[1]),
      .result_data    (result_data[1]),
@@ -74,7 +73,7 @@ index da36a86..209f4ca 100644
    );
  
    mou_response u_response2 (
-@@ -556,7 +571,8 @@ module mou (
+@@ -556,7 +571,8 @@
      .result_queue   (result_queue[2]),
      .result_slot    (result_slot[2]),
      .result_data    (result_data[2]),
@@ -84,7 +83,7 @@ index da36a86..209f4ca 100644
    );
  
    mou_response u_response3 (
-@@ -581,7 +597,8 @@ module mou (
+@@ -581,7 +597,8 @@
      .result_queue   (result_queue[3]),
      .result_slot    (result_slot[3]),
      .result_data    (result_data[3]),
@@ -94,7 +93,7 @@ index da36a86..209f4ca 100644
    );
  
    // WRITE POOL
-@@ -775,6 +792,8 @@ module mou (
+@@ -775,6 +792,8 @@
    logic [6:0][31:0] counter_values;
    logic [2:0]       error_status;
    logic [2:0]       error_clear;
@@ -103,7 +102,7 @@ index da36a86..209f4ca 100644
  
    assign unit_empty = (&ingress_empty) & channel_buffers_empty & banks_empty;
  
-@@ -796,6 +815,8 @@ module mou (
+@@ -796,6 +815,8 @@
      .counter_values     (counter_values),
      .error_status       (error_status),
      .error_clear        (error_clear),
@@ -112,7 +111,7 @@ index da36a86..209f4ca 100644
      .interleave         (interleave),
      .interleave_pending (interleave_pending),
      .config_valid       (config_valid)
-@@ -818,4 +839,21 @@ module mou (
+@@ -818,4 +839,21 @@
      .error_status         (error_status)
    );
  
@@ -134,11 +133,10 @@ index da36a86..209f4ca 100644
 +  );
 +
  endmodule
-diff --git a/rtl/mou_apb.sv b/rtl/mou_apb.sv
-index 2d0959f..064ef3e 100644
+diff -ruN a/rtl/mou_apb.sv b/rtl/mou_apb.sv
 --- a/rtl/mou_apb.sv
 +++ b/rtl/mou_apb.sv
-@@ -19,6 +19,8 @@ module mou_apb (
+@@ -19,6 +19,8 @@
    input  logic [6:0][31:0] counter_values,   // ISSUED to MASK_ERRORS in address order
    input  logic [2:0]       error_status,     // mask, response, token
    output logic [2:0]       error_clear,
@@ -147,7 +145,7 @@ index 2d0959f..064ef3e 100644
    output logic [5:0]       interleave,
    output logic             interleave_pending,
    output logic             config_valid
-@@ -33,6 +35,7 @@ module mou_apb (
+@@ -33,6 +35,7 @@
  
    localparam logic [3:0] INDEX_INTERLEAVE = 4'd1;
    localparam logic [3:0] INDEX_STATUS = 4'd2;
@@ -155,7 +153,7 @@ index 2d0959f..064ef3e 100644
  
    // The handshake is four-phase on levels, not toggles, so that a reset of
    // one side alone can never be read as a new command. A reset only forces
-@@ -68,6 +71,7 @@ module mou_apb (
+@@ -68,6 +71,7 @@
    logic       select_interleave;
    logic       select_status;
    logic       select_counter;
@@ -163,7 +161,7 @@ index 2d0959f..064ef3e 100644
    logic       interleave_legal;
    logic       access_to_core;
    logic       access_error;
-@@ -79,9 +83,10 @@ module mou_apb (
+@@ -79,9 +83,10 @@
    assign select_interleave = access_address == 12'h004;
    assign select_status = access_address == 12'h008;
    assign select_counter = access_address[11:6] == 6'd0 && access_address[1:0] == 2'd0 && access_address[5:2] >= 4'd4 && access_address[5:2] <= 4'd10;
@@ -175,7 +173,7 @@ index 2d0959f..064ef3e 100644
    assign access_error = access_write ? ~access_to_core : ~(access_to_core | select_id | select_interleave);
  
    always_comb begin
-@@ -91,6 +96,9 @@ module mou_apb (
+@@ -91,6 +96,9 @@
      end else if (select_interleave) begin
        access_command = COMMAND_CONFIG;
        access_argument = access_data[5:0];
@@ -185,7 +183,7 @@ index 2d0959f..064ef3e 100644
      end else begin
        access_command = COMMAND_CLEAR;
        access_argument = {3'd0, access_data[6:4]};
-@@ -396,6 +404,15 @@ module mou_apb (
+@@ -396,6 +404,15 @@
      end
    end
  
@@ -201,7 +199,7 @@ index 2d0959f..064ef3e 100644
    // CLK: READ SNAPSHOT
    logic        snapshot_load;
    logic        snapshot_clk;
-@@ -416,6 +433,7 @@ module mou_apb (
+@@ -416,6 +433,7 @@
        4'd8: snapshot_next = counter_values[4];
        4'd9: snapshot_next = counter_values[5];
        4'd10: snapshot_next = counter_values[6];
@@ -209,10 +207,8 @@ index 2d0959f..064ef3e 100644
        default: snapshot_next = 32'd0;
      endcase
    end
-diff --git a/rtl/mou_error_capture.sv b/rtl/mou_error_capture.sv
-new file mode 100644
-index 0000000..0bf8049
---- /dev/null
+diff -ruN a/rtl/mou_error_capture.sv b/rtl/mou_error_capture.sv
+--- a/rtl/mou_error_capture.sv
 +++ b/rtl/mou_error_capture.sv
 @@ -0,0 +1,100 @@
 +// Error capture register, holding the first error seen while its valid bit is clear.
@@ -266,7 +262,7 @@ index 0000000..0bf8049
 +      if (response_error[c]) begin
 +        next_class = CLASS_RESPONSE;
 +        next_source = 4'(c);
-+        next_detail = {response_tag[c][9:7] == 3'd0, 5'd0, response_tag[c]};
++        next_detail = {(response_tag[c] >> 7) == 10'd0, 5'd0, response_tag[c]};
 +      end
 +    end
 +    for (int k = 5; k >= 0; k--) begin
@@ -315,11 +311,10 @@ index 0000000..0bf8049
 +  assign capture_word = {capture_valid, capture_class, capture_source, 8'd0, capture_detail};
 +
 +endmodule
-diff --git a/rtl/mou_issue.sv b/rtl/mou_issue.sv
-index 2e9754f..f6bc233 100644
+diff -ruN a/rtl/mou_issue.sv b/rtl/mou_issue.sv
 --- a/rtl/mou_issue.sv
 +++ b/rtl/mou_issue.sv
-@@ -77,7 +77,13 @@ module mou_issue (
+@@ -77,7 +77,13 @@
    output logic             channel_buffers_empty,
    output logic [2:0]       issued_count,
    output logic [2:0]       loads_issued_count,
@@ -334,7 +329,7 @@ index 2e9754f..f6bc233 100644
  );
  
    typedef struct packed {
-@@ -159,6 +165,7 @@ module mou_issue (
+@@ -159,6 +165,7 @@
    logic [3:0][1:0]       credit;
  
    operation_t [7:0]      launch;
@@ -342,7 +337,7 @@ index 2e9754f..f6bc233 100644
    logic [3:0][7:0]       granted;
    logic [3:0][6:0]       granted_slot;
    request_t [3:0]        arriving_request;
-@@ -170,6 +177,10 @@ module mou_issue (
+@@ -170,6 +177,10 @@
    logic [3:0]            accepted;
    logic [3:0]            accepted_load;
    logic [3:0]            accepted_mask_error;
@@ -353,7 +348,7 @@ index 2e9754f..f6bc233 100644
  
    assign consume_port = grant_port & head_wait_en;
    assign head_open = grant_port | ~head_valid;
-@@ -390,6 +401,7 @@ module mou_issue (
+@@ -390,6 +401,7 @@
      logic       launch_clk;
      logic       load_error;
      operation_t value;
@@ -361,7 +356,7 @@ index 2e9754f..f6bc233 100644
  
      assign load_error = ~head_store[p] & mask_illegal[p];
  
-@@ -408,9 +420,11 @@ module mou_issue (
+@@ -408,9 +420,11 @@
        value.mask_error <= load_error;
        value.rel_en <= head_rel_en[p];
        value.rel_token <= head_rel_token[p];
@@ -373,7 +368,7 @@ index 2e9754f..f6bc233 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -472,6 +486,20 @@ module mou_issue (
+@@ -472,6 +486,20 @@
      assign arriving_request[c].operation.rel_token = selected.rel_token;
      assign arriving_request[c].slot = selected.store ? 7'd0 : granted_slot[c];
  
@@ -394,7 +389,7 @@ index 2e9754f..f6bc233 100644
      // Buffer, a front register and two entries behind it
      // The ready input only reaches clock-gate enables and control flops. Every data mux
      // select comes from registers, so the late ready does not fan out to the data bits.
-@@ -559,6 +587,38 @@ module mou_issue (
+@@ -559,6 +587,38 @@
  
    assign channel_buffers_empty = credit == {4{2'd3}};
  
@@ -433,11 +428,10 @@ index 2e9754f..f6bc233 100644
    // CHANNEL PORTS
    assign ch0_req_valid = channel_valid[0];
    assign ch0_req_store = channel_head[0].operation.store;
-diff --git a/rtl/mou_response.sv b/rtl/mou_response.sv
-index 8323f80..32c552a 100644
+diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
 --- a/rtl/mou_response.sv
 +++ b/rtl/mou_response.sv
-@@ -31,7 +31,8 @@ module mou_response (
+@@ -31,7 +31,8 @@
    output logic [2:0]      result_queue,
    output logic [6:0]      result_slot,
    output logic [63:0]     result_data,
@@ -447,7 +441,7 @@ index 8323f80..32c552a 100644
  );
  
    logic        ready_reg;
-@@ -42,6 +43,7 @@ module mou_response (
+@@ -42,6 +43,7 @@
    logic [63:0] input_data_reg;
    logic        align_clk;
    logic        align_valid_reg;
@@ -455,7 +449,7 @@ index 8323f80..32c552a 100644
    logic [63:0] align_data_reg;
    logic [2:0]  entry_queue;
    logic [6:0]  entry_slot;
-@@ -59,6 +61,7 @@ module mou_response (
+@@ -59,6 +61,7 @@
    logic [6:0]  result_slot_reg;
    logic [63:0] result_data_reg;
    logic        response_error_reg;
@@ -463,7 +457,7 @@ index 8323f80..32c552a 100644
  
    // INPUT REGISTER
    // The lane never holds. The pool's credit lowers ready early enough that
-@@ -104,6 +107,7 @@ module mou_response (
+@@ -104,6 +107,7 @@
    );
  
    always_ff @(posedge align_clk) begin
@@ -471,7 +465,7 @@ index 8323f80..32c552a 100644
      align_data_reg <= input_data_reg;
    end
  
-@@ -139,9 +143,11 @@ module mou_response (
+@@ -139,9 +143,11 @@
      if (reset) begin
        result_valid_reg <= 1'b0;
        response_error_reg <= 1'b0;
@@ -483,18 +477,17 @@ index 8323f80..32c552a 100644
      end
    end
  
-@@ -172,5 +178,6 @@ module mou_response (
+@@ -172,5 +178,6 @@
    assign result_slot = result_slot_reg;
    assign result_data = result_data_reg;
    assign response_error = response_error_reg;
 +  assign error_tag = error_tag_reg;
  
  endmodule
-diff --git a/rtl/mou_scoreboard.sv b/rtl/mou_scoreboard.sv
-index 762c446..b823de9 100644
+diff -ruN a/rtl/mou_scoreboard.sv b/rtl/mou_scoreboard.sv
 --- a/rtl/mou_scoreboard.sv
 +++ b/rtl/mou_scoreboard.sv
-@@ -21,7 +21,11 @@ module mou_scoreboard (
+@@ -21,7 +21,11 @@
    output logic [1:0]      message_valid,       // token messages applied at the next edge
    output logic [1:0][7:0] message_id,
    output logic [1:0]      token_message_count,
@@ -507,7 +500,7 @@ index 762c446..b823de9 100644
  );
  
    logic [5:0]      set_valid;
-@@ -29,7 +33,7 @@ module mou_scoreboard (
+@@ -29,7 +33,7 @@
    logic [255:0]    set_bits;
    logic [255:0]    consume_bits;
    logic [5:0]      set_error;
@@ -516,7 +509,7 @@ index 762c446..b823de9 100644
  
    function automatic logic [255:0] decode(input logic valid, input logic [7:0] id);
      logic [15:0] low;
-@@ -120,12 +124,23 @@ module mou_scoreboard (
+@@ -120,12 +124,23 @@
      end
    end
  
