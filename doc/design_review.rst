@@ -12,7 +12,8 @@ RTL before the fixes. Row R16 was found later by a bench step, and its fix
 is in the RTL. Row P1 comes from the power report of the first complete
 sign-off run. The last column names the bench run, model run or flow run that
 covers each case. All twelve listed bench runs pass on the current RTL, and
-the flow results are kept in ``runs/``.
+the flow results are kept in ``runs/``. Rows E1 to E3, at the end, review the
+error capture change of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,57 @@ and they held.
      - reset_min
    * - Four operations issue a cycle with ``DEPTH`` 2 ingress queues.
      - workload, issue rate 4.000
+
+Error capture change
+--------------------
+
+The plan of release 1.1, the ``ERROR_CAPTURE`` register made as an ECO on the
+release 1.0 database, got the same kind of review. Rows E1 to E3 are its
+findings. A further case, a clock-pin slew miss on the capture gate's few
+loads, was not kept because it could not be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``VALID`` behind the same clock gate as the fields, enabled by an
+       error while ``VALID`` is clear, a written clear never opens the gate,
+       so ``VALID`` stays 1 and nothing is captured again. The synchronous
+       ``rst_n`` cannot clear it either, a part that leaves scan with
+       ``VALID`` set keeps it, and an error at the edge of a clear is lost.
+     - high
+     - ``VALID`` is an ungated flop with its reset and clear. The fields are
+       gated by the reset, or by an error while ``VALID`` is clear or being
+       cleared.
+     - errors run (capture, clear and a second capture; an error at the edge
+       of a clear), core_reset (``rst_n`` alone with ``VALID`` set and an
+       access in the first cycle after), ``make error-capture-reset-x``
+       (register read after reset, no X); each step failed on a bad RTL copy
+       (runs/function_checks.rst)
+   * - E2
+     - Cones copied from a fresh synthesis reach back to registers, so the
+       token record builds a second 256-to-1 presence read for each of six
+       sources and each lane a second slot check, and every token bit's net
+       gains load on the select stage. About 2,000 cells instead of 600.
+     - high
+     - The new logic taps the release nets that carry each error term, found
+       by instance and pin name in the database.
+     - ECO record: cells added by unit, nets tapped, select-stage slack at SS
+       before and after, equivalence of the ECO netlist with the patched RTL
+       (runs/error_capture_eco.rst)
+   * - E3
+     - Routing in place moves neighbouring wires and clock trunks, so the
+       APB and counter registers get new clock latencies, port skew and the
+       timing views change, and the rerouted-net count exceeds its goal.
+     - medium
+     - The changed nets are routed with every other net frozen as special
+       wiring, and their wires are spliced back. Unchanged nets are routed
+       again only where they block a new cell, and they are counted.
+     - ECO record: nets routed against changed nets, port-register skew and
+       clock latency at SS before and after (runs/error_capture_eco.rst)

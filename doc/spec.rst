@@ -558,6 +558,47 @@ It lives in the ``clk`` domain and is reset by the core reset only, after the
 ``rst_n`` synchronizer. ``presetn`` alone leaves it, and a read after
 ``presetn`` waits for the reload like any access and then returns it.
 
+ECO on the release database
+---------------------------
+
+The physical change is made on the finished release 1.0 database, which make
+rebuilds from the unchanged scripts, by ``make eco-error-capture``. The stage
+writes its own database and GDS under ``build/error_capture`` and never
+touches a release stage. Its steps are:
+
+- The patched RTL is synthesized as the reference of the change, which the
+  equivalence check compares with the ECO's netlist.
+- The change's own logic (``eco/error_capture/eco_logic.v``) is synthesized
+  alone and entered into the database. Its ports are bound by
+  ``eco/error_capture/taps.tsv`` to pins of the release netlist, found by
+  instance and pin name. The token term is the D input of ``error_flags``,
+  the response term the D input of each lane's ``response_error``, and the
+  identities are register outputs, so no token read, slot check or mask
+  decode is built twice. The arrival of a bad mask is rebuilt from the
+  registered grants and the launch registers' mask-error bits, because the
+  release netlist has no net of its own for it. The D inputs of the 32
+  snapshot bits and of six APB registers (nine pins), and two clock-gate
+  enables of the APB side, take a new driver that keeps the release input
+  outside a read of index 11 or an access to 0x02C.
+- New cells start at the mean of the pins that they reach and are legalized
+  with every release cell locked. Fill and decap cells give way in a window
+  of 2 um around each new cell and are placed again afterwards.
+- Flops are scan flops, clocked from the nearest leaf of the ``clk`` tree or
+  from the gated clock of their group, and each cluster of them is stitched
+  into the nearest ``clk`` chain. The capture register's clock gate takes its
+  clock from the nearest leaf. Reset and scan-enable pins take the nearest net
+  of their buffer trees.
+- Only the changed nets are routed. Every other net is converted to fixed
+  special wiring in a copy of the database, the changed nets are routed
+  there, and their wires are copied back into the database. Unchanged nets
+  are routed again only where they block a new cell: those with M1 or M2
+  wiring over a signal pin of a new cell, and those that a first, short route
+  names in a marker beside a changed net.
+
+Goals of the ECO configuration bound the cells added, the cells moved and
+the nets routed again. They are set from the trial run recorded in
+runs/error_capture_eco.rst.
+
 Memories
 ========
 

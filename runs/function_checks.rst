@@ -162,6 +162,13 @@ removed from that copy, all five failed::
    ERROR: 505.300 ns ERROR_CAPTURE reads X0000000 with apb_pslverr 0 after reset, expected 00000000
    RESET X FAIL 5 of 5 runs (minimum, rst_n longer, presetn longer, late pclk, X payloads)
 
+Commit 8549caa then changed line 52 of the RTL patch to that form, which has
+the same function, and we ran the checks again on it. ``make
+error-capture-function`` passed with the same figures (lines 796 of 796,
+branches 239 of 240, mutants 30 of 30, control 19 of 20, survivor 98), and
+``make error-capture-reset-x`` passed all five runs with ``ERROR_CAPTURE``
+read as 0 after reset.
+
 Each step of the new bench failed on at least one bad copy of the patched
 RTL, made in ``build/`` and never committed. Every copy below made at least
 one run fail, and the table names the step that caught it.

@@ -27,9 +27,14 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+# A first round stops early, and its markers name the frozen nets that block
+# the changed ones (blockers.py).
+if {[info exists ::env(EC_ROUTE_END_ITER)] && $::env(EC_ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(EC_ROUTE_END_ITER)
+}
 # Pin access comes from the database: the router cannot write access points
 # for pins on special nets (it stops in updateDbAccessPoints).
-log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/ec_route_drc.rpt -verbose 1 {*}$route_args
+log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/$::env(EC_ROUTE_DRC) -drc_report_iter_step 1 -verbose 1 {*}$route_args
 set markers [drt::detailed_route_num_drvs]
 utl::info FLW 721 "route.tcl: $markers router markers"
 
