@@ -311,13 +311,16 @@ eco-error-capture: final error-capture-synth
 	  $(PYTHON) flow/error_capture/blockers.py --report $(EC_ABS)/reports/7_6_route_first_drc.rpt --nets $(EC_ABS)/objects/routed_nets.txt \
 	    --output $(EC_ABS)/objects/routed_nets_blockers.txt > $(EC_ABS)/logs/7_7_blockers.log && \
 	  $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_7_frozen.odb \
-	    --nets $(EC_ABS)/objects/routed_nets_blockers.txt --free-out $(EC_ABS)/objects/routed_nets_final.txt > $(EC_ABS)/logs/7_7_freeze.log && \
+	    --nets $(EC_ABS)/objects/routed_nets_blockers.txt --changed $(EC_ABS)/objects/free_nets.txt \
+	    --free-out $(EC_ABS)/objects/routed_nets_final.txt > $(EC_ABS)/logs/7_7_freeze.log && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_8_route \
 	    EC_ROUTE_INPUT=7_7_frozen.odb EC_ROUTE_OUTPUT=7_8_route_frozen.odb EC_ROUTE_DRC=7_8_route_drc.rpt && \
 	  $(OPENROAD_PY) flow/error_capture/splice_nets.py --input $(EC_RESULTS)/7_4_access.odb --routed $(EC_RESULTS)/7_8_route_frozen.odb \
 	    --output $(EC_RESULTS)/7_9_splice.odb --nets $(EC_ABS)/objects/routed_nets_final.txt > $(EC_ABS)/logs/7_9_splice.log && \
-	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_10_finish \
-	    EC_FINISH_INPUT=$(EC_RESULTS)/7_9_splice.odb && \
+	  $(OPENROAD_PY) flow/error_capture/refill.py --input $(EC_RESULTS)/7_9_splice.odb --release $(RESULTS)/6_final.odb \
+	    --output $(EC_RESULTS)/7_10_refill.odb --masters "$(call orfs_value,FILL_CELLS)" > $(EC_ABS)/logs/7_10_refill.log && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_11_finish \
+	    EC_FINISH_INPUT=$(EC_RESULTS)/7_10_refill.odb && \
 	  cp $(EC_RESULTS)/6_final.sdc $(EC_RESULTS)/6_1_fill.sdc && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_final.sdc do-6_report do-gds && \
 	  echo $(EC_ECO_KEY) > $(EC_STAMPS)/eco; fi

@@ -577,8 +577,8 @@ touches a release stage. Its steps are:
   decode is built twice. The arrival of a bad mask is rebuilt from the
   registered grants and the launch registers' mask-error bits, because the
   release netlist has no net of its own for it. The D inputs of the 32
-  snapshot bits and of six APB registers (nine pins), and two clock-gate
-  enables of the APB side, take a new driver that keeps the release input
+  snapshot bits and ten APB register inputs, and two clock-gate enables of
+  the APB side, take a new driver that keeps the release input
   outside a read of index 11 or an access to 0x02C.
 - New cells start at the mean of the pins that they reach and are legalized
   with every release cell locked. Fill and decap cells give way in a window
@@ -595,9 +595,10 @@ touches a release stage. Its steps are:
   wiring over a signal pin of a new cell, and those that a first, short route
   names in a marker beside a changed net.
 
-Goals of the ECO configuration bound the cells added, the cells moved and
-the nets routed again. They are set from the trial run recorded in
-runs/error_capture_eco.rst.
+Goals of the ECO configuration are to bound the cells added, the cells moved
+(none) and the nets routed again, set from a trial run that reaches a
+finished database. The first trial (runs/error_capture_eco.rst) did not, so
+the goals are not set yet.
 
 Memories
 ========

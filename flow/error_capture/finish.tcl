@@ -1,9 +1,8 @@
-# Fill the space that the new cells left, connect supplies and write the
-# database that the flow's report and GDS steps read.
+# Connect supplies and write the database that the flow's report and GDS
+# steps read.
 read_db $::env(EC_FINISH_INPUT)
 set block [ord::get_db_block]
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 

@@ -9,6 +9,7 @@ parser.add_argument("--nets", required=True, help="file of the nets left free to
 parser.add_argument("--undo", action="store_true")
 parser.add_argument("--cells", help="new cells: nets whose low wires cross them are routed too")
 parser.add_argument("--free-out", help="file of every net left free, written here")
+parser.add_argument("--changed", help="nets the change itself touches: any other clock net stays frozen")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -39,6 +40,14 @@ missing = [name for name in free if block.findNet(name) is None]
 if missing:
     raise SystemExit(f"free nets not in the database: {missing[:5]}")
 
+# Clock trunks and leaves keep their wires unless the change adds a pin to
+# them, so no register's latency moves by a reroute.
+if args.changed:
+    changed = set(open(args.changed).read().split())
+    held = {name for name in free if name not in changed and block.findNet(name).getSigType() == "CLOCK"}
+    free -= held
+    print(f"clock nets held frozen: {len(held)}")
+
 # A release wire on M1 or M2 over a signal pin of a new cell blocks the pin,
 # so its net is routed again too. These are the only unchanged nets rerouted.
 LOW_LAYERS = ("M1", "V1", "M2")
@@ -59,6 +68,8 @@ if args.cells:
             bins.setdefault(band, []).append(box)
     for net in block.getNets():
         if net.isSpecial() or net.getName() in free or net.getWire() is None:
+            continue
+        if net.getSigType() == "CLOCK":
             continue
         path_itr = odb.dbWirePathItr()
         path_itr.begin(net.getWire())

@@ -29,6 +29,27 @@ def target_via(via):
     return found
 
 
+def target_rule(rule, layer):
+    # Clock nets carry the tree's non-default rule, defined in the block.
+    ndr = rule.getNonDefaultRule()
+    found = target.findNonDefaultRule(ndr.getName()) or tech.findNonDefaultRule(ndr.getName())
+    if found is None:
+        raise SystemExit(f"non-default rule {ndr.getName()} is missing from the database")
+    return found.getLayerRule(layer)
+
+
+def open_path(encoder, decoder, start, layer):
+    # A path with a non-default rule is followed by the rule's own opcode.
+    rule = None
+    if decoder.peek() == odb.dbWireDecoder.RULE:
+        decoder.next()
+        rule = target_rule(decoder.getRule(), layer)
+    if rule is None:
+        encoder.newPath(start, decoder.getWireType())
+    else:
+        encoder.newPath(start, decoder.getWireType(), rule)
+
+
 def copy_wire(source_net, target_net):
     if target_net.getWire() is not None:
         odb.dbWire.destroy(target_net.getWire())
@@ -50,12 +71,11 @@ def copy_wire(source_net, target_net):
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
         if opcode == odb.dbWireDecoder.PATH:
-            # A non-default rule would follow as its own opcode.
             layer = tech.findLayer(decoder.getLayer().getName())
-            encoder.newPath(layer, decoder.getWireType())
+            open_path(encoder, decoder, layer, layer)
         elif opcode == odb.dbWireDecoder.JUNCTION:
             layer = tech.findLayer(decoder.getLayer().getName())
-            encoder.newPath(ids[decoder.getJunctionValue()], decoder.getWireType())
+            open_path(encoder, decoder, ids[decoder.getJunctionValue()], layer)
         elif opcode == odb.dbWireDecoder.SHORT:
             layer = tech.findLayer(decoder.getLayer().getName())
             encoder.newPathShort(ids[decoder.getJunctionValue()], layer, decoder.getWireType())

@@ -8,6 +8,8 @@ The picture is the routed layout of release 1.0, made by `scripts/layout_image.t
 
 The design is **signed off**. Release 1.0 (tag `v1.0`) is `make signoff` from a clean checkout at commit df4490f (runs/release.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
 
+Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` (lines 100%, branches 99.58%, mutants 30 of 30, control mutants 19 of 20) and the four-state reset simulation. The ECO stage `make eco-error-capture` is scripted to its route. Its first trial entered 815 cells into the release database with no release cell moved, routed the 1,192 changed nets and 1,725 unchanged neighbours with every other net frozen, and spliced them back, but it rerouted 59 clock nets that the change does not touch, left 3 router markers, and did not get through filling the cleared space (runs/error_capture_eco.rst). The `mou_error_capture` level has not been run past its function groups.
+
 ## Targets and results
 
 Every figure comes from the release run at commit df4490f: its sign-off run (`build/signoff/mou`) and the own checks that `make signoff` runs after it, recorded in runs/release.rst. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
@@ -44,15 +46,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants`, the own checks' tests on bad inputs and the four-state reset simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan check `scripts/check_floorplan.py` with its test on a bad input, and the reference model's tests.
+It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants` and the same groups of `signoff/mou_error_capture.toml` on the patched copy of release 1.1, the own checks' tests on bad inputs and the four-state reset simulation of both releases, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan check `scripts/check_floorplan.py` with its test on a bad input, and the reference model's tests.
 
-`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. Other targets:
+`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. It also runs the error capture ECO and `signoff run signoff/mou_error_capture.toml` on its database, which do not finish yet (Open items). Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, moves leaf clock buffers that stand away from their registers, repairs slew and capacitance within 10% of their limits, setup to a margin of 5 ps, and hold, on the routed database with its extraction read ahead of the SDC as sign-off reads it, and routes the whole design again within the new guides (`ECO_INCREMENTAL_NETS=N` routes up to N changed nets with the other wires kept instead, a mode that has not finished on this block) (runs/eco.rst, runs/routed_copies.rst, runs/routed_head.rst). `SKIP_ECO=1` finishes the detailed route without it |
 | `make views` | hand-off views from the routed database into `build/views`: GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
+| `make error-capture-source`, `error-capture-function`, `error-capture-reset-x` | the patched copy of release 1.1 in `build/error_capture/src`, its function groups of sign-off, and its four-state reset simulation |
+| `make error-capture-synth`, `eco-error-capture`, `error-capture-own-checks` | synthesis of the patched RTL (the reference of the change), the ECO on the finished release database into `build/error_capture` (doc/spec.rst, ECO on the release database), and the own checks on its database |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
 | `make place-report` | timing at both corners, global route and a picture of the placed design |
 | `make grid-estimate` | resistive estimate of the supply grid on the floorplan database, solved in ngspice, with cells at a placed run's power |
@@ -73,16 +77,24 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 | `tb/` | self-checking top-level testbench (12 runs) and the four-state reset testbench |
 | `model/` | Python reference model and the Murphi models of the token protocol and the issue pipeline |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC |
-| `flow/` | flow settings and the floorplan, pin, grid, scan, placement, clock tree, routing and finishing scripts |
+| `flow/` | flow settings and the floorplan, pin, grid, scan, placement, clock tree, routing and finishing scripts; `flow/error_capture/` holds the ECO's steps |
 | `scripts/` | flow checks, floorplan check, own checks, grid estimate, bump feed points, layout picture |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations (`mou`, `mou_error_capture` and their shared settings), the specification's limits and the pending list |
+| `eco/error_capture/` | release 1.1: RTL and bench patches, the change's own logic for the ECO, its tap table and design file |
 | `doc/` | specification, interface, design review, integration notes and pin order |
 | `runs/` | run table and records |
 | `tests/` | own tests and their inputs |
 
 ## Open items
 
-`signoff/pending` is empty. These are known limits of release 1.0:
+`signoff/pending` is empty. Release 1.1 is open:
+
+- The ECO stage does not finish. Its first trial rerouted 59 clock nets that the change does not touch, among them the `clk` trunk, because the rules that free blocking neighbours took clock nets too. `freeze_nets.py` now holds them frozen, and that route has not run. Three router markers were left, and filling the space cleared around the new cells did not finish in `filler_placement` nor in the script that restores the release fill (runs/error_capture_eco.rst). The stage took about 2 h 40 min at 12 threads against an aim of one hour.
+- The `mou_error_capture` configuration has not been run beyond its function groups, so equivalence, timing, the frozen checks and the goals of the ECO are unknown, and the goals (cells added, cells moved, nets rerouted) are not set yet.
+- The change adds 185 flops and 815 cells against the plan's 130 and 600, because the raw mask of each launch register and a second tag stage in each lane need registers of their own.
+- The four-state reset simulation needed the free-slot bit written as a shift for Icarus; the function is unchanged.
+
+These are known limits of release 1.0:
 
 - Setup at SS has 1.1 ps of slack on the input paths from `reqN_valid` to the ingress clock gates. The gate's clock pin sits higher in the tree than the register that the port budgets count from, so these paths lose about 0.1 ns of the array ports' 445 ps budget. The full route in the ECO stage took 7.4 ps from the repaired estimate.
 - The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again, so `make signoff` from a clean checkout takes two full detailed routes, about seven and a half hours in all with sign-off (1 h 7 min to global route, 2 h 54 min for the first route, 2 h 46 min for the ECO stage and finishing, 47 min for sign-off and the own checks, in the release run).
