@@ -152,8 +152,9 @@ run                                result
                                    ``response_tag[c][9:7]`` with a loop index
 =================================  ===========================================
 
-The lock group was not applicable in this checkout, which has no
-``shared/lock`` beside it. The four-state reset simulation ran on a copy in
+The lock group was not applicable in that checkout, which had no locked
+files to compare with; ``signoff lock`` passes in the project's own
+checkout. The four-state reset simulation ran on a copy in
 which line 52 reads ``(response_tag[c] >> 7) == 10'd0``, given with
 ``--replace``. All five runs passed, and the patched testbench read
 ``ERROR_CAPTURE`` as 0 after both resets. With the reset of ``VALID`` also
