@@ -275,11 +275,14 @@ EC_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 EC_SOURCE_KEY = $(shell cat rtl/*.sv eco/error_capture/rtl.patch | sha1sum | cut -c1-16)
 EC_SYNTH_KEY  = $(shell (echo "$(DONT_USE)" $(EC_SOURCE_KEY); $(call settings,FLOORPLAN); cat constraints/flow.sdc constraints/func.sdc) | sha1sum | cut -c1-16)
-EC_ECO_KEY    = $(shell (echo $(FINAL_KEY) $(ROUTE_THREADS); cat eco/error_capture/eco_logic.v eco/error_capture/taps.tsv flow/error_capture/*) | sha1sum | cut -c1-16)
+EC_PLACE_KEY  = $(shell (echo $(FINAL_KEY) $(ROUTE_THREADS); cat eco/error_capture/eco_logic.v eco/error_capture/taps.tsv \
+	  $(addprefix flow/error_capture/,synth_patch.tcl insert.py place.tcl hookup.py access.tcl)) | sha1sum | cut -c1-16)
+EC_ROUTE_KEY  = $(shell (echo $(EC_PLACE_KEY); cat $(addprefix flow/error_capture/,freeze_nets.py route.tcl blockers.py splice_nets.py)) | sha1sum | cut -c1-16)
+EC_ECO_KEY    = $(shell (echo $(EC_ROUTE_KEY); cat $(addprefix flow/error_capture/,refill.py finish.tcl)) | sha1sum | cut -c1-16)
 ec_fresh = [ "$$(cat $(EC_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
 OPENROAD_PY = openroad -python -no_splash -exit
 
-.PHONY: error-capture-synth eco-error-capture
+.PHONY: error-capture-synth eco-error-capture-place eco-error-capture-route eco-error-capture
 error-capture-synth: error-capture-source
 	@mkdir -p $(EC_STAMPS)
 	@if $(call ec_fresh,synth,$(EC_SYNTH_KEY)); then echo "error-capture-synth: up to date"; else \
@@ -288,9 +291,10 @@ error-capture-synth: error-capture-source
 	  cp $(EC_RESULTS)/1_2_yosys.v $(EC_RESULTS)/1_synth.v && \
 	  echo $(EC_SYNTH_KEY) > $(EC_STAMPS)/synth; fi
 
-eco-error-capture: final error-capture-synth
-	@if $(call ec_fresh,eco,$(EC_ECO_KEY)); then echo "eco-error-capture: up to date"; else \
-	  rm -f $(EC_STAMPS)/eco && mkdir -p $(EC_ABS)/logs $(EC_ABS)/objects $(EC_ABS)/reports && \
+# Stage 1: the change entered, placed and hooked up, with pin access
+eco-error-capture-place: final error-capture-synth
+	@if $(call ec_fresh,place,$(EC_PLACE_KEY)); then echo "eco-error-capture-place: up to date"; else \
+	  rm -f $(EC_STAMPS)/place $(EC_STAMPS)/route $(EC_STAMPS)/eco && mkdir -p $(EC_ABS)/logs $(EC_ABS)/objects $(EC_ABS)/reports && \
 	  EC_LIB_FILES="$(call orfs_value,LIB_FILES)" EC_DONT_USE="$(DONT_USE)" EC_PATCH_SOURCE=eco/error_capture/eco_logic.v \
 	  EC_PATCH_STAT=$(EC_ABS)/reports/patch_stat.txt EC_PATCH_JSON=$(EC_ABS)/objects/patch.json EC_PATCH_NETLIST=$(EC_RESULTS)/patch.v \
 	    yosys -c flow/error_capture/synth_patch.tcl > $(EC_ABS)/logs/7_0_patch.log && \
@@ -303,13 +307,27 @@ eco-error-capture: final error-capture-synth
 	  cp $(RESULTS)/6_final.sdc $(EC_RESULTS)/6_final.sdc && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/access.tcl RUN_LOG_NAME_STEM=7_4_access \
 	    EC_ACCESS_INPUT=7_3_hookup.odb EC_ACCESS_OUTPUT=7_4_access.odb && \
-	  $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_5_frozen.odb \
-	    --nets $(EC_ABS)/objects/free_nets.txt --cells $(EC_ABS)/objects/changes_cells.txt \
-	    --free-out $(EC_ABS)/objects/routed_nets.txt > $(EC_ABS)/logs/7_5_freeze.log && \
-	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_6_route_first \
-	    EC_ROUTE_INPUT=7_5_frozen.odb EC_ROUTE_OUTPUT=7_6_route_first.odb EC_ROUTE_END_ITER=3 EC_ROUTE_DRC=7_6_route_first_drc.rpt && \
-	  $(PYTHON) flow/error_capture/blockers.py --report $(EC_ABS)/reports/7_6_route_first_drc.rpt --nets $(EC_ABS)/objects/routed_nets.txt \
-	    --output $(EC_ABS)/objects/routed_nets_blockers.txt > $(EC_ABS)/logs/7_7_blockers.log && \
+	  echo $(EC_PLACE_KEY) > $(EC_STAMPS)/place; fi
+
+# Stage 2: changed nets routed with the rest frozen, then spliced back.
+# Short rounds name the frozen nets that block the changed ones, until a
+# round names no new one; the full route then runs with them free.
+eco-error-capture-route: eco-error-capture-place
+	@if $(call ec_fresh,route,$(EC_ROUTE_KEY)); then echo "eco-error-capture-route: up to date"; else \
+	  rm -f $(EC_STAMPS)/route $(EC_STAMPS)/eco && \
+	  cp $(EC_ABS)/objects/free_nets.txt $(EC_ABS)/objects/routed_nets_0.txt && \
+	  for round in 1 2 3; do \
+	    $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_5_frozen.odb \
+	      --nets $(EC_ABS)/objects/routed_nets_$$((round - 1)).txt --changed $(EC_ABS)/objects/free_nets.txt \
+	      --free-out $(EC_ABS)/objects/routed_nets_free.txt > $(EC_ABS)/logs/7_5_freeze_$$round.log && \
+	    rm -f $(EC_ABS)/reports/7_6_round$${round}_drc.rpt* && \
+	    $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_6_route_round$$round \
+	      EC_ROUTE_INPUT=7_5_frozen.odb EC_ROUTE_OUTPUT=7_6_route_round.odb EC_ROUTE_END_ITER=3 EC_ROUTE_DRC=7_6_round$${round}_drc.rpt && \
+	    $(PYTHON) flow/error_capture/blockers.py --report $(EC_ABS)/reports/7_6_round$${round}_drc.rpt* --nets $(EC_ABS)/objects/routed_nets_free.txt \
+	      --output $(EC_ABS)/objects/routed_nets_$$round.txt > $(EC_ABS)/logs/7_7_blockers_$$round.log || exit 1; \
+	    cp $(EC_ABS)/objects/routed_nets_$$round.txt $(EC_ABS)/objects/routed_nets_blockers.txt; \
+	    if cmp -s $(EC_ABS)/objects/routed_nets_$$round.txt $(EC_ABS)/objects/routed_nets_free.txt; then break; fi; \
+	  done && \
 	  $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_7_frozen.odb \
 	    --nets $(EC_ABS)/objects/routed_nets_blockers.txt --changed $(EC_ABS)/objects/free_nets.txt \
 	    --free-out $(EC_ABS)/objects/routed_nets_final.txt > $(EC_ABS)/logs/7_7_freeze.log && \
@@ -317,12 +335,18 @@ eco-error-capture: final error-capture-synth
 	    EC_ROUTE_INPUT=7_7_frozen.odb EC_ROUTE_OUTPUT=7_8_route_frozen.odb EC_ROUTE_DRC=7_8_route_drc.rpt && \
 	  $(OPENROAD_PY) flow/error_capture/splice_nets.py --input $(EC_RESULTS)/7_4_access.odb --routed $(EC_RESULTS)/7_8_route_frozen.odb \
 	    --output $(EC_RESULTS)/7_9_splice.odb --nets $(EC_ABS)/objects/routed_nets_final.txt > $(EC_ABS)/logs/7_9_splice.log && \
+	  echo $(EC_ROUTE_KEY) > $(EC_STAMPS)/route; fi
+
+# Stage 3: fill, supplies, report and GDS
+eco-error-capture: eco-error-capture-route
+	@if $(call ec_fresh,eco,$(EC_ECO_KEY)); then echo "eco-error-capture: up to date"; else \
+	  rm -f $(EC_STAMPS)/eco && \
 	  $(OPENROAD_PY) flow/error_capture/refill.py --input $(EC_RESULTS)/7_9_splice.odb --release $(RESULTS)/6_final.odb \
 	    --output $(EC_RESULTS)/7_10_refill.odb --masters "$(call orfs_value,FILL_CELLS)" > $(EC_ABS)/logs/7_10_refill.log && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_11_finish \
 	    EC_FINISH_INPUT=$(EC_RESULTS)/7_10_refill.odb && \
 	  cp $(EC_RESULTS)/6_final.sdc $(EC_RESULTS)/6_1_fill.sdc && \
-	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_final.sdc do-6_report do-gds && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_report do-gds && \
 	  echo $(EC_ECO_KEY) > $(EC_STAMPS)/eco; fi
 
 error-capture-reset-x: error-capture-source

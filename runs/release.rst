@@ -11,7 +11,7 @@ again with its corrected timing sessions, finishing, sign-off and the own
 checks. The commits between these change only the ECO stage's scripts and
 recipe, the pending list and documents. The run ends with SIGNOFF PASS for ``mou``, and the
 ``--release`` run on the same database also passes. Release 1.0 is this
-run, tagged ``v1.0``. Figures through the register files rest on their
+run, at commit df4490f, with its records at 55a4d1b (runs/releases.rst). Figures through the register files rest on their
 typical-only view and are estimates.
 
 Route

@@ -9,13 +9,13 @@ gds = "build/error_capture/results/6_final.gds"
 # ECO
 # The change is entered into the finished release database. Release cells keep
 # their places, the clock tree keeps its cells and places, and nothing is drawn
-# on the supply-only layers.
+# on the supply-only layers. Fill and decap cells are not compared: those in
+# the new cells' windows give way and the space is filled again.
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = [
-  "FILLER_*",
   "ec_*",
   "u_scoreboard.error_id*",
   "u_response*.align_tag_reg*",
@@ -25,4 +25,4 @@ except = [
   "u_apb.capture_clear*",
   "u_error_capture.*",
 ]
-reason = "the new logic (ec_* and the registers of the patched RTL) is added on the clock tree's leaves, and fill and decap cells under the new cells' windows are removed and the space filled again"
+reason = "the new logic (ec_* and the registers of the patched RTL) is added on the clock tree's leaves: its flops and clock gates are new sinks of the clk tree"

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $new_names [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -69,8 +69,13 @@ if {!$placed} {
 }
 check_placement -verbose
 
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# By name, since a locked fill cell may have given way since: a status
+# written through the handle of a destroyed cell corrupts the database.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 utl::info FLW 731 "place.tcl: [llength $new] new cells placed, $removed fill and decap cells removed"

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **signed off**. Release 1.0 (tag `v1.0`) is `make signoff` from a clean checkout at commit df4490f (runs/release.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
+The design is **signed off**. Release 1.0 is `make signoff` from a clean checkout at commit df4490f, recorded at commit 55a4d1b (runs/release.rst; the releases are listed in runs/releases.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
 
 Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` (lines 100%, branches 99.58%, mutants 30 of 30, control mutants 19 of 20) and the four-state reset simulation. The ECO stage `make eco-error-capture` is scripted to its route. Its first trial entered 815 cells into the release database with no release cell moved, routed the 1,192 changed nets and 1,725 unchanged neighbours with every other net frozen, and spliced them back, but it rerouted 59 clock nets that the change does not touch, left 3 router markers, and did not get through filling the cleared space (runs/error_capture_eco.rst). The `mou_error_capture` level has not been run past its function groups.
 
