@@ -152,12 +152,16 @@ final: $(if $(SKIP_ECO),route,eco)
 gds: final
 
 # HAND-OFF VIEWS
-# From the routed database into build/views. VIEWS_ONLY=1 takes the database
-# in FLOW_WORK as it stands and runs no flow stage. Each session has one
-# thread, and at most three run at once.
+# From the database of the current release into build/views: release 1.1 is
+# the error capture ECO's database (VIEW_LEVEL=mou takes release 1.0's).
+# VIEWS_ONLY=1 takes the database as it stands and runs no flow stage. Each
+# session has one thread, and at most three run at once.
 VIEWS        ?= build/views
 VIEW_CORNERS := SS TT FF
-SIGNOFF_OUT  ?= build/signoff/mou
+VIEW_LEVEL   ?= mou_error_capture
+VIEW_RESULTS  = $(if $(filter mou,$(VIEW_LEVEL)),$(RESULTS),$(EC_RESULTS))
+VIEW_STAGE    = $(if $(filter mou,$(VIEW_LEVEL)),final,eco-error-capture)
+SIGNOFF_OUT  ?= build/signoff/$(VIEW_LEVEL)
 # Platform settings as the flow sees them
 orfs_value    = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1) | cut -d' ' -f2-)
 view_libs     = SS_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
@@ -165,7 +169,7 @@ view_libs     = SS_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
 	FF_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)"
 OPENROAD_VIEW = openroad -no_splash -threads 1 -exit
 IR_MAP        = $(PYTHON) scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
-	--limits signoff/mou.limits.toml --supply $(call orfs_value,TC_VOLTAGE) --output $(VIEWS)/ir
+	--limits signoff/$(VIEW_LEVEL).limits.toml --supply $(call orfs_value,TC_VOLTAGE) --output $(VIEWS)/ir
 
 # The Liberty models come from the functional SDC without its driving cells,
 # which write_timing_model would count into every arc, and without its 5% OCV
@@ -175,26 +179,26 @@ IR_MAP        = $(PYTHON) scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --repor
 # abstract, pin table and GDS follow, and last the abstract is checked against
 # the database's pins and the GDS.
 .PHONY: pin-order ir-map test-views
-views: $(if $(VIEWS_ONLY),,final)
+views: $(if $(VIEWS_ONLY),,$(VIEW_STAGE))
 	mkdir -p $(VIEWS)/liberty $(VIEWS)/spef $(VIEWS)/constraints $(VIEWS)/logs
 	sed -E -e '/^set_driving_cell/d' -e '/^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$$/d' \
 	  constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
 	export $(view_libs); pids=; \
 	for corner in $(VIEW_CORNERS); do \
 	  names=$${corner}_LIB_FILES; \
-	  ODB_FILE=$(RESULTS)/6_final.odb LIB_FILES="$${!names}" CORNER_NAME=$$corner RCX_RULES=$(call orfs_value,RCX_RULES) \
+	  ODB_FILE=$(VIEW_RESULTS)/6_final.odb LIB_FILES="$${!names}" CORNER_NAME=$$corner RCX_RULES=$(call orfs_value,RCX_RULES) \
 	  MODEL_SDC=$(VIEWS)/logs/func_model.sdc SPEF_FILE=$(VIEWS)/spef/mou_$$corner.spef LIBERTY_FILE=$(VIEWS)/liberty/mou_$$corner.lib \
 	  $(OPENROAD_VIEW) scripts/views_corner.tcl > $(VIEWS)/logs/corner_$$corner.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	export $(view_libs); pids=; \
 	for mode in func shift; do \
-	  ODB_FILE=$(RESULTS)/6_final.odb CORNER_NAMES="$(VIEW_CORNERS)" SS_SPEF_FILE=$(VIEWS)/spef/mou_SS.spef \
+	  ODB_FILE=$(VIEW_RESULTS)/6_final.odb CORNER_NAMES="$(VIEW_CORNERS)" SS_SPEF_FILE=$(VIEWS)/spef/mou_SS.spef \
 	  TT_SPEF_FILE=$(VIEWS)/spef/mou_TT.spef FF_SPEF_FILE=$(VIEWS)/spef/mou_FF.spef \
 	  MODE_SDC=constraints/$$mode.sdc OUTPUT_SDC=$(VIEWS)/constraints/$$mode.sdc \
 	  $(OPENROAD_VIEW) scripts/views_mode.tcl > $(VIEWS)/logs/mode_$$mode.log 2>&1 & pids="$$pids $$!"; done; \
-	( ODB_FILE=$(RESULTS)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS)) $(OPENROAD_VIEW) scripts/views_design.tcl && \
-	  ODB_FILE=$(RESULTS)/6_final.odb PIN_TABLE=$(VIEWS)/mou_pins.csv $(OPENROAD_VIEW) scripts/pin_order.tcl && \
-	  $(PYTHON) scripts/views_gds.py --gds $(RESULTS)/6_final.gds --output $(VIEWS)/mou.gds \
+	( ODB_FILE=$(VIEW_RESULTS)/6_final.odb VIEWS_DIR=$(abspath $(VIEWS)) $(OPENROAD_VIEW) scripts/views_design.tcl && \
+	  ODB_FILE=$(VIEW_RESULTS)/6_final.odb PIN_TABLE=$(VIEWS)/mou_pins.csv $(OPENROAD_VIEW) scripts/pin_order.tcl && \
+	  $(PYTHON) scripts/views_gds.py --gds $(VIEW_RESULTS)/6_final.gds --output $(VIEWS)/mou.gds \
 	    --layer-map $(call orfs_value,KLAYOUT_TECH_FILE) $(call orfs_value,ADDITIONAL_LEFS) ) > $(VIEWS)/logs/design.log 2>&1 & pids="$$pids $$!"; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/mou.lef --pins $(VIEWS)/mou_pins.csv --gds $(VIEWS)/mou.gds \
@@ -204,8 +208,8 @@ views: $(if $(VIEWS_ONLY),,final)
 # Pin table of the routed database, committed as a document
 pin-order:
 	mkdir -p $(VIEWS)
-	ODB_FILE=$(RESULTS)/6_final.odb PIN_TABLE=$(VIEWS)/mou_pins.csv PIN_DOC=doc/pin_order.rst \
-	  DATABASE_SHA256=$$(sha256sum $(RESULTS)/6_final.odb | cut -d' ' -f1) $(OPENROAD_VIEW) scripts/pin_order.tcl
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb PIN_TABLE=$(VIEWS)/mou_pins.csv PIN_DOC=doc/pin_order.rst \
+	  DATABASE_SHA256=$$(sha256sum $(VIEW_RESULTS)/6_final.odb | cut -d' ' -f1) $(OPENROAD_VIEW) scripts/pin_order.tcl
 
 # Static drop of each rail from the sign-off run, with its worst points
 ir-map:
@@ -278,7 +282,7 @@ EC_SYNTH_KEY  = $(shell (echo "$(DONT_USE)" $(EC_SOURCE_KEY); $(call settings,FL
 EC_PLACE_KEY  = $(shell (echo $(FINAL_KEY) $(ROUTE_THREADS); cat eco/error_capture/eco_logic.v eco/error_capture/taps.tsv \
 	  $(addprefix flow/error_capture/,synth_patch.tcl insert.py place.tcl hookup.py access.tcl)) | sha1sum | cut -c1-16)
 EC_ROUTE_KEY  = $(shell (echo $(EC_PLACE_KEY); cat $(addprefix flow/error_capture/,freeze_nets.py route.tcl blockers.py splice_nets.py)) | sha1sum | cut -c1-16)
-EC_ECO_KEY    = $(shell (echo $(EC_ROUTE_KEY); cat $(addprefix flow/error_capture/,refill.py finish.tcl)) | sha1sum | cut -c1-16)
+EC_ECO_KEY    = $(shell (echo $(EC_ROUTE_KEY); cat $(addprefix flow/error_capture/,names.py refill.py finish.tcl)) | sha1sum | cut -c1-16)
 ec_fresh = [ "$$(cat $(EC_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]
 OPENROAD_PY = openroad -python -no_splash -exit
 
@@ -341,13 +345,27 @@ eco-error-capture-route: eco-error-capture-place
 eco-error-capture: eco-error-capture-route
 	@if $(call ec_fresh,eco,$(EC_ECO_KEY)); then echo "eco-error-capture: up to date"; else \
 	  rm -f $(EC_STAMPS)/eco && \
-	  $(OPENROAD_PY) flow/error_capture/refill.py --input $(EC_RESULTS)/7_9_splice.odb --release $(RESULTS)/6_final.odb \
-	    --output $(EC_RESULTS)/7_10_refill.odb --masters "$(call orfs_value,FILL_CELLS)" > $(EC_ABS)/logs/7_10_refill.log && \
-	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_11_finish \
-	    EC_FINISH_INPUT=$(EC_RESULTS)/7_10_refill.odb && \
+	  $(OPENROAD_PY) flow/error_capture/names.py --input $(EC_RESULTS)/7_9_splice.odb --output $(EC_RESULTS)/7_10_names.odb \
+	    --cells $(EC_ABS)/objects/changes_cells.txt --cells-out $(EC_ABS)/objects/changes_cells_final.txt > $(EC_ABS)/logs/7_10_names.log && \
+	  $(OPENROAD_PY) flow/error_capture/refill.py --input $(EC_RESULTS)/7_10_names.odb --release $(RESULTS)/6_final.odb \
+	    --output $(EC_RESULTS)/7_11_refill.odb --masters "$(call orfs_value,FILL_CELLS)" > $(EC_ABS)/logs/7_11_refill.log && \
+	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/finish.tcl RUN_LOG_NAME_STEM=7_12_finish \
+	    EC_FINISH_INPUT=$(EC_RESULTS)/7_11_refill.odb && \
 	  cp $(EC_RESULTS)/6_final.sdc $(EC_RESULTS)/6_1_fill.sdc && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_report do-gds && \
 	  echo $(EC_ECO_KEY) > $(EC_STAMPS)/eco; fi
+
+# Records of the change: pictures of the new cells and routed nets, and the
+# worst slack of the endpoints that the change reaches, before and after,
+# from the two sign-off runs
+.PHONY: error-capture-image error-capture-timing
+error-capture-image:
+	ODB_FILE=$(EC_RESULTS)/6_final.odb CELLS_FILE=$(EC_ABS)/objects/changes_cells_final.txt NETS_FILE=$(EC_ABS)/objects/routed_nets_final.txt \
+	  RESOLUTION=0.25 IMAGE_FILE=$(EC_ABS)/reports/error_capture_eco.png AREA_IMAGE_FILE=$(EC_ABS)/reports/error_capture_eco_capture.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/error_capture/image.tcl > $(EC_ABS)/logs/image.log
+
+error-capture-timing:
+	$(PYTHON) flow/error_capture/compare_timing.py --before build/signoff/mou --after build/signoff/mou_error_capture
 
 error-capture-reset-x: error-capture-source
 	$(PYTHON) scripts/reset_x_check.py --design eco/error_capture/design.json \

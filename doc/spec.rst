@@ -582,7 +582,9 @@ touches a release stage. Its steps are:
   outside a read of index 11 or an access to 0x02C.
 - New cells start at the mean of the pins that they reach and are legalized
   with every release cell locked. Fill and decap cells give way in a window
-  of 2 um around each new cell and are placed again afterwards.
+  of 2 um around each new cell. After the route, each release fill cell that
+  no new cell overlaps comes back with its name and place, and the rest of
+  the cleared sites take new fill cells.
 - Flops are scan flops, clocked from the nearest leaf of the ``clk`` tree or
   from the gated clock of their group, and each cluster of them is stitched
   into the nearest ``clk`` chain. The capture register's clock gate takes its
@@ -591,9 +593,12 @@ touches a release stage. Its steps are:
 - Only the changed nets are routed. Every other net is converted to fixed
   special wiring in a copy of the database, the changed nets are routed
   there, and their wires are copied back into the database. Unchanged nets
-  are routed again only where they block a new cell: those with M1 or M2
-  wiring over a signal pin of a new cell, and those that a first, short route
-  names in a marker beside a changed net.
+  are routed again only where they block a changed one: short routes of
+  three iterations name, in their markers, the frozen nets beside a routed
+  net; those are freed and the short route runs again, up to three times,
+  until it names no new one. The full route then runs with them free.
+  Clock nets that the change does not touch stay frozen even when a marker
+  names them.
 
 Goals of the ECO configuration are to bound the cells added, the cells moved
 (none) and the nets routed again, set from a trial run that reaches a
