@@ -314,7 +314,8 @@ eco-error-capture-place: final error-capture-synth
 	  echo $(EC_PLACE_KEY) > $(EC_STAMPS)/place; fi
 
 # Stage 2: changed nets routed with the rest frozen, then spliced back.
-# Short rounds name the frozen nets that block the changed ones, until a
+# Nets whose wires cross a new cell are freed by geometry; short rounds name
+# in their last markers the frozen nets that block the changed ones, until a
 # round names no new one; the full route then runs with them free.
 eco-error-capture-route: eco-error-capture-place
 	@if $(call ec_fresh,route,$(EC_ROUTE_KEY)); then echo "eco-error-capture-route: up to date"; else \
@@ -322,18 +323,18 @@ eco-error-capture-route: eco-error-capture-place
 	  cp $(EC_ABS)/objects/free_nets.txt $(EC_ABS)/objects/routed_nets_0.txt && \
 	  for round in 1 2 3; do \
 	    $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_5_frozen.odb \
-	      --nets $(EC_ABS)/objects/routed_nets_$$((round - 1)).txt --changed $(EC_ABS)/objects/free_nets.txt \
+	      --nets $(EC_ABS)/objects/routed_nets_$$((round - 1)).txt --changed $(EC_ABS)/objects/free_nets.txt --cells $(EC_ABS)/objects/changes_cells.txt \
 	      --free-out $(EC_ABS)/objects/routed_nets_free.txt > $(EC_ABS)/logs/7_5_freeze_$$round.log && \
 	    rm -f $(EC_ABS)/reports/7_6_round$${round}_drc.rpt* && \
 	    $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_6_route_round$$round \
 	      EC_ROUTE_INPUT=7_5_frozen.odb EC_ROUTE_OUTPUT=7_6_route_round.odb EC_ROUTE_END_ITER=3 EC_ROUTE_DRC=7_6_round$${round}_drc.rpt && \
-	    $(PYTHON) flow/error_capture/blockers.py --report $(EC_ABS)/reports/7_6_round$${round}_drc.rpt* --nets $(EC_ABS)/objects/routed_nets_free.txt \
+	    $(PYTHON) flow/error_capture/blockers.py --report $(EC_ABS)/reports/7_6_round$${round}_drc.rpt --nets $(EC_ABS)/objects/routed_nets_free.txt \
 	      --output $(EC_ABS)/objects/routed_nets_$$round.txt > $(EC_ABS)/logs/7_7_blockers_$$round.log || exit 1; \
 	    cp $(EC_ABS)/objects/routed_nets_$$round.txt $(EC_ABS)/objects/routed_nets_blockers.txt; \
 	    if cmp -s $(EC_ABS)/objects/routed_nets_$$round.txt $(EC_ABS)/objects/routed_nets_free.txt; then break; fi; \
 	  done && \
 	  $(OPENROAD_PY) flow/error_capture/freeze_nets.py --input $(EC_RESULTS)/7_4_access.odb --output $(EC_RESULTS)/7_7_frozen.odb \
-	    --nets $(EC_ABS)/objects/routed_nets_blockers.txt --changed $(EC_ABS)/objects/free_nets.txt \
+	    --nets $(EC_ABS)/objects/routed_nets_blockers.txt --changed $(EC_ABS)/objects/free_nets.txt --cells $(EC_ABS)/objects/changes_cells.txt \
 	    --free-out $(EC_ABS)/objects/routed_nets_final.txt > $(EC_ABS)/logs/7_7_freeze.log && \
 	  $(EC_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/error_capture/route.tcl RUN_LOG_NAME_STEM=7_8_route \
 	    EC_ROUTE_INPUT=7_7_frozen.odb EC_ROUTE_OUTPUT=7_8_route_frozen.odb EC_ROUTE_DRC=7_8_route_drc.rpt && \

@@ -600,10 +600,14 @@ touches a release stage. Its steps are:
   Clock nets that the change does not touch stay frozen even when a marker
   names them.
 
-Goals of the ECO configuration are to bound the cells added, the cells moved
-(none) and the nets routed again, set from a trial run that reaches a
-finished database. The first trial (runs/error_capture_eco.rst) did not, so
-the goals are not set yet.
+The goals of the ECO configuration come from the second trial
+(runs/error_capture_eco.rst), the first to reach a finished database, where
+sign-off counted 815 cells added, none moved and 3,574 nets routed again:
+
+- cells added at most 1,000, the trial's 815 with room for the hold and slew
+  repair that the trial lacked;
+- cells moved none;
+- nets routed again at most 3,600, the trial's count.
 
 Memories
 ========

@@ -56,3 +56,5 @@ gatesim_reload_step,sign-off's gatesim check with that bench on the release run'
 function_error_capture,bench of release 1.1 on the patched RTL (commit 55d6366; make error-capture-function: 12 runs pass; lines 100%; branches 99.58%; mutants 30 of 30; control 19 of 20; each of 23 bad copies fails a run; make error-capture-reset-x fails on the RTL patch in Icarus),,,,,,,function_checks.rst
 function_error_capture_patch,bench of release 1.1 after the RTL patch took the Icarus-accepted form of the free-slot bit (commit 8549caa; make error-capture-function: 12 runs pass; lines 100%; branches 99.58%; mutants 30 of 30; control 19 of 20; make error-capture-reset-x: 5 runs pass),,,,,,,function_checks.rst
 eco_error_capture_trial,error capture ECO on the release database by the make eco-error-capture steps (commits fc09fa9 to 8549caa; 815 cells and 185 flops added; 1192 changed nets and 1725 unchanged neighbours routed with every other net frozen; 3 router markers after 64 iterations; 59 untouched clock nets rerouted; fill of the cleared windows did not finish; no sign-off run),,,,,3,,error_capture_eco.rst
+eco_error_capture_second,error capture ECO on the release database by make eco-error-capture (commit 7240e8e; 815 cells and 185 flops added; 3 blocker rounds and a full route of 3634 nets with every other net frozen; 0 router markers in 18 iterations; fill restored; 1 h 47 min at 12 threads),,,,,0,,error_capture_eco.rst
+signoff_error_capture,signoff run signoff/mou_error_capture.toml on the second ECO trial (commit 7240e8e; SIGNOFF FAIL; equiv and frozen pass; setup at SS on error_id; hold at SS on new scan inputs; 45 slew pins; clock-pin slew 201.7 ps; 12327 route markers; DRC and LVS fail),-243.7,-1978,-183.5,,12327,,error_capture_eco.rst

@@ -26,3 +26,20 @@ except = [
   "u_error_capture.*",
 ]
 reason = "the new logic (ec_* and the registers of the patched RTL) is added on the clock tree's leaves: its flops and clock gates are new sinks of the clk tree"
+
+# GOALS
+# Bounds on the change, from the second trial (runs/error_capture_eco.rst):
+# 815 cells added, none moved, 3,574 nets routed again. Cells added leave
+# room for the repair that the trial lacked (hold buffers on the new scan
+# inputs, slew buffers); nets routed again are bounded at the trial's count.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3600

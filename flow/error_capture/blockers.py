@@ -4,7 +4,7 @@ import argparse
 import re
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--report", required=True, nargs="+", help="detailed router's marker reports, one per iteration")
+parser.add_argument("--report", required=True, nargs="+", help="detailed router's marker reports")
 parser.add_argument("--nets", required=True, help="nets routed so far")
 parser.add_argument("--output", required=True, help="nets routed so far and their blockers")
 args = parser.parse_args()
@@ -12,8 +12,9 @@ args = parser.parse_args()
 routed = set(open(args.nets).read().split())
 blockers = set()
 markers = 0
-# A net that blocks in any iteration is named, since a marker that one
-# iteration clears by a detour may come back in the next.
+# The markers of every report given are read; the flow gives the report of a
+# short route's last iteration, whose markers outlast the congestion of the
+# first ones.
 for report in args.report:
     for line in open(report):
         match = re.match(r"\s*srcs:(.*)", line)

@@ -14,7 +14,7 @@ GROUPS = [
     ("snapshot registers", r"u_apb\.snapshot\[\d+\][^/]*/D$"),
     ("new registers of the change", r"(u_error_capture\.|u_scoreboard\.error_id|u_response\d\.align_tag_reg"
      r"|u_response\d\.error_tag|u_issue\.g_launch\[\d\]\.launch_mask|u_issue\.mask_error_|u_apb\.capture_clear)"
-     r"[^/]*/(D|ENA)$"),
+     r"[^/]*/(D|ENA|SI|SE)$"),
     ("every endpoint", r".*"),
 ]
 

@@ -50,12 +50,27 @@ def open_path(encoder, decoder, start, layer):
         encoder.newPath(start, decoder.getWireType(), rule)
 
 
+# In a wire's data a patch is the opcode RECT and three operands: its offsets
+# from the point before it (x1, y1, x2, y2).
+WOP_MASK = 0x1F
+WOP_RECT = 14
+
+
+def wire_rects(wire):
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WOP_MASK == WOP_RECT:
+            rects.append(tuple(wire.getData(index + k) for k in range(4)))
+    return rects
+
+
 def copy_wire(source_net, target_net):
     if target_net.getWire() is not None:
         odb.dbWire.destroy(target_net.getWire())
     source_wire = source_net.getWire()
     if source_wire is None:
         return 0
+    rects = wire_rects(source_wire)
     wire = odb.dbWire.create(target_net)
     decoder = odb.dbWireDecoder()
     decoder.begin(source_wire)
@@ -98,11 +113,8 @@ def copy_wire(source_net, target_net):
             shapes += 1
         elif opcode == odb.dbWireDecoder.RECT:
             # The decoder's rectangle is not readable from Python, so the
-            # patch is taken from the wire's shape and made relative again.
-            shape = odb.dbShape()
-            source_wire.getShape(decoder.getJunctionId(), shape)
-            encoder.addRect(shape.xMin() - last[0], shape.yMin() - last[1],
-                            shape.xMax() - last[0], shape.yMax() - last[1])
+            # patch's offsets come from the wire's own data, in order.
+            encoder.addRect(*rects.pop(0))
             shapes += 1
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
@@ -115,6 +127,8 @@ def copy_wire(source_net, target_net):
         else:
             raise SystemExit(f"net {source_net.getName()}: unknown wire opcode {opcode}")
     encoder.end()
+    if rects:
+        raise SystemExit(f"net {source_net.getName()}: {len(rects)} patches were not copied")
     return shapes + 1
 
 

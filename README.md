@@ -8,7 +8,19 @@ The picture is the routed layout of release 1.0, made by `scripts/layout_image.t
 
 The design is **signed off**. Release 1.0 is `make signoff` from a clean checkout at commit df4490f, recorded at commit 55a4d1b (runs/release.rst; the releases are listed in runs/releases.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
 
-Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` (lines 100%, branches 99.58%, mutants 30 of 30, control mutants 19 of 20) and the four-state reset simulation. The ECO stage `make eco-error-capture` is scripted to its route. Its first trial entered 815 cells into the release database with no release cell moved, routed the 1,192 changed nets and 1,725 unchanged neighbours with every other net frozen, and spliced them back, but it rerouted 59 clock nets that the change does not touch, left 3 router markers, and did not get through filling the cleared space (runs/error_capture_eco.rst). The `mou_error_capture` level has not been run past its function groups.
+Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` and the four-state reset simulation. `make eco-error-capture` now reaches a finished database and GDS (1 h 47 min at 12 threads). Its sign-off run at commit 7240e8e passes equivalence with the patched RTL, the frozen checks (no release cell moved, clock tree, pins, pin order, M8 and M9 kept), the bench, gate-level simulation, IR and power, and fails setup, hold, slew, clock-pin slew and the routing, DRC and LVS checks (runs/error_capture_eco.rst, Open items).
+
+| release 1.1 target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, func | no negative slack | -243.7 ps at `u_scoreboard.error_id` (new logic); +1.2 ps at the ingress gate enables | sign-off, ECO second trial, 7240e8e |
+| hold at FF | no negative slack | -92.3 ps at new scan inputs | same |
+| slew, clock-pin slew | Liberty's and the SDC's limits; 60 ps at TT | 45 pins over (0.397 ns); 201.7 ps on the capture gate's clock | same |
+| port-register skew, clock latency at SS | sign-off's clocks check | 39.8 ps (39.1 in release 1.0); mean latency 362.6 ps (341.1) | same and `make clock-report` |
+| routing, DRC, LVS | none beyond a stock block's | 12,327 route markers, DRC and LVS fail | same |
+| equivalence, frozen checks | pass | pass | same |
+| cells added, moved, nets rerouted | goals: at most 1,000, none, at most 3,600 | 815, 0, 3,574 | same |
+| static IR drop, power | at most 2.4% | 1.31% at 61.6 mW (estimate) | same |
+| scan chains | every register but synchronizer first stages | 33 chains, 13,651 flops shift | `make error-capture-own-checks`, 7240e8e |
 
 ## Targets and results
 
@@ -48,15 +60,16 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants` and the same groups of `signoff/mou_error_capture.toml` on the patched copy of release 1.1, the own checks' tests on bad inputs and the four-state reset simulation of both releases, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan check `scripts/check_floorplan.py` with its test on a bad input, and the reference model's tests.
 
-`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. It also runs the error capture ECO and `signoff run signoff/mou_error_capture.toml` on its database, which do not finish yet (Open items). Other targets:
+`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. It also runs the error capture ECO and `signoff run signoff/mou_error_capture.toml` on its database, which ends in SIGNOFF OPEN with the rows of `signoff/pending` (Open items). Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, moves leaf clock buffers that stand away from their registers, repairs slew and capacitance within 10% of their limits, setup to a margin of 5 ps, and hold, on the routed database with its extraction read ahead of the SDC as sign-off reads it, and routes the whole design again within the new guides (`ECO_INCREMENTAL_NETS=N` routes up to N changed nets with the other wires kept instead, a mode that has not finished on this block) (runs/eco.rst, runs/routed_copies.rst, runs/routed_head.rst). `SKIP_ECO=1` finishes the detailed route without it |
-| `make views` | hand-off views from the routed database into `build/views`: GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
+| `make views` | hand-off views of the current release into `build/views`, from the error capture ECO's database (`VIEW_LEVEL=mou` takes release 1.0's): GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
 | `make error-capture-source`, `error-capture-function`, `error-capture-reset-x` | the patched copy of release 1.1 in `build/error_capture/src`, its function groups of sign-off, and its four-state reset simulation |
-| `make error-capture-synth`, `eco-error-capture`, `error-capture-own-checks` | synthesis of the patched RTL (the reference of the change), the ECO on the finished release database into `build/error_capture` (doc/spec.rst, ECO on the release database), and the own checks on its database |
+| `make error-capture-synth`, `eco-error-capture`, `error-capture-own-checks` | synthesis of the patched RTL (the reference of the change), the ECO on the finished release database into `build/error_capture` in three stamped steps (`eco-error-capture-place`, `-route`, then fill, report and GDS; doc/spec.rst, ECO on the release database), and the own checks on its database |
+| `make error-capture-image`, `error-capture-timing` | pictures of the change's cells and routed nets, and the worst slack of the endpoints that it reaches, before and after, from both sign-off runs |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
 | `make place-report` | timing at both corners, global route and a picture of the placed design |
 | `make grid-estimate` | resistive estimate of the supply grid on the floorplan database, solved in ngspice, with cells at a placed run's power |
@@ -87,12 +100,16 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.1 is open:
+`signoff/pending` lists the checks that the ECO level `mou_error_capture` fails; release 1.0 (`mou`) has none. Release 1.1 is open:
 
-- The ECO stage does not finish. Its first trial rerouted 59 clock nets that the change does not touch, among them the `clk` trunk, because the rules that free blocking neighbours took clock nets too. `freeze_nets.py` now holds them frozen, and that route has not run. Three router markers were left, and filling the space cleared around the new cells did not finish in `filler_placement` nor in the script that restores the release fill (runs/error_capture_eco.rst). The stage took about 2 h 40 min at 12 threads against an aim of one hour.
-- The `mou_error_capture` configuration has not been run beyond its function groups, so equivalence, timing, the frozen checks and the goals of the ECO are unknown, and the goals (cells added, cells moved, nets rerouted) are not set yet.
+- Setup: the token identity's priority select follows the release select stage in the same cycle and misses by 243.7 ps at SS. The identities must be registered and the priority resolved in the capture stage a cycle later, which changes the RTL patch, the bench and the model.
+- Hold, slew and clock-pin slew: the ECO stage has no repair step for the new logic (hold buffers on the new scan inputs, slew buffers, a buffered or clustered capture clock), and `apb_psel` needs a buffer between port and new logic.
+- Routing: the spliced database fails sign-off's route, DRC and LVS checks with 12,327 markers, although the router reported none in the frozen copy. Frozen wires over new cells' obstructions are not checked there (fixed against fixed), and minimum-area markers appear only on the real wiring; nets that cross new cells must be freed by geometry, and a check of the spliced database must feed the blocker rounds. The 19,140 shapes that LVS reports missing from the GDS at the origin are not analysed.
+- The clock arrives about 21 ps later at every register at SS: a frozen clock net keeps its wires but not its non-default rule's spacing, so rerouted neighbours add about 4 fF to each of the top trunk nets. The freeze should widen frozen clock wires by their rule's spacing.
+- The blocker rounds free more nets than needed (2,442 unchanged nets rerouted, a blocker from any iteration counts) and cost an hour; the stage takes 1 h 47 min against an aim of one hour.
+- The select stage's end lost 116 ps (+6.3 ps left) from the load that the tap adds.
+- `make signoff` has not run at one commit from a clean checkout for release 1.1, and `make views` from the ECO's database has not been run.
 - The change adds 185 flops and 815 cells against the plan's 130 and 600, because the raw mask of each launch register and a second tag stage in each lane need registers of their own.
-- The four-state reset simulation needed the free-slot bit written as a shift for Icarus; the function is unchanged.
 
 These are known limits of release 1.0:
 
