@@ -255,3 +255,22 @@ Estimates
   sign-off configuration state, so every power and IR drop figure is an
   estimate. The IR map states the register-file power that sign-off used
   (its ``macro_power_mw`` figure).
+
+Release 1.1
+===========
+
+Release 1.1 adds one APB register, ``ERROR_CAPTURE`` at offset 0x02C (index
+11), described in the *MOU interface* document. It holds the first token,
+response or mask error recorded while its ``VALID`` bit is clear; writing 1
+to bit 31 clears it. It is read through the same snapshot path as the other
+core registers, so a read of it waits for the core as the ``STATUS`` read
+does, and it adds no port, pin, clock or reset. Software that ignores offset
+0x02C sees release 1.0's behaviour; in release 1.0 the offset is unmapped
+and an access to it ends with ``apb_pslverr``.
+
+The change is made as an ECO on the release 1.0 layout: pins, pin order,
+outline and the supply layers M8 and M9 are those of release 1.0, which the
+frozen checks of the ECO's sign-off confirm. Release 1.1 is not signed off
+yet: its timing misses and its routing faults are listed in the README. Its
+views (``make views``) come from the ECO's database once it is; until then
+the views of release 1.0 (``make views VIEW_LEVEL=mou``) are the hand-off.
