@@ -4,7 +4,89 @@ Error capture ECO
 
 The release 1.1 change (the ``ERROR_CAPTURE`` register) is entered into the
 finished release 1.0 database (``build/flow/results/6_final.odb``) by ``make
-eco-error-capture``. Two trials are recorded here, the second first.
+eco-error-capture``. Three trials are recorded here, the latest first.
+
+Third trial: patches kept, crossings freed
+==========================================
+
+``make eco-error-capture`` at commit 958a09b, after the second trial's
+faults were found: the splice copies each patch of the routed nets from the
+wire's data (the second trial wrote all 19,140 of them as empty rectangles
+at the origin, because the decoder's rectangle is not readable from Python),
+the frozen copy carries the release nets' patches, nets whose wires cross a
+new cell's pins or obstructions on M1, V1 or M2 are freed by geometry, and
+blockers come from the last iteration of each short round. The place step
+was up to date; the route and finish steps ran (2 h 11 min). Then ``signoff
+run signoff/mou_error_capture.toml --record`` ran once on the result, with
+the own checks and the picture.
+
+=====  ==========  ======================  ===============  =========
+round  nets        markers after 3 iter.   blockers named    time
+=====  ==========  ======================  ===============  =========
+1      1,813       3,288                   439              29 min
+2      2,241       1,159                   78               19 min
+3      2,313       876                     51               20 min
+full   2,357       0 (18 iterations)       --               55 min
+=====  ==========  ======================  ===============  =========
+
+The geometric rule freed 621 unchanged nets in the first round, 15 of them
+clock leaves under new cells (counted, since a frozen clock wire there would
+short the cell). In all 1,165 unchanged nets were routed again (2,442 in the
+second trial); 22 untouched clock nets that markers named stayed frozen. The
+full route peaked at 30.6 GB at 12 threads.
+
+Sign-off of the ECO level, this run: LVS now passes (no short, every shape
+in the GDS), and the route check finds 844 markers instead of 12,327, all
+corner spacing on M2 to M6: 818 between a frozen net and a routed one, 26
+between two frozen nets. The router does not apply corner spacing against
+the special wiring of the frozen copy, so these need a check of the spliced
+database whose markers feed one more blocker round (not done). Equivalence,
+frozen, bench, gate-level simulation, IR and power pass as before.
+
+Worst slack of the endpoints that the change reaches (``make
+error-capture-timing``)::
+
+   =============================================  ==========  ==========
+   endpoints                                      before ps   after ps
+   =============================================  ==========  ==========
+   setup at SS, select stage (token error flags)  +122.5      -30.1
+   setup at SS, ingress gate enables              +1.1        -1.2
+   setup at SS, response error registers          +615.2      +464.8
+   setup at SS, snapshot registers                +308.5      +260.6
+   setup at SS, new registers of the change       none        -286.7
+   setup at SS, every endpoint                    +1.1        -286.7
+   hold at FF, select stage (token error flags)   +67.2       +79.2
+   hold at FF, ingress gate enables               +127.2      +124.6
+   hold at FF, response error registers           +43.1       +73.6
+   hold at FF, snapshot registers                 +14.8       +17.1
+   hold at FF, new registers of the change        none        -89.4
+   hold at FF, every endpoint                     +2.9        -89.4
+   =============================================  ==========  ==========
+
+Setup is worse than in the second trial: the select stage's end now misses
+by 30.1 ps and the ingress gate enables by 1.2 ps (+1.1 ps in release 1.0),
+because the rerouted neighbours and the tap's load slow the release paths
+that pass them. The ECO must not take the ingress gate enables lower, so
+the route has to leave those nets alone or the change needs timing repair.
+A scratch session on the placed and hooked-up database of this stage (not
+part of the flow) tried the repair that the stage lacks: with placement-based
+parasitics it found setup at -161.6 ps and hold at -170.1 ps, and
+``repair_timing`` with every release cell set untouchable stopped at once
+with ODB-0370 on a release cell's input pin, so the repair needs the release
+nets held too or a repair of the new cells alone.
+
+The ``clk`` port registers see 322.7 to 390.0 ps of latency at SS (mean
+356.7 ps, distance 40.4 ps), 15 ps later than release 1.0, again from
+coupling on the frozen clock trunk. Own checks pass: scan shift (33 chains,
+13,651 flops), four-state reset (5 runs), cell report (SLVT 9.30%), clock
+report at both corners.
+
+.. image:: img/error_capture_eco.png
+
+The picture shows the third trial's new cells, its 2,357 routed nets and the
+macros (``make error-capture-image``).
+``runs/img/error_capture_eco_capture.png`` is a window of 40 um around the
+capture register.
 
 Second trial: a finished database
 =================================
@@ -179,11 +261,6 @@ Own checks on the ECO database: scan shift passes (33 chains, 13,651 flops,
 185 more than release 1.0), cell report passes (SLVT 9.30%), clock report
 passes at both corners.
 
-.. image:: img/error_capture_eco.png
-
-The picture shows the new cells, the 3,634 routed nets and the macros (``make
-error-capture-image``). ``runs/img/error_capture_eco_capture.png`` is a window
-of 40 um around the capture register.
 
 First trial
 ===========

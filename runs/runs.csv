@@ -58,3 +58,5 @@ function_error_capture_patch,bench of release 1.1 after the RTL patch took the I
 eco_error_capture_trial,error capture ECO on the release database by the make eco-error-capture steps (commits fc09fa9 to 8549caa; 815 cells and 185 flops added; 1192 changed nets and 1725 unchanged neighbours routed with every other net frozen; 3 router markers after 64 iterations; 59 untouched clock nets rerouted; fill of the cleared windows did not finish; no sign-off run),,,,,3,,error_capture_eco.rst
 eco_error_capture_second,error capture ECO on the release database by make eco-error-capture (commit 7240e8e; 815 cells and 185 flops added; 3 blocker rounds and a full route of 3634 nets with every other net frozen; 0 router markers in 18 iterations; fill restored; 1 h 47 min at 12 threads),,,,,0,,error_capture_eco.rst
 signoff_error_capture,signoff run signoff/mou_error_capture.toml on the second ECO trial (commit 7240e8e; SIGNOFF FAIL; equiv and frozen pass; setup at SS on error_id; hold at SS on new scan inputs; 45 slew pins; clock-pin slew 201.7 ps; 12327 route markers; DRC and LVS fail),-243.7,-1978,-183.5,,12327,,error_capture_eco.rst
+eco_error_capture_third,error capture ECO with patches copied from the wire data and nets across new cells freed by geometry (commit 958a09b; 815 cells added; 3 blocker rounds and a full route of 2357 nets; 0 router markers in 18 iterations; 1165 unchanged nets rerouted; 2 h 11 min at 12 threads),,,,,0,,error_capture_eco.rst
+signoff_error_capture_third,signoff run signoff/mou_error_capture.toml --record on the third ECO trial (commit 958a09b; SIGNOFF FAIL only for a stale pending row: LVS passes; open: setup on error_id and the select stage; hold on new scan inputs; 103 slew pins; clock-pin slew 192.0 ps; 844 corner-spacing markers),-286.7,-2805,-175.5,,844,,error_capture_eco.rst

@@ -22,3 +22,26 @@ mou,setup_slack_ns,0.0011
 mou,synth_cells,77364
 mou,timed_endpoints,59172
 mou,wire_length_um,991470
+mou_error_capture,bench_cycles,6806
+mou_error_capture,bench_issue_rate,4
+mou_error_capture,bench_load_latency_cycles,6
+mou_error_capture,bench_mixed_end_ns,6856
+mou_error_capture,bench_mixed_issue_rate,4
+mou_error_capture,bench_mixed_start_ns,4634
+mou_error_capture,bench_random_queue_issue_rate,4
+mou_error_capture,bench_random_queue_response_rate,3.997
+mou_error_capture,bench_response_rate,3.998
+mou_error_capture,bench_token_turnaround_cycles,4
+mou_error_capture,cell_area_um2,12825.4
+mou_error_capture,core_area_um2,27584.9
+mou_error_capture,die_area_um2,29160
+mou_error_capture,excepted_endpoints,180
+mou_error_capture,exceptions,14
+mou_error_capture,hold_slack_ns,-0.175454
+mou_error_capture,max_delays_ns,1.111
+mou_error_capture,period_ns,1.111
+mou_error_capture,power_mw,61.6324
+mou_error_capture,setup_slack_ns,-0.286705
+mou_error_capture,synth_cells,77719
+mou_error_capture,timed_endpoints,59914
+mou_error_capture,wire_length_um,1.01145e+06

@@ -8,19 +8,19 @@ The picture is the routed layout of release 1.0, made by `scripts/layout_image.t
 
 The design is **signed off**. Release 1.0 is `make signoff` from a clean checkout at commit df4490f, recorded at commit 55a4d1b (runs/release.rst; the releases are listed in runs/releases.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
 
-Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` and the four-state reset simulation. `make eco-error-capture` now reaches a finished database and GDS (1 h 47 min at 12 threads). Its sign-off run at commit 7240e8e passes equivalence with the patched RTL, the frozen checks (no release cell moved, clock tree, pins, pin order, M8 and M9 kept), the bench, gate-level simulation, IR and power, and fails setup, hold, slew, clock-pin slew and the routing, DRC and LVS checks (runs/error_capture_eco.rst, Open items).
+Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` and the four-state reset simulation. `make eco-error-capture` reaches a finished database and GDS (2 h 11 min at 12 threads in its third trial). Its sign-off run at commit 958a09b (the third trial) passes equivalence with the patched RTL, the frozen checks (no release cell moved, clock tree, pins, pin order, M8 and M9 kept), LVS, the goals, the bench, gate-level simulation, IR and power, and leaves setup, hold, slew, clock-pin slew and 844 corner-spacing markers open (runs/error_capture_eco.rst, Open items).
 
 | release 1.1 target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func | no negative slack | -243.7 ps at `u_scoreboard.error_id` (new logic); +1.2 ps at the ingress gate enables | sign-off, ECO second trial, 7240e8e |
-| hold at FF | no negative slack | -92.3 ps at new scan inputs | same |
-| slew, clock-pin slew | Liberty's and the SDC's limits; 60 ps at TT | 45 pins over (0.397 ns); 201.7 ps on the capture gate's clock | same |
-| port-register skew, clock latency at SS | sign-off's clocks check | 39.8 ps (39.1 in release 1.0); mean latency 362.6 ps (341.1) | same and `make clock-report` |
-| routing, DRC, LVS | none beyond a stock block's | 12,327 route markers, DRC and LVS fail | same |
+| setup at SS, func | no negative slack | -286.7 ps at `u_scoreboard.error_id` (new logic); -1.2 ps at the ingress gate enables (+1.1 in release 1.0) | sign-off, ECO third trial, 958a09b |
+| hold at FF | no negative slack | -89.4 ps at new scan inputs | same |
+| slew, clock-pin slew | Liberty's and the SDC's limits; 60 ps at TT | 103 pins over at SS (0.389 ns); 192.0 ps on the capture gate's clock | same |
+| port-register skew, clock latency at SS | sign-off's clocks check | 40.4 ps (39.1 in release 1.0); mean latency 356.7 ps (341.1) | same and `make clock-report` |
+| routing, DRC, LVS | none beyond a stock block's | 844 corner-spacing markers (DRC M2.S.6, M3.S.6); LVS passes | same |
 | equivalence, frozen checks | pass | pass | same |
-| cells added, moved, nets rerouted | goals: at most 1,000, none, at most 3,600 | 815, 0, 3,574 | same |
+| cells added, moved, nets rerouted | goals: at most 1,000, none, at most 3,600 | 815, 0, 2,334 | same |
 | static IR drop, power | at most 2.4% | 1.31% at 61.6 mW (estimate) | same |
-| scan chains | every register but synchronizer first stages | 33 chains, 13,651 flops shift | `make error-capture-own-checks`, 7240e8e |
+| scan chains | every register but synchronizer first stages | 33 chains, 13,651 flops shift | `make error-capture-own-checks`, 958a09b |
 
 ## Targets and results
 
@@ -102,12 +102,11 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 `signoff/pending` lists the checks that the ECO level `mou_error_capture` fails; release 1.0 (`mou`) has none. Release 1.1 is open:
 
-- Setup: the token identity's priority select follows the release select stage in the same cycle and misses by 243.7 ps at SS. The identities must be registered and the priority resolved in the capture stage a cycle later, which changes the RTL patch, the bench and the model.
-- Hold, slew and clock-pin slew: the ECO stage has no repair step for the new logic (hold buffers on the new scan inputs, slew buffers, a buffered or clustered capture clock), and `apb_psel` needs a buffer between port and new logic.
-- Routing: the spliced database fails sign-off's route, DRC and LVS checks with 12,327 markers, although the router reported none in the frozen copy. Frozen wires over new cells' obstructions are not checked there (fixed against fixed), and minimum-area markers appear only on the real wiring; nets that cross new cells must be freed by geometry, and a check of the spliced database must feed the blocker rounds. The 19,140 shapes that LVS reports missing from the GDS at the origin are not analysed.
-- The clock arrives about 21 ps later at every register at SS: a frozen clock net keeps its wires but not its non-default rule's spacing, so rerouted neighbours add about 4 fF to each of the top trunk nets. The freeze should widen frozen clock wires by their rule's spacing.
-- The blocker rounds free more nets than needed (2,442 unchanged nets rerouted, a blocker from any iteration counts) and cost an hour; the stage takes 1 h 47 min against an aim of one hour.
-- The select stage's end lost 116 ps (+6.3 ps left) from the load that the tap adds.
+- Setup: the token identity's priority select follows the release select stage in the same cycle and misses by 286.7 ps at SS. The identities must be registered and the priority resolved in the capture stage a cycle later, which changes the RTL patch, the bench and the model. The tap's load and the rerouted neighbours also cost the select stage's end (-30.1 ps) and the ingress gate enables (-1.2 ps, +1.1 in release 1.0), which the ECO must not take lower.
+- Hold, slew and clock-pin slew: the ECO stage has no repair step for the new logic (hold buffers on the new scan inputs, slew buffers, a buffered or clustered capture clock), and `apb_psel` needs a buffer between port and new logic. A trial of the placer-stage repair with release cells untouchable stopped in `repair_timing` (ODB-0370 on a release cell's pin).
+- Routing: 844 corner-spacing markers between frozen and routed wires remain, because the router does not apply corner spacing against the frozen copy's special wiring; a check of the spliced database has to feed one more blocker round. The second trial's faults (patches lost in the splice and in the frozen copy, frozen wires across new cells) are fixed at 958a09b.
+- The clock arrives about 15 ps later at every register at SS (21 ps in the second trial): a frozen clock net keeps its wires but not its non-default rule's double spacing, so rerouted neighbours add load to the trunk. The freeze should widen frozen clock wires by the rule's extra spacing.
+- The stage takes 2 h 11 min against an aim of one hour, 68 min of it in the blocker rounds.
 - `make signoff` has not run at one commit from a clean checkout for release 1.1, and `make views` from the ECO's database has not been run.
 - The change adds 185 flops and 815 cells against the plan's 130 and 600, because the raw mask of each launch register and a second tag stage in each lane need registers of their own.
 
