@@ -152,13 +152,13 @@ final: $(if $(SKIP_ECO),route,eco)
 gds: final
 
 # HAND-OFF VIEWS
-# From the database of the current release into build/views: release 1.1 is
-# the error capture ECO's database (VIEW_LEVEL=mou takes release 1.0's).
-# VIEWS_ONLY=1 takes the database as it stands and runs no flow stage. Each
-# session has one thread, and at most three run at once.
+# From the final database into build/views (VIEW_LEVEL=mou_error_capture
+# takes the error capture ECO's database instead). VIEWS_ONLY=1 takes the
+# database as it stands and runs no flow stage. Each session has one thread,
+# and at most three run at once.
 VIEWS        ?= build/views
 VIEW_CORNERS := SS TT FF
-VIEW_LEVEL   ?= mou_error_capture
+VIEW_LEVEL   ?= mou
 VIEW_RESULTS  = $(if $(filter mou,$(VIEW_LEVEL)),$(RESULTS),$(EC_RESULTS))
 VIEW_STAGE    = $(if $(filter mou,$(VIEW_LEVEL)),final,eco-error-capture)
 SIGNOFF_OUT  ?= build/signoff/$(VIEW_LEVEL)
@@ -249,7 +249,7 @@ test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # The error capture change of release 1.1 is a patch on a copy of the RTL and
-# the bench, since the released RTL is locked.
+# the bench.
 EC_WORK   := build/error_capture
 EC_SOURCE := $(EC_WORK)/src
 .PHONY: error-capture-source error-capture-function error-capture-reset-x
@@ -268,7 +268,9 @@ error-capture-function: error-capture-source
 # release netlist by eco/error_capture/taps.tsv) into the finished release
 # database, places it among the locked release cells, routes only the nets
 # that it changed with every other net frozen as special wiring, splices
-# their wires back and finishes the database in $(EC_WORK).
+# their wires back and finishes the database in $(EC_WORK). The tap table
+# names instances of release 1.0's netlist, so these stages run on release
+# 1.0's database (commit 331dd94) and are not part of make signoff or CI.
 EC_ABS     := $(abspath $(EC_WORK))
 EC_RESULTS := $(EC_ABS)/results
 EC_STAMPS  := $(EC_ABS)/stamps
@@ -408,10 +410,9 @@ test-own-checks:
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, and the own checks
-signoff: final eco-error-capture
+signoff: final
 	status=0; signoff run signoff/mou.toml --out build/signoff/mou || status=$$?; \
-	signoff run signoff/mou_error_capture.toml --out build/signoff/mou_error_capture || status=$$?; \
-	$(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory error-capture-own-checks && exit $$status
+	$(MAKE) --no-print-directory own-checks && exit $$status
 
 # REPORTS
 # Timing at both corners, cell use and a global route of the placed design,

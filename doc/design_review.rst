@@ -8,8 +8,9 @@ says. Rows R1 to R10 are the findings of that review, and rows C1 to C6 are
 further failing cases found in the plan afterwards. These rows were written
 before any run. The changed architecture got the same review, and rows R11 to
 R15 are its findings, with the figures that the new bench steps gave on the
-RTL before the fixes. Row R16 was found later by a bench step, and its fix
-is in the RTL. Row P1 comes from the power report of the first complete
+RTL before the fixes. Rows R16 to R18 were found later, R16 by a bench step
+and R17 and R18 by working inputs through the RTL, and their fixes are in the
+RTL. Row P1 comes from the power report of the first complete
 sign-off run. The last column names the bench run, model run or flow run that
 covers each case. All twelve listed bench runs pass on the current RTL, and
 the flow results are kept in ``runs/``. Rows E1 to E3, at the end, review the
@@ -197,7 +198,8 @@ error capture change of release 1.1.
        and cannot show that it is too small.
      - medium
      - A loads phase with each port's consecutive loads on consecutive
-       channels. The pool holds 7 entries a lane, 28 in all.
+       channels. The pool holds 8 entries a lane, one of them kept back for
+       an offered head (R17).
      - workload, random-queue response rate 3.997
    * - R15
      - A waiter that reaches its head in the cycle its token is set was never
@@ -220,8 +222,37 @@ error capture change of release 1.1.
      - medium
      - Shares whose channel had a response on offer at the last edge go
        ahead of the turn.
-     - latency with the flood step (40 of 40 seeds, worst 6 cycles),
-       backpressure (20 of 20 seeds)
+     - latency with the flood step, backpressure
+   * - R17
+     - Lanes 1, 2 and 3 flood queue ``q`` with later results while its head
+       waits in channel 3, then lanes 1 and 2 go on with another queue. The
+       shares of lanes 1 and 2 still hold results of ``q`` and take its write
+       port in turns with share 3, so the credit rule keeps ``ch3_rsp_ready``
+       low for 4 edges after the head is offered, and it reaches ``rspq`` 9
+       cycles after its offer. With one queue flooded on every lane, a head
+       on a lane whose ready is low waits 3 or 4 cycles (latency 8 or 9). The
+       bench hid the second case with an exception for a lane slowed by its
+       own results, which the requirement does not have.
+     - high
+     - The completion bank is read at the offered tag at every edge, and an
+       offered head raises its lane's ready on its own credit one edge after
+       its offer. One entry of each share is kept back so that this credit
+       always stands. The share grows to 8 entries, and the exception is
+       removed from the bench.
+     - latency, a head after another lane's flood (six rounds) and one queue
+       on every lane (four rounds), worst 7 cycles; 9 and 8 before the fix
+       (runs/function_checks.rst)
+   * - R18
+     - ``rst_n`` falls just after the core answers the reload that follows
+       ``presetn``. The APB side then sees the handshake idle in the cycle of
+       its registered reload finish, starts a second reload at the edge that
+       writes the first answer (9), and the second one returns the core's
+       reset value (6). Reads return 9 and then 6 with no write, and the
+       core is configured with 6.
+     - high
+     - No reload starts in the cycle of the reload finish.
+     - reset_min, ``rst_n`` 30 to 45 cycles after ``presetn`` at three
+       phases; 21 of 48 cases failed before the fix (runs/function_checks.rst)
    * - P1
      - The register-file Liberty view charges both clock pins on every edge.
        With ungated clocks the power report of the first complete sign-off

@@ -138,6 +138,11 @@ the scoreboard in one cycle. The same-cycle rules are:
   head cannot issue for another reason, and the other heads keep waiting for
   the next set.
 
+Because a token is one bit, the unit cannot tell which set a waiter was
+written for. A program must not let an operation that waits on a token reach
+its queue head while an earlier waiter of that token has not been granted,
+unless either of them may take the set.
+
 Order
 -----
 
@@ -280,12 +285,14 @@ whose token was consumed in the cycle before.
 Interleave changes
 ------------------
 
-A new ``INTERLEAVE`` value received by the core is held pending. While it is
-pending every ``reqN_ready`` is low, queued operations keep issuing with the
-old value, and token messages are still accepted. The value is applied once
-every ingress queue, channel request buffer and completion bank is empty, and
-``INTERLEAVE_PENDING`` then clears. Every accepted write goes through this,
-even one of the value already applied.
+A new ``INTERLEAVE`` value received by the core is held pending. From the
+next ``clk`` edge every ``reqN_ready`` is low, queued operations keep issuing
+with the old value, and token messages are still accepted. The value is
+applied at the first edge after it goes pending that finds every ingress
+queue, channel request buffer and completion bank empty.
+``INTERLEAVE_PENDING`` clears at that edge, and ``reqN_ready`` rises at the
+next. Every accepted write goes through this, even one of the value already
+applied.
 
 Note that the unit cannot see when a posted store has been performed, so
 software must drain the cache banks of posted stores before the write.
@@ -323,10 +330,11 @@ Edge E0 is the acceptance of the response on ``chN_rsp``.
      - Work
    * - E0
      - Accept
-     - Tag and data into the lane's input register (A)
+     - Tag and data into the lane's input register (A), completion bank read
+       at ``tag[6:0]``
    * - E1
      - Lookup
-     - Completion bank read at ``tag[6:0]``, outstanding bit cleared (B)
+     - Entry registered, outstanding bit cleared (B)
    * - E2
      - Align
      - Entry and aligned data registered (C), bad responses dropped
@@ -348,8 +356,8 @@ Shared write pool
 Each reorder macro has one write port, but four lanes can finish for one queue
 in one cycle. Lane results that lose their port go into the write pool at E3.
 The pool is split into one share for each lane, and a lane's losing result
-always goes into its own share. Each share holds 7 entries of queue, slot and
-data (``SHARE`` in ``mou_write_pool``), so the pool holds 28.
+always goes into its own share. Each share holds 8 entries of queue, slot and
+data (``SHARE`` in ``mou_write_pool``), so the pool holds 32.
 
 Each macro's write port is given out every cycle in this order:
 
@@ -369,11 +377,8 @@ cannot hold a share's entries back.
 
 Shares whose channel had a response on offer at the previous edge
 (``chN_rsp_valid``, registered in the pool) go first for a queue, and the
-turns apply within each of the two groups. At the end of a flood the pool
-still holds results of every lane. With plain turns, a lane that still returns
-later results of the queue drained its share only at its own turn, so a head
-response on that lane waited 4 cycles for ``chN_rsp_ready`` while the idle
-lanes' entries took the port (R16 of the *MOU design review*).
+turns apply within each of the two groups, so the shares of lanes with
+responses waiting drain ahead of those of idle lanes.
 
 One pool with a share per lane replaces a write buffer per queue. With a buffer
 per queue, a lane had to hold when the buffer of its target was full, and a
@@ -383,15 +388,24 @@ and lowered the ready of every lane. With a share per lane no lane ever holds,
 and back-pressure appears only at the ``chN_rsp_ready`` of a lane whose own
 share is short of room.
 
-The credit rule keeps lanes from holding. ``chN_rsp_ready`` is a register, and
-it is high for the next cycle only while the free entries of lane ``N``'s own
-share cover every response of that lane that may still lose its port:
+The credit rule keeps lanes from holding. ``chN_rsp_ready`` is a register. Its
+demand counts every response of lane ``N`` that may still lose its port:
 
 - the result in arbitration, unless it holds its head, because a head always
   wins
 - the results in the lookup and alignment stages
 - the response that may be accepted at this edge, while the ready is high
 - the response that the raised ready admits at the next edge
+
+The ready is high for the next cycle while the free entries of lane ``N``'s
+own share exceed the demand, so one entry is kept back. It is also high while
+the response on offer holds its queue's head and the free entries cover the
+demand. The completion bank is read at the offered tag at every edge with
+``chN_rsp_valid`` high, so the entry of a response that waits for the ready is
+known in the next cycle, and a head raises the ready one edge after its offer.
+The kept entry makes this safe: a lane that the first rule holds always has
+the head's credit, and a source that swaps its offer after the read still
+finds an entry.
 
 An entry is free when it is empty, or when it is offered and leaves at this
 edge for certain, which holds for a head and for an entry of a queue that no
@@ -402,11 +416,12 @@ A lane whose results never lose their port, for example one that returns only
 head responses, keeps its share empty and its ready high, whatever the other
 lanes do.
 
-A streaming lane asks for 5 free entries, so a share of 7 lets it stream on
-while two of its entries wait. We sized the share with loads only at four
+A streaming lane asks for 5 free entries and one kept back, so a share of 8
+lets it stream on while two of its entries wait. We sized the share with loads only at four
 responses a cycle, each port sending its consecutive loads to consecutive
-channels so that the lanes meet on queues at random. Shares of 5, 6 and 7
-entries gave about 2.9, 3.6 and 3.99 responses a cycle. The same traffic is
+channels so that the lanes meet on queues at random. Without the kept
+entry, shares of 5, 6 and 7 entries gave about 2.9, 3.6 and 3.99 responses a
+cycle. The same traffic is
 the second phase of the workload run, which gives 3.997 on the current RTL.
 
 Reorder buffers and drain
@@ -427,31 +442,25 @@ registered state only and sustains one response a cycle.
 Latency bound
 -------------
 
-The specification's bound is 7 cycles. The latency of a load starts at the
-first edge at which its response is offered on ``chN_rsp`` (or has already
-been accepted) while the load is the oldest result that its consumer port
-still owes. It ends at the edge after which ``rspN_valid`` is first high for
-it. A response accepted at the edge at which its latency starts takes 5
-cycles nominally (write at E3, read at E4, output at E5). The bound holds while ``rspN_ready`` stays high,
-and the testbench drops a measurement in which ``rspN_ready`` is low at an
-edge before ``rspN_valid`` rises. It measures every load in every run this
-way.
+The specification's bound is 7 cycles. A load becomes the oldest result that
+its consumer port owes at the edge after the one that transfers the result
+before it on ``rspN``, or at its acceptance on ``reqN`` if no result is owed
+before it. Its latency starts
+at the first edge from then on at which its response is offered on
+``chN_rsp`` or has already been accepted, and it ends at the edge after which
+``rspN_valid`` is first high for it. A response accepted at the edge at which
+its latency starts takes 5 cycles nominally (write at E3, read at E4, output
+at E5). The bound holds while ``rspN_ready`` stays high, and the testbench
+drops a measurement in which ``rspN_ready`` is low at an edge before
+``rspN_valid`` rises. It measures every load in every run this way.
 
-A wait for ``chN_rsp_ready`` ahead of E0 is part of the latency. The credit
-rule lowers a lane's ready only for that lane's own losing results, lanes
-never hold, and a head result always wins its write port, so traffic on other
-lanes cannot delay a head response.
-
-The one exception is a lane slowed by its own results. A later result is one
-that is not the oldest its consumer port owes. A lane that returns later
-results of a queue, while the lanes together offer that queue more than its
-one write a cycle, gets only its part of the port's rate, and a head response
-that it carries waits for the lane's ready. The testbench counts a lane as
-slowed when, over the last 8 edges, it had a later result of some queue on
-offer and the four lanes together had later results of that queue on offer in
-more than 8 lane cycles. If the lane is slowed at the edge at which the
-latency would start and the response is not yet accepted, the latency runs
-from the acceptance (E0) instead.
+A wait for ``chN_rsp_ready`` ahead of E0 is part of the latency. A head result
+always wins its write port, and a head on offer raises its lane's ready one
+edge after its first offer on its own credit (Shared write pool), so it is
+accepted at the second edge and reaches ``rspN`` within 7 cycles whatever
+the other lanes and the lane's own share hold. A load that is still a later
+result when its response is offered is read at every edge, so it raises the
+ready one edge after it becomes the head.
 
 A channel must not return a response in the cycle of its request's
 acceptance. This is an integration rule, and the unit does not check it.
@@ -522,8 +531,8 @@ stage. An error found in the cycle before edge N is registered with its
 identity at N and held in ``ERROR_CAPTURE`` from N + 1, which is E2 of the
 token loop for a token error, E3 of the lane pipeline for a response error
 and E4 of the issue pipeline for a mask error. The counters and ``STATUS``
-show a token error one cycle later and a response error two cycles later.
-They show a mask error two cycles after the channel accepts the load.
+show each error later, at the edges given in the *MOU interface* document,
+section Access rules.
 
 When several errors reach it at one edge, a token error is taken before a
 response error and a response error before a mask error, and within a class
@@ -625,8 +634,10 @@ gate's ``SE`` pin on ``scan_en``. ``ren_in`` and ``wen_in`` keep the enables,
 so an edge that ``scan_en`` lets through a gate neither reads nor writes.
 ``rdata_out`` holds while the read port is idle, as before.
 
-Each enable has to meet the setup time of its gate beside the macro, so three
-of the four come straight from a register:
+Each enable has to meet the setup time of its gate beside the macro, so two
+of the four come straight from a register. The completion bank's read gate
+takes ``chN_rsp_valid`` from its port, with the bank flush with the south edge
+in its channel's slice:
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +647,7 @@ of the four come straight from a register:
      - Enable
      - Logic after the register
    * - completion bank, read
-     - lookup stage valid of the lane
+     - ``chN_rsp_valid``, with the address from ``chN_rsp_tag[6:0]``
      - none
    * - completion bank, write
      - valid of the entry write stage
@@ -678,6 +689,12 @@ Clocks
 asynchronous to each other. In the ``shift`` mode both run at 10 ns. The
 twelve macros are on the ``clk`` tree, and their 50 ps hold time needs hold
 buffering at the macro pins.
+
+The function holds at any ratio of the two clocks with neither faster than
+its rated clock, because every crossing is a handshake on levels whose words
+are held until the other side has taken them (see Crossings). Cycle counts in
+these documents are for the rated clocks, and at other clocks the minimum
+reset lengths must be worked out again by the rules of Minimum reset lengths.
 
 Clock tree
 ----------
@@ -773,9 +790,12 @@ domain alone:
   both copies hold 6. The core answers a reload in any state outside reset,
   including while it waits for its configuration, so the two requests cannot
   wait on each other.
+- If ``rst_n`` falls while the reload after ``presetn`` runs, both copies end
+  with the core's value or with 6, and every read returns the value that the
+  core uses.
 
-``CONFIG_VALID`` must be set within 16 ``pclk`` cycles after the later of the
-two resets ends.
+``CONFIG_VALID`` must be set after the later of the two resets ends, within 16
+``pclk`` cycles at the rated clocks.
 
 Minimum reset lengths
 ---------------------
@@ -1270,9 +1290,12 @@ the *MOU design review* that each one covers.
        loads waiting in one share while the lane below streams 32, drained
        with no gap over 3 cycles, for every lane and port. Two lanes
        streaming later loads of one queue, each taking a response at least
-       once in 8 cycles. A stream of independent loads from one port. Latency
-       of every head response.
-     - R2, C5, R11, R12
+       once in 8 cycles. A stream of independent loads from one port. A head
+       offered on lane 3 after lanes 1, 2 and 3 flooded its queue for 16 to 43
+       cycles while lanes 1 and 2 go on with another queue, six rounds. One
+       queue of 128 loads on every lane, each bank returning its 32 in random
+       order, four rounds. Latency of every head response.
+     - R2, C5, R11, R12, R16, R17
    * - ``+test=tokens``
      - Every same-cycle token rule: two heads on one present token, set and
        consume together, double release, double token message, message and
@@ -1313,8 +1336,11 @@ the *MOU design review* that each one covers.
        ``pclk`` cycles into the reload that follows ``presetn``, and the same
        with a further write started in the first ``pclk`` cycle after
        ``presetn``, which waits for the reload and must be the value that
-       both copies end with.
-     - C3
+       both copies end with. ``rst_n`` for 40 cycles, 30 to 45 ``clk`` cycles
+       after a 4-cycle ``presetn`` that follows a written ``INTERLEAVE`` of 9,
+       at three ``pclk`` phases, then six reads that must agree with each other
+       and with the core's routing.
+     - C3, R18
    * - ``+test=random +seed=2 +interleave=12``
      - As seed 1, with channels chosen by ``addr[13:12]``.
      -
@@ -1604,4 +1630,7 @@ What the models had to decide
 - A program has one waiter for each set of a token, releases a token again
   only after its previous set was consumed (or from the waiter itself), and
   makes every set that a waiter needs either by an earlier release or by a
-  token message that the array owes.
+  token message that the array owes. It also keeps the rule of Operations and
+  tokens on a later waiter at its head. The deadlock claim holds for programs
+  under these rules. The model offers a waiter only while no other head waits
+  on its token, so the rule's exception is not model-checked.

@@ -449,6 +449,9 @@ module mou (
   );
 
   // COMPLETION BANKS
+  logic [3:0]       offer_valid;
+  logic [3:0][6:0]  offer_slot;
+  logic [3:0][14:0] offer_entry;
   logic [3:0]       lookup_valid;
   logic [3:0][9:0]  lookup_tag;
   logic [3:0]       lookup_hit;
@@ -464,6 +467,9 @@ module mou (
     .alloc_entry  (bank_alloc_entry),
     .free_valid   (bank_free_valid),
     .free_slot    (bank_free_slot),
+    .offer_valid  (offer_valid),
+    .offer_slot   (offer_slot),
+    .offer_entry  (offer_entry),
     .lookup_valid (lookup_valid),
     .lookup_tag   (lookup_tag),
     .lookup_hit   (lookup_hit),
@@ -473,6 +479,8 @@ module mou (
 
   // RESPONSE LANES
   logic [3:0]       pool_accept_enable;
+  logic [3:0]       pool_head_accept_enable;
+  logic [3:0]       lane_ready;
   logic [7:0][6:0]  head_slot;
   logic [7:0]       head_moved;
   logic [3:0][2:0]  align_queue;
@@ -493,6 +501,10 @@ module mou (
     .ch_rsp_tag     (ch0_rsp_tag),
     .ch_rsp_data    (ch0_rsp_data),
     .accept_enable  (pool_accept_enable[0]),
+    .head_accept    (pool_head_accept_enable[0]),
+    .offer_valid    (offer_valid[0]),
+    .offer_slot     (offer_slot[0]),
+    .offer_entry    (offer_entry[0]),
     .lookup_valid   (lookup_valid[0]),
     .lookup_tag     (lookup_tag[0]),
     .lookup_hit     (lookup_hit[0]),
@@ -518,6 +530,10 @@ module mou (
     .ch_rsp_tag     (ch1_rsp_tag),
     .ch_rsp_data    (ch1_rsp_data),
     .accept_enable  (pool_accept_enable[1]),
+    .head_accept    (pool_head_accept_enable[1]),
+    .offer_valid    (offer_valid[1]),
+    .offer_slot     (offer_slot[1]),
+    .offer_entry    (offer_entry[1]),
     .lookup_valid   (lookup_valid[1]),
     .lookup_tag     (lookup_tag[1]),
     .lookup_hit     (lookup_hit[1]),
@@ -543,6 +559,10 @@ module mou (
     .ch_rsp_tag     (ch2_rsp_tag),
     .ch_rsp_data    (ch2_rsp_data),
     .accept_enable  (pool_accept_enable[2]),
+    .head_accept    (pool_head_accept_enable[2]),
+    .offer_valid    (offer_valid[2]),
+    .offer_slot     (offer_slot[2]),
+    .offer_entry    (offer_entry[2]),
     .lookup_valid   (lookup_valid[2]),
     .lookup_tag     (lookup_tag[2]),
     .lookup_hit     (lookup_hit[2]),
@@ -568,6 +588,10 @@ module mou (
     .ch_rsp_tag     (ch3_rsp_tag),
     .ch_rsp_data    (ch3_rsp_data),
     .accept_enable  (pool_accept_enable[3]),
+    .head_accept    (pool_head_accept_enable[3]),
+    .offer_valid    (offer_valid[3]),
+    .offer_slot     (offer_slot[3]),
+    .offer_entry    (offer_entry[3]),
     .lookup_valid   (lookup_valid[3]),
     .lookup_tag     (lookup_tag[3]),
     .lookup_hit     (lookup_hit[3]),
@@ -583,6 +607,8 @@ module mou (
     .result_data    (result_data[3]),
     .response_error (response_error[3])
   );
+
+  assign lane_ready = {ch3_rsp_ready, ch2_rsp_ready, ch1_rsp_ready, ch0_rsp_ready};
 
   // WRITE POOL
   logic [7:0]       write_valid;
@@ -601,7 +627,9 @@ module mou (
     .align_valid          (align_valid),
     .align_hit            (lookup_hit),
     .align_queue          (align_queue),
+    .lane_ready           (lane_ready),
     .accept_enable        (pool_accept_enable),
+    .head_accept_enable   (pool_head_accept_enable),
     .result_valid         (result_valid),
     .result_head          (result_head),
     .result_queue         (result_queue),

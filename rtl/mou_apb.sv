@@ -116,7 +116,11 @@ module mou_apb (
   logic       finish_config_write;
 
   assign handshake_idle = ~apb_reset & ~request & ~acknowledge_synced;
-  assign start_reload = handshake_idle & reload_pending;
+
+  // No reload starts in the cycle of reload_finish. A core reset just after
+  // the answer can leave the handshake idle there, and a second reload would
+  // then replace the copy with the core's reset value.
+  assign start_reload = handshake_idle & reload_pending & ~reload_finish;
   assign start_resend = handshake_idle & ~reload_pending & config_request_synced;
   assign start_access = handshake_idle & ~reload_pending & ~config_request_synced & access & access_to_core;
   assign start = start_reload | start_resend | start_access;

@@ -11,6 +11,11 @@ module mou_completion (
   output logic [3:0]       free_valid,
   output logic [3:0][6:0]  free_slot,
 
+  // Read of the entry offered on each channel
+  input  logic [3:0]       offer_valid,
+  input  logic [3:0][6:0]  offer_slot,
+  output logic [3:0][14:0] offer_entry,
+
   // Lookup from the response lanes
   input  logic [3:0]       lookup_valid,
   input  logic [3:0][9:0]  lookup_tag,
@@ -48,6 +53,8 @@ module mou_completion (
     logic         free_clk;
     logic         free_valid_reg;
     logic [6:0]   free_slot_reg;
+    logic         entry_clk;
+    logic [14:0]  entry_reg;
     logic         write_clk;
     logic         write_enable_reg;
     logic [6:0]   write_slot_reg;
@@ -93,17 +100,31 @@ module mou_completion (
       write_entry_reg <= alloc_entry[bank];
     end
 
+    // The bank is read at the tag on offer, whether or not the lane takes it,
+    // so the lane can tell an offered head before its ready rises. The entry
+    // of a response taken at that edge is held for the alignment stage.
     mou_sram_2p u_bank (
       .clk(clk),
       .scan_en(scan_en),
-      .read_enable(lookup_valid[bank]),
-      .read_address(lookup_tag[bank][6:0]),
+      .read_enable(offer_valid[bank]),
+      .read_address(offer_slot[bank]),
       .read_data(read_data),
       .write_enable(write_enable_reg),
       .write_address(write_slot_reg),
       .write_data({49'b0, write_entry_reg}),
       .write_mask({49'b0, {15{1'b1}}})
     );
+
+    mou_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(lookup_valid[bank]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_reg <= read_data[14:0];
+    end
 
     // OUTSTANDING SLOTS
     always_comb begin
@@ -154,7 +175,8 @@ module mou_completion (
     assign free_valid[bank] = free_valid_reg;
     assign free_slot[bank] = free_slot_reg;
     assign lookup_hit[bank] = hit_reg;
-    assign lookup_entry[bank] = read_data[14:0];
+    assign offer_entry[bank] = read_data[14:0];
+    assign lookup_entry[bank] = entry_reg;
     assign bank_idle[bank] = ~|outstanding_reg & ~write_enable_reg;
   end
 

@@ -12,8 +12,12 @@ module mou_response (
 
   // Credit from the write pool
   input  logic            accept_enable,
+  input  logic            head_accept,  // credit for an offered head
 
-  // Completion lookup
+  // Completion read at the offered tag, and lookup
+  output logic            offer_valid,
+  output logic [6:0]      offer_slot,
+  input  logic [14:0]     offer_entry,
   output logic            lookup_valid,
   output logic [9:0]      lookup_tag,
   input  logic            lookup_hit,
@@ -36,6 +40,8 @@ module mou_response (
 
   logic        ready_reg;
   logic        accept;
+  logic        waiting_reg;
+  logic        head_offered;
   logic        input_clk;
   logic        input_valid_reg;
   logic [9:0]  input_tag_reg;
@@ -69,11 +75,19 @@ module mou_response (
     if (reset) begin
       ready_reg <= 1'b0;
       input_valid_reg <= 1'b0;
+      waiting_reg <= 1'b0;
     end else begin
-      ready_reg <= accept_enable;
+      ready_reg <= accept_enable | (head_offered & head_accept);
       input_valid_reg <= accept;
+      waiting_reg <= ch_rsp_valid & ~ready_reg & (ch_rsp_tag[9:7] == 3'b000);
     end
   end
+
+  // OFFERED HEAD
+  // A response left waiting at an edge has its entry read all the same. If
+  // it holds its queue's head, the ready rises on the head's own credit,
+  // because a head always wins its write port.
+  assign head_offered = waiting_reg & (offer_entry[11:5] == head_slot[offer_entry[14:12]]);
 
   mou_clock_gate u_input_gate (
     .clk(clk),
@@ -162,6 +176,8 @@ module mou_response (
 
   // OUTPUTS
   assign ch_rsp_ready = ready_reg;
+  assign offer_valid = ch_rsp_valid;
+  assign offer_slot = ch_rsp_tag[6:0];
   assign lookup_valid = input_valid_reg;
   assign lookup_tag = input_tag_reg;
   assign align_valid = align_valid_reg;

@@ -1,6 +1,6 @@
 // Write pool and write-port arbitration of the eight reorder buffers, with a share of the pool for each response lane.
 module mou_write_pool #(
-  parameter int SHARE = 7  // entries of each lane, up to 15; six give only 3.6 responses a cycle with random queues
+  parameter int SHARE = 8  // entries of each lane, up to 15, one of them kept for an offered head
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -12,7 +12,9 @@ module mou_write_pool #(
   input  logic [3:0]       align_valid,
   input  logic [3:0]       align_hit,
   input  logic [3:0][2:0]  align_queue,
+  input  logic [3:0]       lane_ready,
   output logic [3:0]       accept_enable,
+  output logic [3:0]       head_accept_enable,
 
   // Results of the four lanes
   input  logic [3:0]       result_valid,
@@ -255,7 +257,6 @@ module mou_write_pool #(
     logic [2:0]             head_queue;
     logic [7:0]             held;
     logic [7:0]             pick_queue;
-    logic                   ready_reg;      // copy of the lane ready register
     logic                   offered_reg;
     logic                   contested;
     logic [3:0]             free_count;
@@ -384,7 +385,9 @@ module mou_write_pool #(
     // while the free entries cover every response of the lane that may still
     // lose its port: the result in arbitration unless it holds its head, the
     // lookup and alignment stages, the response that may be accepted at this
-    // edge and the one that the raised ready admits.
+    // edge and the one that the raised ready admits. One entry more is kept
+    // back, so a lane held by this rule can always admit an offered head,
+    // and the entry still covers a source that swaps its offer.
     always_comb begin
       free_count = '0;
       for (int entry = 0; entry < SHARE; entry++) begin
@@ -393,15 +396,14 @@ module mou_write_pool #(
     end
 
     assign contested = result_valid[lane] & ~result_head[lane];
-    assign demand = 4'd1 + 4'(contested) + 4'(align_valid[lane]) + 4'(lookup_valid[lane]) + 4'(ready_reg);
-    assign accept_enable[lane] = free_count >= demand;
+    assign demand = 4'd1 + 4'(contested) + 4'(align_valid[lane]) + 4'(lookup_valid[lane]) + 4'(lane_ready[lane]);
+    assign accept_enable[lane] = free_count > demand;
+    assign head_accept_enable[lane] = free_count >= demand;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        ready_reg <= 1'b0;
         offered_reg <= 1'b0;
       end else begin
-        ready_reg <= accept_enable[lane];
         offered_reg <= offer_valid[lane];
       end
     end

@@ -8,15 +8,15 @@ consumer-port deliveries before counting them.
 Figures
 -------
 
-=============================  ======  ===========
-figure                         value   limit
-=============================  ======  ===========
-``bench_issue_rate``           4.000   at least 3.95
-``bench_response_rate``        3.998   at least 3.95
-``bench_mixed_issue_rate``     4.000   at least 3.95
-``bench_token_turnaround_cycles``  5   at most 5
-``bench_load_latency_cycles``  5       at most 7
-=============================  ======  ===========
+=================================  ======  =============
+figure                             value   limit
+=================================  ======  =============
+``bench_issue_rate``               4.000   at least 3.95
+``bench_response_rate``            3.998   at least 3.95
+``bench_mixed_issue_rate``         4.000   at least 3.95
+``bench_token_turnaround_cycles``  5       at most 5
+``bench_load_latency_cycles``      5       at most 7
+=================================  ======  =============
 
 The twelve runs take about 7 s of simulation together. Coverage passed its
 bar of 90% of lines and branches with no exclusion. Mutants passed both bars
@@ -223,3 +223,204 @@ It left two survivors in release 1.0 logic, ``head_reg[1]`` stuck at 0 in
 ``drained`` (``mou_reorder.sv`` line 105) and ``next_wait_token[5]``
 inverted in ``match_next`` (``mou_issue.sv`` line 237). We have not analysed
 them yet. Sign-off's ``gatesim`` check was not run with the new bench.
+
+Core reset just after the reload answer
+---------------------------------------
+
+After ``presetn`` the APB side reloads ``INTERLEAVE`` from the core.
+``reload_finish`` is registered, so ``reload_pending`` clears one ``pclk``
+cycle after the snapshot is captured. Normally ``acknowledge_synced`` is still
+high in that cycle. When ``rst_n`` falls just after the core has answered, the
+acknowledge is cut short and ``pclk`` sees it for one cycle only, so the
+handshake was idle with ``reload_pending`` still set and ``start_reload``
+started a second reload at the edge at which the first one finished. A read
+between the two reloads returned 9, the second reload copied the core's reset
+value 6, and the resend then gave the core 6. In ``mou_apb.sv``
+``start_reload`` now also requires ``reload_finish`` low, so the resend that
+follows sends 9.
+
+We read both sides of the handshake for the same kind of fault and found no
+other. ``start_resend``, ``start_access`` and the local read finish all need
+``reload_pending`` low, which still holds in the ``reload_finish`` cycle. The
+``INTERLEAVE`` copy changes only at a capture edge (``request`` high, so
+nothing starts), at ``reload_finish`` or in reset. ``access`` is cleared at
+the capture edge itself, and no start term uses the registered
+``apb_pready``. On the ``clk`` side ``accept`` needs ``command_valid`` low,
+and ``acknowledge`` and ``config_request`` both change at the
+``command_valid`` edge.
+
+The ``reset_min`` run now ends with a sweep (``core_reset_after_reload`` in
+the bench). Each case writes 9 with the unit idle and waits until it is
+applied, holds ``presetn`` low for 4 ``pclk`` cycles and releases it 0, 3 or
+6 ``clk`` cycles after a falling edge of ``pclk``, and pulls ``rst_n`` low for
+40 ``clk`` cycles from 30 to 45 ``clk`` cycles after ``presetn`` rises, which
+gives 48 cases. The six ``INTERLEAVE`` reads that follow, with no write, must
+agree and be 9 or 6. Traffic on every port must then be routed by that value,
+and a further read must return it. The phase of ``pclk`` within a ``clk``
+cycle is not varied, because at the rated clocks a ``pclk`` cycle is 9.0009
+``clk`` cycles and the order of the edges in the window is the same at every
+phase. Delaying ``pclk`` by quarters of a ``clk`` cycle gave the same failing
+cases.
+
+On the bad input, a copy of ``rtl/`` and ``tb/`` outside the repository with
+``mou_apb.sv`` as it was before the fix, built as sign-off builds the bench
+and run with ``+test=reset_min +seed=12 +period_ns=1.111``, the run fails in
+21 of the 48 cases and in no other step::
+
+   ERROR at 89240.0 ns, cycle 80324: rst_n 30 clk cycles after presetn rose, 0 after pclk fell: INTERLEAVE reads 9, 6, 6, 6, 6, 6 with no write
+   ERROR at 102431.0 ns, cycle 92197: rst_n 31 clk cycles after presetn rose, 3 after pclk fell: INTERLEAVE reads 9, 6, 6, 6, 6, 6 with no write
+   ERROR at 122841.0 ns, cycle 110568: rst_n 41 clk cycles after presetn rose, 6 after pclk fell: INTERLEAVE reads 9, 6, 6, 6, 6, 6 with no write
+   BENCH FAIL: 21 errors in test reset_min
+
+==============  =========================================
+release offset  ``rst_n`` delays that fail before the fix
+==============  =========================================
+0               30 to 32, 34 to 38
+3               31 to 35
+6               33 to 35, 37 to 41
+==============  =========================================
+
+With the fix the same copy passes. ``signoff run signoff/mou.toml --only
+lock,design,bench --out build/signoff/apb_bench`` on the working tree passes
+lock, design and bench (``SIGNOFF PARTIAL``, 16 of 16 bench items).
+
+==========================================  ==========  ==========
+``reset_min`` run                           before      after
+==========================================  ==========  ==========
+``clk`` cycles                              80,369      113,934
+simulated time (watchdog 200 us)            89 us       127 us
+wall time                                   2.6 s       3.6 s
+==========================================  ==========  ==========
+
+Both patches of release 1.1 apply to the fixed ``mou_apb.sv`` and the new
+bench, with line offsets only. ``signoff run signoff/mou_error_capture.toml
+--only lock,design,bench --out build/signoff/apb_ec_bench`` on the patched
+copy passes lock, design and bench (``SIGNOFF PARTIAL``, 16 of 16 bench items,
+``reset_min`` 126 us). That copy was made from the committed files with
+this fix alone. The function groups with both fixes are given at the end of
+this record.
+
+Load latency with no exception
+------------------------------
+
+The bench no longer eases the latency bound for a lane slowed by its own
+results. Until now a head whose lane had offered later results of a queue,
+while the four lanes together had offered that queue later results in more
+than 8 lane cycles of the last 8 edges, was counted from its acceptance, and
+its wait for ``chN_rsp_ready`` was left out. We removed that rule
+(``lane_slowed``, ``latency_deferred``, ``deferred_samples``,
+``longest_lane_wait``, ``lane_offers``, ``LANE_WINDOW`` and the line that
+reported the deferred heads). Every head is now measured from its first offer
+as the MOU specification, section Latency bound, defines it. The rule that
+drops a measurement in which ``rspN_ready`` is low before ``rspN_valid``
+rises is kept, and so is ``FIGURE load_latency_cycles``.
+
+The start edge did not match that definition either. The bench made a load
+the oldest owed at the edge that transfers the result before it on ``rspN``,
+one edge early, which gave one cycle too many to a head whose response was
+already on offer or accepted. It now starts at the next edge (``last_delivery``
+of each port). A result that follows the one before it without a gap is valid
+before its load becomes the oldest, so it gives no measurement. These were
+the 0-cycle samples, and the latency run now measures 1,292 heads in place of
+8,878.
+
+Two steps were added to the latency run, with every ``rspN_ready`` high:
+
+- ``latency_earlier_flood``, 6 rounds with a random queue q. Port q sends 96
+  loads, the i-th to channel (i + 3) mod 4, so its head goes to channel 3, and
+  port q + 1 sends 48 loads to channels 1 and 2 in turn. The banks hold every
+  response until all 144 loads are accepted, and 20 idle cycles follow. Lanes
+  1, 2 and 3 then offer later loads of q, each its oldest not yet returned,
+  for 16 to 18 cycles in the first round and 5 more in each round after it,
+  up to 43. For the next 8 cycles lanes 1 and 2 offer loads of q + 1 while its
+  oldest stays held, and lane 3 goes on with q. Lane 3 then offers the head of
+  q until it is taken. The rest returns one lane at a time after the shares
+  have emptied.
+- ``latency_every_lane_flood``, 4 trials with a random queue q. Port q sends
+  128 loads, the i-th to channel i mod 4. The banks hold them until all are
+  accepted, and each bank then returns its 32 responses in random order, each
+  1 to 40 cycles after the release.
+
+Each step prints its worst latency, and a head over 7 cycles is an error
+through ``record_latency``. Both steps end with every response returned and
+the unit idle.
+
+The bad input is the committed RTL at 331dd94, without the changes of the
+write pool and the response lanes. We exported every file of ``rtl/`` with
+``git show HEAD:rtl/FILE`` into a scratch folder outside the repository,
+copied ``sim/`` and the new bench beside it, and built and ran the bench with
+the commands of the ``build.log.cmd``, ``compile.log.cmd`` and run ``.cmd``
+files that ``signoff run signoff/mou.toml --only bench --out
+build/signoff/lat_bench`` leaves, with the paths moved to the copy. Both new
+steps fail. In four of the six rounds of ``latency_earlier_flood``
+``ch3_rsp_ready`` is low at the head's first offer and for 3 more edges, and
+the head reaches its port 9 cycles after that offer. The other two rounds
+give 7. Every trial of ``latency_every_lane_flood`` gives 8::
+
+   ERROR at 24166.0 ns, cycle 21752: op 4996 (port 7 load addr f7bdf05fdf mask ff): head result due since cycle 21743 (response offered at cycle 21743) has not reached rsp7 after 8 cycles
+   queue 7 head on lane 3 after 16 cycles of flood: taken 4 cycles after its offer, latency 9 cycles
+   heads behind another lane's earlier flood: worst latency 9 cycles over 6 rounds
+   ERROR at 26906.0 ns, cycle 24218: op 5860 (port 7 load addr b7293e6a37 mask 40): load latency 8 cycles from cycle 24209 (response offered at cycle 24209, taken at cycle 24212), the limit is 7
+   queues flooded on every lane: worst latency 8 cycles over 4 trials
+   BENCH FAIL: 40 errors in test latency
+
+The run stops at 40 errors inside the head-into-flood step that follows, so
+it prints no ``FIGURE`` line. A copy of the bench that does not stop gave
+``FIGURE load_latency_cycles 9``. Seeds 21 to 26 of the latency run fail in
+the same way (9 and 8 cycles).
+
+==================  ==================  ====================  ====================
+run on the bad RTL  bench before        exception removed     with the new steps
+==================  ==================  ====================  ====================
+latency             pass, worst 6       29 errors, worst 9    40 errors, worst 9
+backpressure        pass                8 errors, worst 8     8 errors, worst 8
+nine other runs     pass                pass                  pass
+==================  ==================  ====================  ====================
+
+With the exception removed, the errors of the latency run all come from the
+head-into-flood step, and those of the backpressure run are heads taken 3
+cycles after their offer::
+
+   ERROR at 3820.0 ns, cycle 3439: op 4553 (port 2 load addr 5238a02122 mask ff): load latency 8 cycles from cycle 3430 (response offered at cycle 3430, taken at cycle 3433), the limit is 7
+
+The ``reset_min`` run also fails on the bad RTL in every column, in its
+sweep of ``rst_n`` just after the reload answer (21 errors, each ``INTERLEAVE
+reads 9, 6, 6, 6, 6, 6 with no write``), which needs the ``mou_apb.sv`` fix
+above and shows no latency error.
+
+On the working tree with the new write pool and response lanes, ``signoff run
+signoff/mou.toml --only lock,design,bench --out build/signoff/lat_bench``
+passes lock, design and bench (``SIGNOFF PARTIAL``, 16 of 16 bench items,
+``bench_load_latency_cycles=7``). The worst latency is 7 cycles in
+``latency_earlier_flood``, in ``latency_every_lane_flood`` and in the
+head-into-flood step, and 5 in the shared-credit step. Seeds 21 to 26 of the
+latency run also pass with a worst of 7. The twelve runs take 9.9 s of
+simulation together.
+
+==========================  ==========  ==========
+latency run, current RTL    before      after
+==========================  ==========  ==========
+``clk`` cycles              36,378      40,536
+wall time, best of 5        1.13 s      1.31 s
+heads measured              8,878       1,292
+``load_latency_cycles``     6           7
+==========================  ==========  ==========
+
+Function groups with both fixes
+-------------------------------
+
+``make function`` on the RTL with both fixes and the bench above passes lock,
+design, bench (16 of 16), coverage and mutants. The figures are
+``bench_issue_rate`` 4, ``bench_response_rate`` 3.998,
+``bench_random_queue_response_rate`` 3.997, ``bench_token_turnaround_cycles``
+4 and ``bench_load_latency_cycles`` 7. The mutant draw leaves three
+survivors: 97, the known equivalent ``woken_won[2]`` case, and two new ones,
+1 (bit 0 of ``head_following`` stuck at 1 in ``after_head_next`` of share 0,
+``mou_write_pool.sv``) and 7 (``ch_rsp_valid & ~ready_reg`` stuck at 1 in
+``waiting_reg`` of lane 3, ``mou_response.sv``).
+
+The release 1.1 RTL patch was made again so that it applies to the new
+``mou.sv`` (the ``mou_response`` instances gained ports), with the same
+change. ``make error-capture-function`` then passes lock, design, bench,
+coverage and mutants (survivors 8, the ``waiting_reg`` case, and 98, the
+``woken_won[2]`` case), and ``make reset-x`` passes 5 runs.

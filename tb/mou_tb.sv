@@ -20,7 +20,6 @@ module mou_tb;
   localparam int LATENCY_LIMIT = 7;
   localparam int STALL_LIMIT = 3;          // longest gap between results of a stream with the consumer ready
   localparam int TURN_LIMIT = 8;           // longest wait of a lane whose share takes turns with another for one queue
-  localparam int LANE_WINDOW = 8;          // cycles over which a lane counts as slowed by its own results
   localparam real RATE_LIMIT = 3.95;
   localparam int STATUS_PENDING = 0;
   localparam int STATUS_CONFIG_VALID = 1;
@@ -185,7 +184,6 @@ module mou_tb;
   int latency_start [OPS_MAX];
   bit latency_void [OPS_MAX];               // rspN_ready fell while the result was due
   bit latency_late [OPS_MAX];               // already reported over the limit
-  bit latency_deferred [OPS_MAX];           // counted from the acceptance, its lane being slowed by its own results
   int op_channel [OPS_MAX];
   bit op_withheld [OPS_MAX];                // the channel model keeps its response back
   logic [63:0] op_word [OPS_MAX];
@@ -239,9 +237,7 @@ module mou_tb;
   string worst_case = "";
   int worst_latency = -1;
   int latency_samples = 0;
-  int deferred_samples = 0;
-  int longest_lane_wait = -1;
-  int lane_offers [LANE_WINDOW][CHANNELS];  // queue of each later result on offer, -1 for none
+  int last_delivery [PORTS] = '{default: -1};  // edge of the latest transfer on rspN
   int most_outstanding [CHANNELS];
   int most_results [PORTS];
   int loads_taken [PORTS];                  // loads since the core reset, which fixes the next reorder slot
@@ -355,9 +351,6 @@ module mou_tb;
     static function void finish_run();
       $display("%0d operations made, %0d issued, %0d results and %0d token messages since the last core reset", op_count,
                count[COUNT_ISSUED], count[COUNT_RESPONSES], count[COUNT_MESSAGES]);
-      if (deferred_samples > 0)
-        $display("%0d head responses counted from their acceptance, behind a lane slowed by its own results for up to %0d cycles",
-                 deferred_samples, longest_lane_wait);
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
@@ -506,7 +499,6 @@ module mou_tb;
       latency_start[id] = -1;
       latency_void[id] = 1'b0;
       latency_late[id] = 1'b0;
-      latency_deferred[id] = 1'b0;
       op_channel[id] = -1;
       op_withheld[id] = 1'b0;
       op_word[id] = '0;
@@ -704,6 +696,7 @@ module mou_tb;
       logic [63:0] expected;
       void'(result_queue[port].pop_front());
       op_delivered[id] = cycle;
+      last_delivery[port] = cycle;
       count[COUNT_RESPONSES]++;
       last_progress = cycle;
       expected = align(op_word[id], op_mask[id]);
@@ -719,7 +712,6 @@ module mou_tb;
     static function void sample_channel_responses();
       int id;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        lane_offers[cycle % LANE_WINDOW][channel] = -1;
         if (!ch_rsp_valid[channel]) begin
           if (response_held[channel]) error($sformatf("ch%0d_rsp_valid fell before ch%0d_rsp_ready", channel, channel));
           response_held[channel] = 1'b0;
@@ -729,8 +721,6 @@ module mou_tb;
           error($sformatf("ch%0d_rsp payload changed while ch%0d_rsp_ready was low", channel, channel));
         id = channel_presented[channel];
         if (id >= 0 && op_offer[id] < 0) op_offer[id] = cycle;
-        if (id >= 0 && (result_queue[op_port[id]].size() == 0 || result_queue[op_port[id]][0] != id))
-          lane_offers[cycle % LANE_WINDOW][channel] = op_port[id];
         if (!ch_rsp_ready[channel]) begin
           response_held[channel] = 1'b1;
           held_tag[channel] = ch_rsp_tag[channel];
@@ -756,43 +746,19 @@ module mou_tb;
     // LOAD LATENCY
     // The latency of a load runs from the first edge at which its response is on offer on its
     // channel (or already taken) while the load is the oldest result its consumer port owes,
-    // to the edge after which rspN_valid is first high for it. It counts only while rspN_ready
-    // stays high. Back-pressure on chN_rsp_ready ahead of the acceptance is therefore part of
-    // it, and so is a result that waits in the unit after its load became the head.
+    // to the edge after which rspN_valid is first high for it. A load becomes the oldest at the
+    // edge after the one that transfers the result before it. The latency counts only while
+    // rspN_ready stays high. Back-pressure on chN_rsp_ready ahead of the acceptance is therefore
+    // part of it, and so is a result that waits in the unit after its load became the head.
     //
-    // The one exception is a head on a lane that its own results slow down. When the lane has
-    // offered later results of a queue that the lanes together offered faster than its write
-    // port takes them, the head's wait for that lane's ready is left out and its latency runs
-    // from the acceptance.
-    static function bit lane_slowed(int channel);
-      int offers;
-      int own;
-      for (int queue = 0; queue < PORTS; queue++) begin
-        offers = 0;
-        own = 0;
-        for (int age = 0; age < LANE_WINDOW; age++)
-          for (int lane = 0; lane < CHANNELS; lane++)
-            if (lane_offers[age][lane] == queue) begin
-              offers++;
-              if (lane == channel) own++;
-            end
-        if (own > 0 && offers > LANE_WINDOW) return 1'b1;
-      end
-      return 1'b0;
-    endfunction
-
+    // A result that follows the one before it on rspN without a gap is valid before its load
+    // becomes the oldest, so it gives no measurement.
     static function void start_latency_clocks();
       int id;
       for (int port = 0; port < PORTS; port++) begin
-        if (result_queue[port].size() == 0) continue;
+        if (result_queue[port].size() == 0 || last_delivery[port] >= cycle) continue;
         id = result_queue[port][0];
         if (op_offer[id] < 0 || latency_start[id] >= 0 || op_latency[id] >= 0 || op_first_valid[id] >= 0 || latency_void[id]) continue;
-        if (!latency_deferred[id] && op_response[id] < 0 && lane_slowed(op_channel[id])) latency_deferred[id] = 1'b1;
-        if (latency_deferred[id] && op_response[id] < 0) continue;
-        if (latency_deferred[id]) begin
-          deferred_samples++;
-          if (op_response[id] - op_offer[id] > longest_lane_wait) longest_lane_wait = op_response[id] - op_offer[id];
-        end
         latency_start[id] = cycle;
       end
     endfunction
@@ -2550,7 +2516,7 @@ module mou_tb;
   // The oldest load of a queue is held in its channel while its 60 later loads return at once on
   // random lanes, and it is let go 0 to 39 cycles after them. Three or four lanes then offer the
   // queue more than its one write a cycle, and each later load is measured as it becomes the
-  // head. The current RTL misses the latency bound here, so the step runs only with +flood.
+  // head. The step runs only with +flood, which the listed latency run sets.
   task automatic latency_head_into_flood();
     localparam int ROUNDS = 64;
     localparam int LOADS = 60;
@@ -2594,6 +2560,117 @@ module mou_tb;
              worst, measured, ROUNDS);
   endtask
 
+  // Queue q sends 96 loads, its oldest to channel 3, and queue q + 1 sends 48 to channels 1
+  // and 2. Lanes 1 to 3 return later loads of q for flood_cycles, then lanes 1 and 2 turn to
+  // later loads of q + 1 for 8 cycles while lane 3 goes on with q, and lane 3 then offers the
+  // head of q. Each lane offers its oldest load not yet returned in every cycle.
+  task automatic latency_earlier_flood(input int queue, input int flood_cycles, output int latency);
+    int other;
+    int id;
+    int head;
+    int waited;
+    int loads [$];
+    int own [CHANNELS][$];
+    int rival [CHANNELS][$];
+    other = (queue + 1) % PORTS;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_hold[channel] = 1'b1;
+      own[channel].delete();
+      rival[channel].delete();
+    end
+    for (int index = 0; index < 96; index++) begin
+      id = bench::directed_op(queue, (index + 3) % CHANNELS, 1'b0);
+      if (index == 0) head = id;
+      else own[(index + 3) % CHANNELS].push_back(id);
+      loads.push_back(id);
+    end
+    for (int index = 0; index < 48; index++) begin
+      id = bench::directed_op(other, 1 + index % 2, 1'b0);
+      if (index > 0) rival[1 + index % 2].push_back(id);
+      loads.push_back(id);
+    end
+    foreach (loads[index]) bench::queue_op(loads[index]);
+    foreach (loads[index]) wait_until_accepted(loads[index], 600);
+    cycles(20);
+
+    // Flood of q on lanes 1 to 3
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      channel_scripted[channel] = 1'b1;
+      foreach (own[channel][index]) response_order[channel].push_back(own[channel][index]);
+      channel_hold[channel] = 1'b0;
+    end
+    cycles(flood_cycles);
+
+    // Lanes 1 and 2 turn to q + 1, whose oldest stays in bank 1
+    for (int channel = 1; channel < 3; channel++) begin
+      response_order[channel].delete();
+      foreach (rival[channel][index]) response_order[channel].push_back(rival[channel][index]);
+    end
+    cycles(8);
+
+    // Head of q on lane 3
+    response_order[3].delete();
+    response_order[3].push_back(head);
+    wait_delivered(head, 300);
+    latency = op_latency[head];
+    bench::expect_measured(head, "head behind another lane's earlier flood");
+    $display("queue %0d head on lane 3 after %0d cycles of flood: taken %0d cycles after its offer, latency %0d cycles", queue,
+             flood_cycles, op_response[head] - op_offer[head], latency);
+
+    // The rest returns one lane at a time once the shares have emptied, so that no later head
+    // meets a flood of its own queue here.
+    for (int channel = 1; channel < CHANNELS; channel++) response_order[channel].delete();
+    cycles(40);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_scripted[channel] = 1'b0;
+      channel_hold[channel] = 1'b0;
+      waited = 0;
+      while ((channel_waiting[channel].size() > 0 || channel_presented[channel] != -1) && !stop_requested) begin
+        cycles(1);
+        waited++;
+        if (waited > 400) bench::fatal($sformatf("ch%0d did not return its held responses in 400 cycles", channel));
+      end
+      channel_hold[channel] = 1'b1;
+    end
+    release_holds();
+    wait_idle(1000);
+  endtask
+
+  // Queue q sends 128 loads, the i-th to channel i mod 4. The banks hold them until all are
+  // accepted and then return each response 1 to 40 cycles after the release, each bank in a
+  // random order, so heads keep arriving on lanes that also carry later loads of q.
+  task automatic latency_every_lane_flood(input int queue, output int worst);
+    int id;
+    int measured;
+    int held;
+    int longest;
+    int loads [$];
+    for (int channel = 0; channel < CHANNELS; channel++) channel_hold[channel] = 1'b1;
+    for (int index = 0; index < 128; index++) begin
+      loads.push_back(bench::directed_op(queue, index % CHANNELS, 1'b0));
+      bench::queue_op(loads[index]);
+    end
+    foreach (loads[index]) wait_until_accepted(loads[index], 600);
+    foreach (loads[index]) op_due[loads[index]] = cycle + 1 + bench::random_below(40);
+    release_holds();
+    wait_idle(2000);
+
+    worst = -1;
+    measured = 0;
+    held = 0;
+    longest = 0;
+    foreach (loads[index]) begin
+      id = loads[index];
+      if (op_latency[id] < 0) continue;
+      measured++;
+      if (op_latency[id] > worst) worst = op_latency[id];
+      if (op_response[id] > op_offer[id]) held++;
+      if (op_response[id] - op_offer[id] > longest) longest = op_response[id] - op_offer[id];
+    end
+    $display("queue %0d flooded on every lane: worst latency %0d cycles over %0d heads, %0d taken after a wait for chN_rsp_ready of up to %0d cycles",
+             queue, worst, measured, held, longest);
+  endtask
+
   task automatic run_latency();
     int id;
     int gap;
@@ -2626,6 +2703,21 @@ module mou_tb;
     $display("queues drained through entries waiting in each share: longest gap %0d cycles", longest);
     latency_lane_turns();
     latency_load_stream();
+
+    // Flood lengths from 16 to 43 cycles
+    longest = -1;
+    for (int round = 0; round < 6; round++) begin
+      latency_earlier_flood(bench::random_below(PORTS), 16 + round * 5 + bench::random_below(3), gap);
+      if (gap > longest) longest = gap;
+    end
+    $display("heads behind another lane's earlier flood: worst latency %0d cycles over 6 rounds", longest);
+    longest = -1;
+    for (int trial = 0; trial < 4; trial++) begin
+      latency_every_lane_flood(bench::random_below(PORTS), gap);
+      if (gap > longest) longest = gap;
+    end
+    $display("queues flooded on every lane: worst latency %0d cycles over 4 trials", longest);
+
     if ($test$plusargs("flood")) latency_head_into_flood();
     $display("%0d head responses measured", latency_samples);
     $display("FIGURE load_latency_cycles %0d", worst_latency);
@@ -3714,6 +3806,44 @@ module mou_tb;
     if (value != 9) configure_interleave(9);
   endtask
 
+  // presetn with 9 applied in the core, released a given number of clk cycles after a falling
+  // edge of pclk, then rst_n from the given clk cycle after presetn rises, both at their minimum
+  // lengths. Some delays put the core reset just after the core answered the reload. The six
+  // reads that follow, with no write between them, must return one value, 9 or the reset
+  // value, and traffic must be routed by it.
+  task automatic core_reset_after_reload(input int offset, input int delay);
+    logic [31:0] data [6];
+    string text;
+    bit same;
+    int value;
+    configure_interleave(9);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    repeat (offset) @(negedge clk);
+    presetn = 1'b1;
+    reset_release_pclk = pclk_edges;
+    repeat (delay - 1) @(negedge clk);
+    pulse_core_reset(0);
+    for (int index = 0; index < 6; index++) read_register(REG_INTERLEAVE, data[index]);
+
+    value = int'(data[5]);
+    same = 1'b1;
+    text = $sformatf("%0d", data[0]);
+    for (int index = 1; index < 6; index++) begin
+      if (data[index] != data[0]) same = 1'b0;
+      text = {text, $sformatf(", %0d", data[index])};
+    end
+    if (!same || (value != 9 && value != INTERLEAVE_RESET))
+      bench::error($sformatf("rst_n %0d clk cycles after presetn rose, %0d after pclk fell: INTERLEAVE reads %s with no write",
+                             delay, offset, text));
+    apb_interleave = value;
+    interleave_now = value;
+    expect_config_after_reset();
+    probe_traffic();
+    expect_register(REG_INTERLEAVE, value);
+  endtask
+
   task automatic resets_in_traffic();
     random_settings();
     port_gap_percent = 0;
@@ -3774,6 +3904,11 @@ module mou_tb;
     reload_with_pending_write(0, 0);
     for (int variant = 1; variant < 3; variant++)
       for (int offset = 0; offset < 8; offset += 2) reload_with_pending_write(variant, offset);
+
+    // At the rated clocks a pclk cycle is nine clk cycles to within a picosecond, so the phase
+    // that counts is the clk cycle in which presetn rises.
+    for (int offset = 0; offset < 9; offset += 3)
+      for (int delay = 30; delay <= 45; delay++) core_reset_after_reload(offset, delay);
     check_counters();
   endtask
 
@@ -3817,7 +3952,6 @@ module mou_tb;
       presented_request[channel] = -1;
       presented_tag[channel] = '0;
       response_held[channel] = 1'b0;
-      for (int age = 0; age < LANE_WINDOW; age++) lane_offers[age][channel] = -1;
       most_outstanding[channel] = 0;
       for (int slot = 0; slot < SLOTS; slot++) slot_busy[channel][slot] = 1'b0;
     end

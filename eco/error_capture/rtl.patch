@@ -45,7 +45,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
    );
  
    // COMPLETION BANKS
-@@ -483,6 +495,7 @@
+@@ -491,6 +503,7 @@
    logic [3:0][6:0]  result_slot;
    logic [3:0][63:0] result_data;
    logic [3:0]       response_error;
@@ -53,7 +53,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
  
    mou_response u_response0 (
      .clk            (clk),
-@@ -506,7 +519,8 @@
+@@ -518,7 +531,8 @@
      .result_queue   (result_queue[0]),
      .result_slot    (result_slot[0]),
      .result_data    (result_data[0]),
@@ -63,7 +63,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
    );
  
    mou_response u_response1 (
-@@ -531,7 +545,8 @@
+@@ -547,7 +561,8 @@
      .result_queue   (result_queue[1]),
      .result_slot    (result_slot[1]),
      .result_data    (result_data[1]),
@@ -73,7 +73,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
    );
  
    mou_response u_response2 (
-@@ -556,7 +571,8 @@
+@@ -576,7 +591,8 @@
      .result_queue   (result_queue[2]),
      .result_slot    (result_slot[2]),
      .result_data    (result_data[2]),
@@ -83,7 +83,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
    );
  
    mou_response u_response3 (
-@@ -581,7 +597,8 @@
+@@ -605,7 +621,8 @@
      .result_queue   (result_queue[3]),
      .result_slot    (result_slot[3]),
      .result_data    (result_data[3]),
@@ -92,8 +92,8 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
 +    .error_tag      (response_error_tag[3])
    );
  
-   // WRITE POOL
-@@ -775,6 +792,8 @@
+   assign lane_ready = {ch3_rsp_ready, ch2_rsp_ready, ch1_rsp_ready, ch0_rsp_ready};
+@@ -803,6 +820,8 @@
    logic [6:0][31:0] counter_values;
    logic [2:0]       error_status;
    logic [2:0]       error_clear;
@@ -102,7 +102,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
  
    assign unit_empty = (&ingress_empty) & channel_buffers_empty & banks_empty;
  
-@@ -796,6 +815,8 @@
+@@ -824,6 +843,8 @@
      .counter_values     (counter_values),
      .error_status       (error_status),
      .error_clear        (error_clear),
@@ -111,7 +111,7 @@ diff -ruN a/rtl/mou.sv b/rtl/mou.sv
      .interleave         (interleave),
      .interleave_pending (interleave_pending),
      .config_valid       (config_valid)
-@@ -818,4 +839,21 @@
+@@ -846,4 +867,21 @@
      .error_status         (error_status)
    );
  
@@ -183,7 +183,7 @@ diff -ruN a/rtl/mou_apb.sv b/rtl/mou_apb.sv
      end else begin
        access_command = COMMAND_CLEAR;
        access_argument = {3'd0, access_data[6:4]};
-@@ -396,6 +404,15 @@
+@@ -400,6 +408,15 @@
      end
    end
  
@@ -199,7 +199,7 @@ diff -ruN a/rtl/mou_apb.sv b/rtl/mou_apb.sv
    // CLK: READ SNAPSHOT
    logic        snapshot_load;
    logic        snapshot_clk;
-@@ -416,6 +433,7 @@
+@@ -420,6 +437,7 @@
        4'd8: snapshot_next = counter_values[4];
        4'd9: snapshot_next = counter_values[5];
        4'd10: snapshot_next = counter_values[6];
@@ -431,7 +431,7 @@ diff -ruN a/rtl/mou_issue.sv b/rtl/mou_issue.sv
 diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
 --- a/rtl/mou_response.sv
 +++ b/rtl/mou_response.sv
-@@ -31,7 +31,8 @@
+@@ -35,7 +35,8 @@
    output logic [2:0]      result_queue,
    output logic [6:0]      result_slot,
    output logic [63:0]     result_data,
@@ -441,7 +441,7 @@ diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
  );
  
    logic        ready_reg;
-@@ -42,6 +43,7 @@
+@@ -48,6 +49,7 @@
    logic [63:0] input_data_reg;
    logic        align_clk;
    logic        align_valid_reg;
@@ -449,7 +449,7 @@ diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
    logic [63:0] align_data_reg;
    logic [2:0]  entry_queue;
    logic [6:0]  entry_slot;
-@@ -59,6 +61,7 @@
+@@ -65,6 +67,7 @@
    logic [6:0]  result_slot_reg;
    logic [63:0] result_data_reg;
    logic        response_error_reg;
@@ -457,7 +457,7 @@ diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
  
    // INPUT REGISTER
    // The lane never holds. The pool's credit lowers ready early enough that
-@@ -104,6 +107,7 @@
+@@ -118,6 +121,7 @@
    );
  
    always_ff @(posedge align_clk) begin
@@ -465,7 +465,7 @@ diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
      align_data_reg <= input_data_reg;
    end
  
-@@ -139,9 +143,11 @@
+@@ -153,9 +157,11 @@
      if (reset) begin
        result_valid_reg <= 1'b0;
        response_error_reg <= 1'b0;
@@ -477,7 +477,7 @@ diff -ruN a/rtl/mou_response.sv b/rtl/mou_response.sv
      end
    end
  
-@@ -172,5 +178,6 @@
+@@ -188,5 +194,6 @@
    assign result_slot = result_slot_reg;
    assign result_data = result_data_reg;
    assign response_error = response_error_reg;
