@@ -61,8 +61,9 @@ While ``presetn`` alone is low, the core runs on and its ports behave as if
 nothing happened. ``apb_pready`` stays low, and after the reset it stays low
 until the APB side has reloaded ``INTERLEAVE`` from the core.
 
-``CONFIG_VALID`` is set within 16 ``pclk`` cycles after the later of the two
-resets ends, and ``reqN_ready`` and ``tokN_ready`` stay low until then. Each
+``CONFIG_VALID`` is set after the later of the two resets ends, within 16
+``pclk`` cycles at the rated clocks, and ``reqN_ready`` and ``tokN_ready``
+stay low until then. Each
 port's behaviour during and after each reset is tabulated in the *MOU
 interface* document, section Ports in reset.
 
@@ -125,8 +126,8 @@ Supply and bumps
 ================
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.70 V nominal. Its supply
-pins are the M9 straps, 18 of each net, which stand in pairs beside each bump
-column. M8 and M9 carry nothing but the supply, and signals use M1 to M7.
+pins are the M9 straps, 44 of each net, alternating across the whole core.
+M8 and M9 carry nothing but the supply, and signals use M1 to M7.
 
 VDD and VSS bumps alternate on a 50 um grid aligned to the die's lower-left
 corner, as a checkerboard with VDD at that corner (VDD where the sum of the

@@ -305,11 +305,24 @@ both high. For the outputs of the unit (``chN_req_*``, ``rspN_*``):
 
 The unit's ready outputs (``reqN_ready``, ``tokN_ready``, ``chN_rsp_ready``)
 are registers. They do not depend on valid, may be high with no valid, and may
-fall without a transfer. The array and the cache banks should follow the same
-rules for their own outputs, although the unit does not rely on a source
-holding its valid. Ready inputs may depend on valid. The payload inputs of a
-port are not used while its valid is low, so they may be unknown then, and
-valid and ready inputs must be known from the first edge after reset.
+fall without a transfer. Each is high as follows:
+
+- ``reqN_ready`` is high while its ingress queue has room for another
+  operation, ``CONFIG_VALID`` is set and no ``INTERLEAVE`` value is pending.
+  The room is counted after the edge that loads the ready, and the two
+  configuration bits before it, so ``reqN_ready`` falls one edge after
+  ``INTERLEAVE_PENDING`` sets and rises one edge after it clears.
+- ``tokN_ready`` is high while ``CONFIG_VALID`` is set, from the edge after
+  it sets.
+- ``chN_rsp_ready`` follows the credit rule of the *MOU specification*,
+  section Shared write pool.
+
+The array and the cache banks should follow the same rules for their own
+outputs, although the unit does not rely on a source holding its valid or its
+payload. A transfer takes the payload present at its edge. Ready inputs may
+depend on valid. The payload inputs of a port are not used while its valid is
+low, so they may be unknown then, and valid and ready inputs must be known
+from the first edge after reset.
 
 Channel rules
 -------------
@@ -385,8 +398,8 @@ lengths are given in the *MOU specification*.
      - passes ``fill_in``
      - passes ``fill_in``
 
-``CONFIG_VALID`` is set within 16 ``pclk`` cycles after the later of the two
-resets ends.
+``CONFIG_VALID`` is set after the later of the two resets ends, within 16
+``pclk`` cycles at the rated clocks.
 
 Registers
 =========
@@ -462,6 +475,36 @@ Access rules
   the cleared bits. An error in the cycle of the clear leaves its bit set.
 - ``ERROR_CAPTURE`` follows the same rules as ``STATUS``. In release 1.0,
   0x02C is unmapped.
+
+The snapshot is taken at one ``clk`` edge while the access waits. Counting
+from the edge of the transfer that makes an event (edge 0), a snapshot
+includes the event from the edge in the table on and leaves it out before.
+Each sticky bit of ``STATUS`` is included from the same edge as its error
+counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Counter
+     - Edge 0
+     - Included from
+   * - ``ISSUED``, ``LOADS_ISSUED``, ``MASK_ERRORS``
+     - acceptance on ``chN_req``
+     - edge 3
+   * - ``TOKEN_MESSAGES``
+     - acceptance on ``tokN``
+     - edge 3
+   * - ``TOKEN_ERRORS``
+     - acceptance of the message on ``tokN``, or of the releasing operation
+       on ``chN_req``
+     - edge 4
+   * - ``RESPONSES``
+     - transfer on ``rspN``
+     - edge 4
+   * - ``RESPONSE_ERRORS``
+     - acceptance on ``chN_rsp``
+     - edge 6
 
 INTERLEAVE
 ----------
@@ -657,7 +700,8 @@ testbench must accept both.
        own lanes. Results leave the consumer port in request order. The
        ``chN_rsp_ready`` of those lanes may fall in later cycles, and no lane
        holds. A lane whose results never lose their write port keeps its
-       ``chN_rsp_ready`` high.
+       ``chN_rsp_ready`` high, and a head offered on any lane raises its
+       lane's ready at the next edge.
    * - Read of a reorder slot in the cycle it is written
      - Does not occur. The drain reads a slot one cycle after its write at the
        earliest. The macro model would return the old word.
@@ -673,14 +717,15 @@ testbench must accept both.
    * - Response in the cycle of its request's acceptance
      - Forbidden by the channel rules. The outcome is not specified.
    * - ``INTERLEAVE`` written with traffic in flight
-     - The value goes pending and ``INTERLEAVE_PENDING`` is set. Every
-       ``reqN_ready`` is low from the next edge on, so one more request can
-       be accepted at the edge that sets pending. Queued operations, that one
-       included, issue with the old value,
-       token messages are still accepted. Once every ingress queue, channel
-       request buffer and completion bank is empty, the value is applied and
-       the ready signals return. Posted stores in the cache banks must be
-       drained by software first.
+     - The value goes pending and ``INTERLEAVE_PENDING`` is set at one
+       ``clk`` edge. Every ``reqN_ready`` falls at the next edge, which can
+       still accept one more request. Token messages are still accepted.
+       The value is applied, and ``INTERLEAVE_PENDING`` clears, at the first
+       edge after it goes pending that finds every ingress queue, channel
+       request buffer and completion bank empty, and ``reqN_ready`` rises at
+       the next edge. Operations accepted before the edge that applies the
+       value issue with the old value. Posted stores in the cache banks must
+       be drained by software first.
    * - ``INTERLEAVE`` written while a value is pending
      - The newer value replaces the pending one. A value that arrives in the
        cycle of an apply stays pending after the older one is applied.
@@ -722,8 +767,9 @@ testbench must accept both.
        answered. Order is free between the access and the reset, so the read
        returns the values before or after the reset.
    * - APB access during ``presetn``
-     - Not answered. The APB requester is reset by ``presetn`` as well and
-       starts again after it.
+     - Not answered. A write that ``presetn`` cuts may or may not take
+       effect, and the reload then returns the core's value. The APB
+       requester is reset by ``presetn`` as well and starts again after it.
    * - APB access during the reload after ``presetn``, or in its first cycle
      - Waits with ``apb_pready`` low until the reload is done, then completes
        normally.
