@@ -917,16 +917,18 @@ fill aside). The first synthesis gave these flops by unit at ``DEPTH`` 4:
      - 4
 
 At ``DEPTH`` 2 the ingress queues hold about 2,100 fewer. The newest synthesis
-of the current RTL gives 77,129 cells, 13,467 flops, 157 clock gates and
-13,452 um2 of area with the macros, and the write pool with its four shares
-now holds 2,249 flops.
+of the current RTL gives 79,575 cells, 13,847 flops, 165 clock gates and
+13,774 um2 of area with the macros, and the write pool with its four shares
+of 8 entries holds 2,561 flops.
 
 Scan flops add about 935 um2 to the first ``DEPTH`` 2 netlist and taps about
 130 um2. The twelve macros take 12 x 8.36 x 33.6 = 3,371 um2. At 53% starting
 utilization the core needs about 27,500 um2. The core is 245.59 x 112.32 um
-and the die 250.00 x 116.64 um, with the long edges north and south. The
-current netlist has about 10,080 um2 of cells, and with about 980 um2 for its
-scan flops, the taps and the macros it fills 52.8% of that core. The die is
+and the die 250.00 x 116.64 um, with the long edges north and south. At the
+floorplan, with its scan flops, taps and macros, the current netlist fills
+14,894 um2, or 54.0% of that core. It is above the planned 53% by the eighth
+entry of each share, which the latency bound needs (Shared write pool), and
+the die stays at its limit of 29,160 um2. The die is
 wider than 2:1 so that bump columns stand on both of its edges (see Power
 grid).
 

@@ -424,3 +424,10 @@ The release 1.1 RTL patch was made again so that it applies to the new
 change. ``make error-capture-function`` then passes lock, design, bench,
 coverage and mutants (survivors 8, the ``waiting_reg`` case, and 98, the
 ``woken_won[2]`` case), and ``make reset-x`` passes 5 runs.
+
+``signoff run signoff/mou.toml --only gatesim --out build/signoff/gatesim_synth``
+on the synthesized netlist of the same RTL (``make synth`` in the main build,
+same key as the layout run's) passes its 12 runs on that netlist. The check
+ends in ERROR only because the final netlist does not exist yet (``files.odb:
+there is no file build/flow/results/6_final.odb``), so gate-level simulation
+of the final netlist has not run.

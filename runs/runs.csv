@@ -60,3 +60,6 @@ eco_error_capture_second,error capture ECO on the release database by make eco-e
 signoff_error_capture,signoff run signoff/mou_error_capture.toml on the second ECO trial (commit 7240e8e; SIGNOFF FAIL; equiv and frozen pass; setup at SS on error_id; hold at SS on new scan inputs; 45 slew pins; clock-pin slew 201.7 ps; 12327 route markers; DRC and LVS fail),-243.7,-1978,-183.5,,12327,,error_capture_eco.rst
 eco_error_capture_third,error capture ECO with patches copied from the wire data and nets across new cells freed by geometry (commit 958a09b; 815 cells added; 3 blocker rounds and a full route of 2357 nets; 0 router markers in 18 iterations; 1165 unchanged nets rerouted; 2 h 11 min at 12 threads),,,,,0,,error_capture_eco.rst
 signoff_error_capture_third,signoff run signoff/mou_error_capture.toml --record on the third ECO trial (commit 958a09b; SIGNOFF FAIL only for a stale pending row: LVS passes; open: setup on error_id and the select stage; hold on new scan inputs; 103 slew pins; clock-pin slew 192.0 ps; 844 corner-spacing markers),-286.7,-2805,-175.5,,844,,error_capture_eco.rst
+function_mends,make function on the RTL with the load-latency and reload mends (commit 11e4406; lock design bench coverage mutants pass; load latency 7 cycles with no exception; random-queue response rate 3.997; survivors 1 and 7 new),,,,,,,function_checks.rst
+gatesim_synth_mends,signoff run --only gatesim on the synthesized netlist of the mended RTL (12 runs pass on it; check in ERROR for the missing final netlist),,,,,,,function_checks.rst
+synth_mends,synthesis of the mended RTL (79575 cells; 13847 flops; 165 clock gates; floorplan 54.0% of the core),,,,,,13774,release_1_0_1.rst

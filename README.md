@@ -6,49 +6,50 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The design is **signed off**. Release 1.0 is `make signoff` from a clean checkout at commit df4490f, recorded at commit 55a4d1b (runs/release.rst; the releases are listed in runs/releases.rst). Its earlier stages ran at earlier commits with the same stage keys, and it routed the design, repaired it on the routed database in its ECO stage, routed it again and ended with `SIGNOFF PASS` for `mou`, and the own checks passed. `signoff run signoff/mou.toml --release` on the same database also gives `SIGNOFF PASS`. `signoff/pending` is empty. The commits after df4490f change only documents, runs/ and, after the release, the bench: its `reset_min` run gained steps that reset the APB side while a written `INTERLEAVE` value is pending in the core, and these pass on the RTL and, in sign-off's gate-level check, on the release netlists (runs/function_checks.rst).
+The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout at commit a00a2e7, which has not finished (runs/release_1_0_1.rst). The mends:
 
-Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) as a functional ECO on the release 1.0 database. It is **not signed off**. The released RTL stays as it is: the change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`, and that copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` and the four-state reset simulation. `make eco-error-capture` reaches a finished database and GDS (2 h 11 min at 12 threads in its third trial). Its sign-off run at commit 958a09b (the third trial) passes equivalence with the patched RTL, the frozen checks (no release cell moved, clock tree, pins, pin order, M8 and M9 kept), LVS, the goals, the bench, gate-level simulation, IR and power, and leaves setup, hold, slew, clock-pin slew and 844 corner-spacing markers open (runs/error_capture_eco.rst, Open items).
+- A head load waiting in its channel while its lane's share of the write pool held later results reached its consumer port 8 or 9 cycles after its first offer, against the 7-cycle bound. The completion bank is now read at the offered tag, and an offered head raises its lane's `chN_rsp_ready` on its own credit one edge after its offer, with one entry of each share kept back for it (doc/spec.rst, Shared write pool and Latency bound). The bench measures every head from its first offer, with no exception.
+- `rst_n` falling just after the core answered the `INTERLEAVE` reload that follows `presetn` started a second reload, so reads changed from the reloaded value to 6 with no write. No reload now starts in the cycle of the reload finish.
 
-| release 1.1 target | specification | measured | run |
+Release 1.0 is `make signoff` from a clean checkout at commit df4490f, recorded at commit 55a4d1b (runs/release.rst; the releases are listed in runs/releases.rst). It ended with `SIGNOFF PASS` for `mou` on the RTL before these mends, and its layout figures below are from that run.
+
+Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst section Error capture) and is **not signed off**. Its RTL and bench change is a patch in `eco/error_capture/` that make applies to a copy in `build/error_capture/src`. The patch applies to the current RTL, and the copy passes `signoff run signoff/mou_error_capture.toml --only lock,design,bench,coverage,mutants` and the four-state reset simulation, both in CI. Its physical change was a functional ECO on the release 1.0 database: the stages `make eco-error-capture` and `error-capture-own-checks` run at commit 331dd94 on that database, because the tap table names release 1.0's instances, and they are not part of `make signoff` or CI. The ECO's third trial, at commit 958a09b, passed equivalence, the frozen checks, LVS, the goals, the bench, gate-level simulation, IR and power, and left the items below open (runs/error_capture_eco.rst).
+
+| release 1.1 ECO trial, on release 1.0 | specification | measured | run |
 |---|---|---|---|
 | setup at SS, func | no negative slack | -286.7 ps at `u_scoreboard.error_id` (new logic); -1.2 ps at the ingress gate enables (+1.1 in release 1.0) | sign-off, ECO third trial, 958a09b |
 | hold at FF | no negative slack | -89.4 ps at new scan inputs | same |
 | slew, clock-pin slew | Liberty's and the SDC's limits; 60 ps at TT | 103 pins over at SS (0.389 ns); 192.0 ps on the capture gate's clock | same |
-| port-register skew, clock latency at SS | sign-off's clocks check | 40.4 ps (39.1 in release 1.0); mean latency 356.7 ps (341.1) | same and `make clock-report` |
 | routing, DRC, LVS | none beyond a stock block's | 844 corner-spacing markers (DRC M2.S.6, M3.S.6); LVS passes | same |
-| equivalence, frozen checks | pass | pass | same |
 | cells added, moved, nets rerouted | goals: at most 1,000, none, at most 3,600 | 815, 0, 2,334 | same |
-| static IR drop, power | at most 2.4% | 1.31% at 61.6 mW (estimate) | same |
-| scan chains | every register but synchronizer first stages | 33 chains, 13,651 flops shift | `make error-capture-own-checks`, 958a09b |
 
 ## Targets and results
 
-Every figure comes from the release run at commit df4490f: its sign-off run (`build/signoff/mou`) and the own checks that `make signoff` runs after it, recorded in runs/release.rst. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 11e4406 (runs/function_checks.rst). The layout figures come from the release 1.0 run at commit df4490f, on the RTL before the mends: its sign-off run and the own checks that `make signoff` runs after it, recorded in runs/release.rst. They will be replaced by those of the current RTL's run when it ends. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, release run |
+| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, `make function`, 11e4406 |
 | responses a cycle, workload run | at least 3.95 | 3.998 | same |
 | responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same |
 | token turnaround | at most 5 cycles | 4 | same |
-| load response to consumer port | at most 7 cycles | 6 | same |
+| load response to consumer port | at most 7 cycles | 7, every head measured from its first offer | same |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same |
-| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | same |
-| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +1.1 ps (`req6_valid` to ingress 6's entry-0 clock gate enable); shift mode +690 ps | sign-off, release run |
+| mutants caught | sign-off's bars | 93.3% (survivors 1 and 7, Open items), and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | same |
+| core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +1.1 ps (`req6_valid` to ingress 6's entry-0 clock gate enable); shift mode +690 ps | sign-off, release 1.0 run |
 | hold at FF, both modes | no negative slack | +2.9 ps | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over; worst slew 0.306 ns against 0.32 | same |
 | port-register skew | sign-off's clocks check | 39.1 ps at SS against 55.6 | same |
 | clock-pin slew | 60 ps at TT | 44.0 ps | same |
-| SLVT share | at most 32% | 9.38% | `make cell-report`, release run |
-| starting utilization | 53% | 52.8% of the core by the current synthesis | doc/spec.rst, Outline |
-| outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | sign-off's goals, release run |
-| cells | about 95,000 placed | 77,364 synthesized; 93,571 placed with taps after the ECO | sign-off and `make cell-report`, release run |
-| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | sign-off, release run |
-| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.31% VDD, 1.30% VSS at 61.2 mW, register files 21.4 mW (estimate) | sign-off, release run, runs/img/ir_map.svg |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 9 iterations of the ECO's route (2 h 22 min at 12 threads), DRC and LVS pass | release run |
-| scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift`, release run |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x`, release run |
+| SLVT share | at most 32% | 9.38% | `make cell-report`, release 1.0 run |
+| starting utilization | 53% | 54.0% of the core at the floorplan of the current RTL: the die is at its 29,160 um2 limit, and the write pool's eighth entries, which the latency bound needs, take the rest | `make floorplan`, a00a2e7; doc/spec.rst, Outline |
+| outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | sign-off's goals, release 1.0 run |
+| cells | about 95,000 placed | 77,364 synthesized; 93,571 placed with taps after the ECO | sign-off and `make cell-report`, release 1.0 run |
+| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | sign-off, release 1.0 run |
+| static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.31% VDD, 1.30% VSS at 61.2 mW, register files 21.4 mW (estimate) | sign-off, release 1.0 run, runs/img/ir_map.svg |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers in 9 iterations of the ECO's route (2 h 22 min at 12 threads), DRC and LVS pass | release 1.0 run |
+| scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift`, release 1.0 run |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x`, current RTL, 11e4406 |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -60,15 +61,15 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants` and the same groups of `signoff/mou_error_capture.toml` on the patched copy of release 1.1, the own checks' tests on bad inputs and the four-state reset simulation of both releases, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan check `scripts/check_floorplan.py` with its test on a bad input, and the reference model's tests.
 
-`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. It also runs the error capture ECO and `signoff run signoff/mou_error_capture.toml` on its database, which ends in SIGNOFF OPEN with the rows of `signoff/pending` (Open items). Other targets:
+`make signoff` rebuilds the design from the checkout to GDS, runs `signoff run signoff/mou.toml` on it and then the own checks. It takes several hours. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `grt`, `route`, `eco`, `final` | flow stages; each reruns only when the content of its inputs changes. `global-route` is the flow's global route with its own repair; `grt` then sizes the register-file clock gates, balances the port registers' clocks and repairs slew, setup (with a margin for the route) and hold, each judged on a fresh estimate (runs/grt_repair.rst). `eco` balances the port registers' clocks, moves leaf clock buffers that stand away from their registers, repairs slew and capacitance within 10% of their limits, setup to a margin of 5 ps, and hold, on the routed database with its extraction read ahead of the SDC as sign-off reads it, and routes the whole design again within the new guides (`ECO_INCREMENTAL_NETS=N` routes up to N changed nets with the other wires kept instead, a mode that has not finished on this block) (runs/eco.rst, runs/routed_copies.rst, runs/routed_head.rst). `SKIP_ECO=1` finishes the detailed route without it |
-| `make views` | hand-off views of the current release into `build/views`, from the error capture ECO's database (`VIEW_LEVEL=mou` takes release 1.0's): GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
+| `make views` | hand-off views into `build/views`, from the final database (`VIEW_LEVEL=mou_error_capture` takes the error capture ECO's): GDS with the register files drawn as the kit's LEF abstracts (the kit has no layout of `fakeregfile_128x64`), abstract LEF checked against the database and the GDS, Liberty at SS, TT and FF, SPEF at each corner, netlists with and without physical cells, mode SDCs, pin table and IR map. `VIEWS_ONLY=1` builds them from the database as it stands |
 | `make pin-order`, `make ir-map`, `make test-views` | the pin table (doc/pin_order.rst), the IR map from sign-off's voltage files, and the tests of the view scripts |
 | `make error-capture-source`, `error-capture-function`, `error-capture-reset-x` | the patched copy of release 1.1 in `build/error_capture/src`, its function groups of sign-off, and its four-state reset simulation |
-| `make error-capture-synth`, `eco-error-capture`, `error-capture-own-checks` | synthesis of the patched RTL (the reference of the change), the ECO on the finished release database into `build/error_capture` in three stamped steps (`eco-error-capture-place`, `-route`, then fill, report and GDS; doc/spec.rst, ECO on the release database), and the own checks on its database |
+| `make error-capture-synth`, `eco-error-capture`, `error-capture-own-checks` | synthesis of the patched RTL (the reference of the change), the ECO on the finished release 1.0 database into `build/error_capture` in three stamped steps (`eco-error-capture-place`, `-route`, then fill, report and GDS; doc/spec.rst, ECO on the release database), and the own checks on its database; they run at commit 331dd94, whose final database is release 1.0's |
 | `make error-capture-image`, `error-capture-timing` | pictures of the change's cells and routed nets, and the worst slack of the endpoints that it reaches, before and after, from both sign-off runs |
 | `make own-checks` | scan shift simulation through every chain, four-state reset simulation, cell report (SLVT share, utilization), clock report (insertion and skew at port registers at each corner) |
 | `make place-report` | timing at both corners, global route and a picture of the placed design |
@@ -100,17 +101,20 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 ## Open items
 
-`signoff/pending` lists the checks that the ECO level `mou_error_capture` fails; release 1.0 (`mou`) has none. Release 1.1 is open:
+The current RTL:
 
-- Setup: the token identity's priority select follows the release select stage in the same cycle and misses by 286.7 ps at SS. The identities must be registered and the priority resolved in the capture stage a cycle later, which changes the RTL patch, the bench and the model. The tap's load and the rerouted neighbours also cost the select stage's end (-30.1 ps) and the ingress gate enables (-1.2 ps, +1.1 in release 1.0), which the ECO must not take lower.
-- Hold, slew and clock-pin slew: the ECO stage has no repair step for the new logic (hold buffers on the new scan inputs, slew buffers, a buffered or clustered capture clock), and `apb_psel` needs a buffer between port and new logic. A trial of the placer-stage repair with release cells untouchable stopped in `repair_timing` (ODB-0370 on a release cell's pin).
-- Routing: 844 corner-spacing markers between frozen and routed wires remain, because the router does not apply corner spacing against the frozen copy's special wiring; a check of the spliced database has to feed one more blocker round. The second trial's faults (patches lost in the splice and in the frozen copy, frozen wires across new cells) are fixed at 958a09b.
-- The clock arrives about 15 ps later at every register at SS (21 ps in the second trial): a frozen clock net keeps its wires but not its non-default rule's double spacing, so rerouted neighbours add load to the trunk. The freeze should widen frozen clock wires by the rule's extra spacing.
-- The stage takes 2 h 11 min against an aim of one hour, 68 min of it in the blocker rounds.
-- `make signoff` has not run at one commit from a clean checkout for release 1.1, and `make views` from the ECO's database has not been run.
-- The change adds 185 flops and 815 cells against the plan's 130 and 600, because the raw mask of each launch register and a second tag stage in each lane need registers of their own.
+- Its layout run (`make signoff` from a clean checkout at a00a2e7) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst).
+- Two mutants of the new draw survive: 1 (bit 0 of `head_following` stuck at 1 in share 0's `after_head_next`, release 1.0 logic) and 7 (`ch_rsp_valid & ~ready_reg` stuck at 1 in lane 3's `waiting_reg`, the latency mend). Neither has a test that catches it yet.
 
-These are known limits of release 1.0:
+`signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database. Release 1.1 is open:
+
+- Setup: the token identity's priority select follows the release select stage in the same cycle and misses by 286.7 ps at SS. The identities must be registered and the priority resolved in the capture stage a cycle later, which changes the RTL patch, the bench and the model.
+- Hold, slew and clock-pin slew: the ECO stage has no repair step for the new logic, and `apb_psel` needs a buffer between port and new logic.
+- Routing: 844 corner-spacing markers between frozen and routed wires remain, because the router does not apply corner spacing against the frozen copy's special wiring.
+- A frozen clock net keeps its wires but not its non-default rule's double spacing, so the clock arrives about 15 ps later at every register at SS.
+- The stage takes 2 h 11 min against an aim of one hour, and its tap table names release 1.0's instances, so it must be bound again to the current RTL's layout.
+
+These are known limits of release 1.0, measured on its run:
 
 - Setup at SS has 1.1 ps of slack on the input paths from `reqN_valid` to the ingress clock gates. The gate's clock pin sits higher in the tree than the register that the port budgets count from, so these paths lose about 0.1 ns of the array ports' 445 ps budget. The full route in the ECO stage took 7.4 ps from the repaired estimate.
 - The ECO's route with the other wires kept (`ECO_INCREMENTAL_NETS`) has not finished on this block: it stopped twice with DRT-1231 on pins of unchanged nets whose kept wires end a few nanometres from their access points (runs/routed_eco.rst). The stage therefore routes the whole design again, so `make signoff` from a clean checkout takes two full detailed routes, about seven and a half hours in all with sign-off (1 h 7 min to global route, 2 h 54 min for the first route, 2 h 46 min for the ECO stage and finishing, 47 min for sign-off and the own checks, in the release run).
