@@ -431,3 +431,79 @@ same key as the layout run's) passes its 12 runs on that netlist. The check
 ends in ERROR only because the final netlist does not exist yet (``files.odb:
 there is no file build/flow/results/6_final.odb``), so gate-level simulation
 of the final netlist has not run.
+
+Survivors 1 and 7 of the load-latency change
+--------------------------------------------
+
+The mutant check in ``build/signoff/function`` left survivors 1 and 7 beside
+survivor 97.
+
+Survivor 7 sets ``waiting_reg`` of ``u_response3`` whenever the tag upper bits
+are 0, so the head credit also applies after a head has been taken. It changes
+``ch3_rsp_ready`` only in a cycle in which the free entries of share 3 equal
+the demand, and the credit rule of the MOU specification, section Shared write
+pool, gives the value there. We added ``latency_kept_entry`` to the latency run
+to build such a cycle with every count known:
+
+- Lane 0 returns the oldest loads of queues 0 and 1 in turn, one a cycle, so
+  each is a head and each queue takes its port every other cycle.
+- Beside the first two heads, lane 3 returns a later load of queues 0 and 1,
+  and beside lane 1 a later load of queue 2. The three entries stay in
+  share 3, because the share offers only its entries of queues 0 and 1, each in
+  a cycle in which a head takes that port. Share 3 has 5 free entries.
+- Lane 3 then takes two later loads of queue 2 and the only load of queue 5
+  back to back. In the next cycle the demand is 5 and nothing is on offer, so
+  ``ch3_rsp_ready`` must read 1, 0, 1 from the edge that takes the head of
+  queue 5.
+
+The step also checks that each pair was taken at one edge and the last three
+at consecutive edges. A probe in a scratch copy showed share 3 with entries 0
+to 2 valid, the offered entry not sure to leave, 5 free and a demand of 5 in
+that cycle. The bad input is a copy of ``rtl/`` and ``sim/`` outside the
+repository in which ``u_response3`` instantiates a copy of ``mou_response``
+whose ``waiting_reg`` takes ``1'b1 & (ch_rsp_tag[9:7] == 3'b000)``, built and run
+with the commands of sign-off's ``.cmd`` files with the paths moved to the copy.
+The latency run fails there, also with seeds 21 and 22, and passes on the
+design::
+
+   ERROR at 6426.0 ns, cycle 5784: ch3_rsp_ready 111 from the edge that took op 1335 (port 5 load addr 454f6f37e5 mask 01), with 5 free entries in share 3 and a demand of 5 after it; expected 101
+   BENCH FAIL: 1 errors in test latency
+
+Survivor 1 is narrower than its text suggests. Yosys unrolls the entry loop, and
+in ``mutated.v`` the mutant compares the slot register of
+``g_share[0].g_entry[7]`` alone. Entry 7 is loaded only while entries 0 to 6
+hold results that do not leave in that cycle, so all 8 entries of share 0 are
+in use. A probe on that entry in a scratch copy found it valid in no cycle of
+the latency, backpressure, workload and both random runs. With a source that
+holds its offer the credit rule never uses the eighth entry. The plain credit
+needs more free entries than the demand, and the head credit admits only a
+response read as a head, which never loses its port. The entry can be reached
+by a channel that changes its offer after the head credit has raised the ready,
+which the MOU interface, section Valid and ready, allows. The later load that
+replaces the head loses its port and is loaded into entry 7. The mutant then
+acts when the head of that entry's queue moves to an even slot s. Entry 7 at
+slot s is offered one cycle late as the pool head, which leaves a gap of 4
+cycles on ``rspN`` (``STALL_LIMIT`` is 3). Entry 7 at slot s + 1 is offered as
+a head and counted free, and a lane 0 result loaded in that cycle while a lane
+head of the queue takes the port overwrites it. The channel models of the
+bench never change an offer, so a test needs a channel mode that does. It has
+not been written, and survivor 1 remains.
+
+``signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/mutants_check`` on the working tree passes all five groups
+(``SIGNOFF PARTIAL``). Coverage is 100% of lines and 99.54% of branches.
+Mutant 7 is caught by the latency run with the error above, and the survivors
+are 1 and 97.
+
+=========================================  ==========  ==========
+latency run and mutants                    before      after
+=========================================  ==========  ==========
+``clk`` cycles of the latency run          40,536      40,626
+simulation of the twelve runs (sign-off)   9.3 s       9.2 s
+mutants caught, all                        93.3%       96.7%
+mutants caught, control                    95%         95%
+=========================================  ==========  ==========
+
+The machine was shared, so the wall time of the latency run alone varied
+between 1.4 s and 2.2 s in both versions. Gate-level simulation was not run
+with the new step.

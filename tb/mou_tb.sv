@@ -2671,6 +2671,92 @@ module mou_tb;
              queue, worst, measured, held, longest);
   endtask
 
+  // Lane 0 returns the oldest loads of queues 0 and 1 in turn, one a cycle, so that each is its
+  // queue's head and queues 0 and 1 take their ports in alternate cycles. Beside the first two,
+  // lane 3 returns a later load of each, and beside lane 1 a later load of queue 2, so three
+  // entries wait in share 3. The share offers only its entries of queues 0 and 1, each in a cycle
+  // in which a head takes the port, which leaves it 5 free entries. Lane 3 then takes two later
+  // loads of queue 2 and the only load of queue 5 back to back. In the next cycle the demand is
+  // 5 and nothing is on offer, so ch3_rsp_ready falls for one cycle, although the entry that the
+  // bank read last holds its queue's head.
+  task automatic latency_kept_entry();
+    localparam int STREAM = 24;
+    int stream [2][$];
+    int held [3];
+    int later [2];
+    int rival;
+    int waiting;
+    int extra [2];
+    int head;
+    int base;
+    bit ready_at [40];
+    for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b1;
+    for (int queue = 0; queue < 2; queue++) begin
+      stream[queue].delete();
+      for (int index = 0; index < STREAM; index++) begin
+        stream[queue].push_back(bench::directed_op(queue, 0, 1'b0));
+        bench::queue_op(stream[queue][index]);
+      end
+      held[queue] = bench::directed_op(queue, 2, 1'b0);
+      later[queue] = bench::directed_op(queue, 3, 1'b0);
+      bench::queue_op(held[queue]);
+      bench::queue_op(later[queue]);
+    end
+    held[2] = bench::directed_op(2, 2, 1'b0);
+    rival = bench::directed_op(2, 1, 1'b0);
+    waiting = bench::directed_op(2, 3, 1'b0);
+    extra[0] = bench::directed_op(2, 3, 1'b0);
+    extra[1] = bench::directed_op(2, 3, 1'b0);
+    head = bench::directed_op(5, 3, 1'b0);
+    bench::queue_op(held[2]);
+    bench::queue_op(rival);
+    bench::queue_op(waiting);
+    foreach (extra[index]) bench::queue_op(extra[index]);
+    bench::queue_op(head);
+    wait_until_accepted(head, 600);
+    foreach (extra[index]) wait_until_accepted(extra[index], 600);
+    wait_until_accepted(later[1], 600);
+    cycles(4);
+
+    base = cycle + 2;
+    for (int step = base; step < base + 40; step++) begin
+      wait_for_cycle(step);
+      ready_at[step - base] = ch_rsp_ready[3];
+      if (step == base) begin
+        for (int index = 0; index < STREAM; index++)
+          for (int queue = 0; queue < 2; queue++) response_order[0].push_back(stream[queue][index]);
+        foreach (later[index]) response_order[3].push_back(later[index]);
+      end
+      if (step == base + 6) begin
+        response_order[1].push_back(rival);
+        response_order[3].push_back(waiting);
+      end
+      if (step == base + 12) begin
+        foreach (extra[index]) response_order[3].push_back(extra[index]);
+        response_order[3].push_back(head);
+      end
+    end
+
+    if (op_response[later[0]] != op_response[stream[0][0]] || op_response[later[1]] != op_response[stream[1][0]]
+        || op_response[waiting] != op_response[rival] || op_response[extra[1]] != op_response[extra[0]] + 1
+        || op_response[head] != op_response[extra[0]] + 2 || op_response[head] > base + 36)
+      bench::error($sformatf("kept entry case: responses taken at cycles %0d %0d %0d %0d %0d %0d, planned in pairs and then one a cycle",
+                             op_response[later[0]], op_response[later[1]], op_response[waiting], op_response[extra[0]],
+                             op_response[extra[1]], op_response[head]));
+    else begin
+      $display("head of queue 5 on lane 3 with 5 free entries in share 3: taken at cycle %0d, ch3_rsp_ready %0b%0b%0b from then on",
+               op_response[head], ready_at[op_response[head] - base], ready_at[op_response[head] + 1 - base],
+               ready_at[op_response[head] + 2 - base]);
+      if (ready_at[op_response[head] + 1 - base] || !ready_at[op_response[head] + 2 - base])
+        bench::error($sformatf("ch3_rsp_ready %0b%0b%0b from the edge that took %s, with 5 free entries in share 3 and a demand of 5 after it; expected 101",
+                               ready_at[op_response[head] - base], ready_at[op_response[head] + 1 - base],
+                               ready_at[op_response[head] + 2 - base], bench::op_text(head)));
+    end
+    foreach (held[index]) response_order[2].push_back(held[index]);
+    for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b0;
+    wait_idle(1000);
+  endtask
+
   task automatic run_latency();
     int id;
     int gap;
@@ -2691,6 +2777,7 @@ module mou_tb;
     latency_flooded_queue();
     latency_shared_credit();
     latency_pool_head();
+    latency_kept_entry();
     for (int share = 0; share < CHANNELS; share++)
       for (int bit_index = 1; bit_index < 7; bit_index++) latency_pool_offer(share, bit_index);
     longest = 0;
