@@ -507,3 +507,92 @@ mutants caught, control                    95%         95%
 The machine was shared, so the wall time of the latency run alone varied
 between 1.4 s and 2.2 s in both versions. Gate-level simulation was not run
 with the new step.
+
+Swapped offer at the kept entry
+-------------------------------
+
+The channel models gained a swap mode. A step names an offer (``swap_target``)
+and its replacement (``swap_with``, or none to withdraw the offer). At the
+falling edge after an edge that refused the named offer, once
+``chN_rsp_ready`` has risen, the model puts the replacement on the channel for
+the next edge, or drops ``chN_rsp_valid``, and returns the named response to
+the head of its order. The named response is offered again later, and its
+latency is not judged. The checks "payload changed while ready was low" and
+"valid fell before ready" skip that one edge of that channel only. They apply
+unchanged to every other offer and step. A copy of the bench in which the swap
+does not mark the edge fails the latency run (20 errors), with ``ch0_rsp
+payload changed while ch0_rsp_ready was low`` and ``ch0_rsp_valid fell before
+ch0_rsp_ready``.
+
+The mode is used only by ``latency_swapped_head`` in the latency run, after
+``latency_kept_entry``. Each round fills the share of lane N to its kept entry:
+
+- Lane S returns 16 heads each of queues 0 and 1 in turn, and lane N returns
+  one later load of each beside the first two. Each of these entries is
+  offered in a cycle in which a head of its queue takes the port, so both stay.
+- Lane N then returns five later loads of two queues C and D, one a cycle,
+  beside their heads on lanes U and V. The share always offers an entry of
+  queue 0 or 1 first, so all five stay, 7 entries are in use and the ready
+  falls with one entry free.
+- Lane N offers the only load of queue R. When its own credit raises the ready,
+  the channel replaces it by a later load of queue Q, taken at the edge that
+  takes the oldest load of Q on lane U. The later load loses its port to that
+  head and goes into the eighth entry.
+
+This is the case of the MOU specification, section Shared write pool, in which
+a source swaps its offer after the read and must still find an entry. For
+every lane N there are four rounds: the oldest load of Q at an even or odd
+slot, and the later load 1 or 2 slots after it, with a held load of Q between
+them at distance 2. A fifth round withdraws the offer of R for one edge
+instead. The queues C, D, Q and R are drawn at random from 2 to 7. The step
+checks every planned acceptance edge, and at distance 1 that the later load
+leaves ``rspQ`` within ``STALL_LIMIT`` (3) cycles of the load before it. All
+results must arrive in order with correct data through the bench's usual
+checks.
+
+A probe in a scratch copy of the RTL showed entry 7 loaded 16 times in the
+latency run, 4 times in each share, always with all 8 entries valid. In the
+round of share 0 with the oldest load at odd slot 23, entry 7 held slot 24
+when the head moved to 24. In the distance 2 round with parity 1, it held
+slot 19 when the head moved to 18.
+
+The bad input is survivor 1 as sign-off applies it. We copied ``mutated.v``,
+``nets.v``, ``rtl14.sv`` and ``models.sv`` from
+``build/signoff/mutants_check/mutants`` into a scratch folder outside the
+repository and built the new bench there with the commands of its
+``build.log.cmd`` and ``compile.log.cmd``, with the paths moved to the copy.
+The latency run with ``+signoff_mutant=1`` fails with seeds 5, 21 and 22, each
+in the share 0 round at distance 1 with the oldest load at an odd slot::
+
+   ERROR at 6795.0 ns, cycle 6116: rsp7 stalled for 4 cycles before op 1434 (port 7 load addr 171cd37537 mask 01), which a swapped offer put in the eighth entry of share 0
+   heads swapped out at a share's kept entry: longest gap 4 cycles before a load from the eighth entry
+   BENCH FAIL: 1 errors in test latency
+
+The same build passes with no mutant selected, and so does the design, with a
+longest gap of 3 cycles in seeds 5 and 21 to 26. The rounds with the entry at
+slot s + 1 do not separate the mutant. With the probe on an RTL copy that
+carries the mutant's change, the entry at slot 43 left the share one cycle
+after the head moved to 42, so it was written early into its own slot, which
+is harmless. An overwrite would need a lane 0 result loaded in that cycle, and
+lane 0 has none in flight then because its ready is low. No design fault was
+found.
+
+``signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/swap_check`` on the working tree passes all five groups
+(``SIGNOFF PARTIAL``). Coverage is 100% of lines and 99.54% of branches.
+Mutant 1 is now caught by ``test=latency,seed=5,flood``, and the only
+survivor is 97, the known equivalent ``woken_won[2]`` case.
+
+==========================================  ==========  ==========
+latency run and mutants                     before      after
+==========================================  ==========  ==========
+``clk`` cycles of the latency run           40,626      43,579
+wall time of the latency run, best of 5     1.47 s      1.61 s
+simulation of the twelve runs (sign-off)    13.1 s      10.3 s
+mutants caught, all                         96.7%       100%
+mutants caught, control                     95%         95%
+==========================================  ==========  ==========
+
+The twelve-run figures are the sums of the simulators' wall times in the
+bench logs of ``mutants_check`` and ``swap_check``, taken on a shared machine.
+Gate-level simulation was not run with the new step.

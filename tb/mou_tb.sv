@@ -263,6 +263,9 @@ module mou_tb;
   bit response_held [CHANNELS];             // offered with chN_rsp_ready low
   logic [9:0] held_tag [CHANNELS];
   logic [63:0] held_data [CHANNELS];
+  int swap_target [CHANNELS];               // offer replaced in the cycle its ready rises, -1 none
+  int swap_with [CHANNELS];                 // its replacement, -1 to withdraw it
+  bit offer_changed [CHANNELS];             // replaced or withdrawn since the last edge
 
   // FILL BUS
   logic [575:0] fill_previous = '0;
@@ -623,6 +626,8 @@ module mou_tb;
         inject_request[channel] = 1'b0;
         presented_request[channel] = -1;
         response_held[channel] = 1'b0;
+        swap_target[channel] = -1;
+        offer_changed[channel] = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) slot_busy[channel][slot] = 1'b0;
       end
       program_memory = bank_memory;
@@ -708,16 +713,21 @@ module mou_tb;
     endfunction
 
     // The channel models follow the valid and ready rules, so an offered response stays on
-    // the channel unchanged until it is taken.
+    // the channel unchanged until it is taken. The one exception is an offer that swap_offers
+    // replaced or withdrew, which is exempt at the next edge only.
     static function void sample_channel_responses();
       int id;
+      bit changed;
       for (int channel = 0; channel < CHANNELS; channel++) begin
+        changed = offer_changed[channel];
+        offer_changed[channel] = 1'b0;
         if (!ch_rsp_valid[channel]) begin
-          if (response_held[channel]) error($sformatf("ch%0d_rsp_valid fell before ch%0d_rsp_ready", channel, channel));
+          if (response_held[channel] && !changed) error($sformatf("ch%0d_rsp_valid fell before ch%0d_rsp_ready", channel, channel));
           response_held[channel] = 1'b0;
           continue;
         end
-        if (response_held[channel] && (ch_rsp_tag[channel] != held_tag[channel] || ch_rsp_data[channel] != held_data[channel]))
+        if (response_held[channel] && !changed
+            && (ch_rsp_tag[channel] != held_tag[channel] || ch_rsp_data[channel] != held_data[channel]))
           error($sformatf("ch%0d_rsp payload changed while ch%0d_rsp_ready was low", channel, channel));
         id = channel_presented[channel];
         if (id >= 0 && op_offer[id] < 0) op_offer[id] = cycle;
@@ -1070,6 +1080,41 @@ module mou_tb;
             ch_rsp_tag[channel] <= 10'(random_word());
             ch_rsp_data[channel] <= random_double();
           end
+        end
+      end
+    endfunction
+
+    // OFFER SWAP
+    // Runs at the falling edge. Once chN_rsp_ready has risen under the target offer that the
+    // last edge refused, the target goes back to the head of the channel's order and the
+    // replacement (or no offer) stands at the next edge. The target's latency is not judged.
+    static function void swap_offers();
+      int id;
+      int replacement;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        id = swap_target[channel];
+        if (!rst_n || id < 0 || channel_presented[channel] != id || !response_held[channel] || !ch_rsp_ready[channel]) continue;
+        swap_target[channel] = -1;
+        offer_changed[channel] = 1'b1;
+        latency_start[id] = -1;
+        latency_void[id] = 1'b1;
+        channel_waiting[channel].push_back(id);
+        response_order[channel].push_front(id);
+        replacement = swap_with[channel];
+        channel_presented[channel] = -1;
+        for (int position = 0; position < channel_waiting[channel].size(); position++)
+          if (replacement >= 0 && channel_waiting[channel][position] == replacement) begin
+            channel_waiting[channel].delete(position);
+            channel_presented[channel] = replacement;
+            break;
+          end
+        if (channel_presented[channel] >= 0) begin
+          ch_rsp_tag[channel] <= op_tag[replacement];
+          ch_rsp_data[channel] <= op_word[replacement];
+        end else begin
+          ch_rsp_valid[channel] <= 1'b0;
+          ch_rsp_tag[channel] <= 10'(random_word());
+          ch_rsp_data[channel] <= random_double();
         end
       end
     endfunction
@@ -2757,6 +2802,104 @@ module mou_tb;
     wait_idle(1000);
   endtask
 
+  // Share N is filled to its kept entry. Lane S returns the heads of queues 0 and 1 in turn, and
+  // lane N one later load of each beside the first two, which stay because each is offered in a
+  // cycle in which a head of its queue takes the port. Lane N then returns five later loads of
+  // queues C and D beside their heads on lanes U and V. The share always has an entry of queue 0
+  // or 1 to offer ahead of them, so it keeps all five and its ready falls with one entry free.
+  // Lane N then offers the only load of queue R, and when its own credit raises the ready the
+  // channel replaces it by a later load of queue Q, taken at the edge that takes the oldest load
+  // of Q on lane U. The later load loses its port and takes the eighth entry. With distance 1 it
+  // becomes the head two edges later and must leave rspQ within STALL_LIMIT cycles of the load
+  // before it. With distance 2 a held load of Q lies between them. A withdrawal round drops the
+  // offer of R for one edge instead. Lanes S, U and V follow N (lanes), and queues C, D, Q and R
+  // are drawn from 2 to 7 (queues).
+  task automatic latency_swapped_head(input int share, input int distance, input int parity, input bit withdraw,
+                                      output int gap);
+    localparam int STREAM = 16;
+    int lanes [3];
+    int queues [4];
+    logic [31:0] order;
+    int stream [$];
+    int later [2];
+    int heads [2][$];
+    int fillers [$];
+    int held [$];
+    int all [$];
+    int oldest;
+    int entry;
+    int swapped;
+    int base;
+    bit planned;
+    for (int index = 0; index < 3; index++) lanes[index] = (share + 1 + index) % CHANNELS;
+    order = bench::permutation(6);
+    for (int index = 0; index < 4; index++) queues[index] = 2 + int'(order[4*index +: 4]);
+    if (loads_taken[queues[2]] % 2 != parity)
+      bench::queue_op(bench::directed_op(queues[2], bench::random_below(CHANNELS), 1'b0));
+    wait_idle(1000);
+
+    // Loads of each port in slot order
+    for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b1;
+    for (int index = 0; index < 2 * STREAM; index++) stream.push_back(bench::directed_op(index % 2, lanes[0], 1'b0));
+    foreach (later[queue]) later[queue] = bench::directed_op(queue, share, 1'b0);
+    for (int index = 0; index < 3; index++) heads[0].push_back(bench::directed_op(queues[0], lanes[1], 1'b0));
+    for (int index = 0; index < 2; index++) heads[1].push_back(bench::directed_op(queues[1], lanes[2], 1'b0));
+    for (int index = 0; index < 2; index++) held.push_back(bench::directed_op(queues[index], lanes[index + 1], 1'b0));
+    for (int index = 0; index < 5; index++) fillers.push_back(bench::directed_op(queues[index % 2], share, 1'b0));
+    oldest = bench::directed_op(queues[2], lanes[1], 1'b0);
+    if (distance == 2) held.push_back(bench::directed_op(queues[2], lanes[2], 1'b0));
+    entry = bench::directed_op(queues[2], share, 1'b0);
+    swapped = bench::directed_op(queues[3], share, 1'b0);
+    all = {stream, later[0], later[1], heads[0], heads[1], held, fillers, oldest, entry, swapped};
+    all.sort();
+    foreach (all[index]) bench::queue_op(all[index]);
+    foreach (all[index]) wait_until_accepted(all[index], 600);
+    cycles(4);
+
+    // A response put in order at cycle n is first offered at edge n + 2
+    base = cycle + 2;
+    for (int step = base; step <= base + 40; step++) begin
+      wait_for_cycle(step);
+      case (step - base)
+        0: begin
+          foreach (stream[index]) response_order[lanes[0]].push_back(stream[index]);
+          foreach (later[index]) response_order[share].push_back(later[index]);
+          foreach (fillers[index]) response_order[share].push_back(fillers[index]);
+        end
+        2, 4, 6: response_order[lanes[1]].push_back(heads[0][(step - base) / 2 - 1]);
+        3, 5: response_order[lanes[2]].push_back(heads[1][(step - base - 3) / 2]);
+        14: begin
+          swap_target[share] = swapped;
+          swap_with[share] = withdraw ? -1 : entry;
+          response_order[share].push_back(swapped);
+        end
+        16: response_order[lanes[1]].push_back(oldest);
+        default: ;
+      endcase
+    end
+
+    planned = swap_target[share] < 0 && op_offer[swapped] == base + 16 && op_response[oldest] == base + 18
+              && (withdraw || op_response[entry] == base + 18);
+    foreach (later[index]) if (op_response[later[index]] != base + 2 + index) planned = 1'b0;
+    foreach (fillers[index]) if (op_response[fillers[index]] != base + 4 + index) planned = 1'b0;
+    foreach (heads[index, position]) if (op_response[heads[index][position]] != base + 4 + index + 2 * position) planned = 1'b0;
+    if (!planned)
+      bench::error($sformatf("swapped head case on ch%0d: queue %0d offered at cycle %0d, replaced %0d, queue %0d oldest and later taken at %0d and %0d, planned %0d, %0d and %0d",
+                             share, queues[3], op_offer[swapped], swap_target[share] < 0, queues[2], op_response[oldest],
+                             op_response[entry], base + 16, base + 18, base + 18));
+    swap_target[share] = -1;
+    foreach (held[index]) response_order[op_channel[held[index]]].push_back(held[index]);
+    if (withdraw) response_order[share].push_back(entry);
+    wait_idle(2000);
+    for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b0;
+
+    gap = op_delivered[entry] - op_delivered[distance == 2 ? held[2] : oldest];
+    if (!withdraw && gap > STALL_LIMIT)
+      bench::error($sformatf("rsp%0d stalled for %0d cycles before %s, which a swapped offer put in the eighth entry of share %0d",
+                             queues[2], gap, bench::op_text(entry), share));
+    if (withdraw) gap = 0;
+  endtask
+
   task automatic run_latency();
     int id;
     int gap;
@@ -2778,6 +2921,16 @@ module mou_tb;
     latency_shared_credit();
     latency_pool_head();
     latency_kept_entry();
+    longest = 0;
+    for (int share = 0; share < CHANNELS; share++) begin
+      for (int distance = 1; distance <= 2; distance++)
+        for (int parity = 0; parity < 2; parity++) begin
+          latency_swapped_head(share, distance, parity, 1'b0, gap);
+          if (gap > longest) longest = gap;
+        end
+      latency_swapped_head(share, 1, 1, 1'b1, gap);
+    end
+    $display("heads swapped out at a share's kept entry: longest gap %0d cycles before a load from the eighth entry", longest);
     for (int share = 0; share < CHANNELS; share++)
       for (int bit_index = 1; bit_index < 7; bit_index++) latency_pool_offer(share, bit_index);
     longest = 0;
@@ -4039,6 +4192,9 @@ module mou_tb;
       presented_request[channel] = -1;
       presented_tag[channel] = '0;
       response_held[channel] = 1'b0;
+      swap_target[channel] = -1;
+      swap_with[channel] = -1;
+      offer_changed[channel] = 1'b0;
       most_outstanding[channel] = 0;
       for (int slot = 0; slot < SLOTS; slot++) slot_busy[channel][slot] = 1'b0;
     end
@@ -4084,6 +4240,8 @@ module mou_tb;
 
   // PROCESSES
   always @(posedge clk) bench::core_clock_edge();
+
+  always @(negedge clk) bench::swap_offers();
 
   always @(posedge pclk) bench::apb_clock_edge();
 
