@@ -71,6 +71,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 # Clock nets take M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), where the
 # resistance is a third to a half of M2 and M3's.
