@@ -1004,6 +1004,15 @@ Macro halos are set explicitly and kept below half the gap between
 neighbouring macros, which is (25 - 8.36) / 2 = 8.3 um in the north band. The
 platform default of 10 um does not fit a 25 um slice.
 
+Routing layers
+--------------
+
+Signals use M2 to M7 and clock nets M4 to M7. Global routing keeps the
+platform's reserve of 0.25 of each gcell's tracks on M2, M3, M5 and M7, and
+0.15 on M4 and 0.10 on M6. These two horizontal layers carry the north band's
+buses and hold no cell pins, and with the reduced reserve a 0.57 um gcell
+offers 9 of 11 tracks on M4 and 7 of 8 on M6, one more on each.
+
 Power grid
 ==========
 
@@ -1296,7 +1305,11 @@ the *MOU design review* that each one covers.
        offered on lane 3 after lanes 1, 2 and 3 flooded its queue for 16 to 43
        cycles while lanes 1 and 2 go on with another queue, six rounds. One
        queue of 128 loads on every lane, each bank returning its 32 in random
-       order, four rounds. Latency of every head response.
+       order, four rounds. Lane 3's ready at an edge where its share's free
+       entries equal the demand. A channel that swaps or withdraws a waiting
+       offer once the head's credit has raised the ready, so that a later
+       load lands in the kept entry, 20 rounds. Latency of every head
+       response.
      - R2, C5, R11, R12, R16, R17
    * - ``+test=tokens``
      - Every same-cycle token rule: two heads on one present token, set and

@@ -4,11 +4,13 @@ Layout run of the mended RTL
 The RTL with the load-latency and ``INTERLEAVE`` reload mends is laid out by
 a new run of the whole flow, ``make signoff`` in a fresh clone of the
 repository with an empty ``build/``. The run started at commit a00a2e7 with
-``make route`` (``THREADS`` 8, ``ROUTE_THREADS`` 12). The ECO stage,
-finishing, sign-off and the own checks follow in a later session from the
-finished stages, at a commit whose flow inputs (RTL, constraints, flow
-scripts and ``flow/config.mk``) are those of a00a2e7, so that every stage key
-is unchanged.
+``make route`` (``THREADS`` 8, ``ROUTE_THREADS`` 12), which ran synthesis,
+floorplan, placement and the clock tree. The global route did not converge
+(below), and ``make route`` ran on at f47d5b6 from the global route, with
+every earlier stage up to date. The ECO stage, finishing, sign-off and the
+own checks follow in a later session from the finished stages, at a commit
+whose flow inputs (RTL, constraints, flow scripts and ``flow/config.mk``) are
+those of f47d5b6, so that every stage key is unchanged.
 
 Synthesis and floorplan
 -----------------------
@@ -34,3 +36,32 @@ compare to ``chN_rsp_ready`` has 142.6 ps (lane 3)::
 
 The worst endpoints of that placement, before any repair step, are scan
 outputs and scoreboard presence bits (-126.5 ps).
+
+Global route
+------------
+
+The first global route of the run, at a00a2e7, did not converge. After 30
+congestion iterations the router disabled the non-default rule of one clock
+net in the north band and began the 30 iterations again, then of a second,
+and so on (``GRT-0273 Disabled NDR (to reduce congestion) for net:
+clknet_0_g_ingress\[4\].u_ingress.head_clk``), and the run was stopped after
+three passes and 57 minutes. Its congestion reports put the overflow in the
+north band between x = 147 and 178 um, y = 83 to 114 um, on gcells of
+capacity 6 with a usage of 7, among the read data of reorder buffer 4,
+ingress entry clocks and ``req6_valid``. The global route of the same RTL's
+global placement (``make place-report`` in the main build) ended with 64
+overflowing gcells, 46 of them on M6 and 12 on M4, with M7 18% used. The
+current RTL fills 54.0% of the core against 52.8% for release 1.0, and
+release 1.0's global route had already needed 22 extra iterations.
+
+At f47d5b6 global routing keeps a reserve of 0.15 on M4 and 0.10 on M6
+instead of the platform's 0.25 (``flow/global_route_pre.tcl``), one more
+track in each 0.57 um gcell on each layer. The ``global-route`` stage ran
+again at f47d5b6 from the clock tree database of a00a2e7 (every earlier stage
+up to date), and the route converged after 20 extra iterations with no
+overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              766340        276590           36.09%             0 /  0 /  0
+   M6              615907        211710           34.37%             0 /  0 /  0
+   Total          4088950       1732376           42.37%             0 /  0 /  0

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout at commit a00a2e7, which has not finished (runs/release_1_0_1.rst). The mends:
+The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7 and run on from the global route at f47d5b6, which has not finished (runs/release_1_0_1.rst). The mends:
 
 - A head load waiting in its channel while its lane's share of the write pool held later results reached its consumer port 8 or 9 cycles after its first offer, against the 7-cycle bound. The completion bank is now read at the offered tag, and an offered head raises its lane's `chN_rsp_ready` on its own credit one edge after its offer, with one entry of each share kept back for it (doc/spec.rst, Shared write pool and Latency bound). The bench measures every head from its first offer, with no exception.
 - `rst_n` falling just after the core answered the `INTERLEAVE` reload that follows `presetn` started a second reload, so reads changed from the reloaded value to 6 with no write. No reload now starts in the cycle of the reload finish.
@@ -35,7 +35,7 @@ The function figures (bench, coverage, mutants) are those of the current RTL, fr
 | token turnaround | at most 5 cycles | 4 | same |
 | load response to consumer port | at most 7 cycles | 7, every head measured from its first offer | same |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same |
-| mutants caught | sign-off's bars | 93.3% (survivors 1 and 7, Open items), and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | same |
+| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | sign-off's mutants, 46fff67 (runs/function_checks.rst) |
 | core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +1.1 ps (`req6_valid` to ingress 6's entry-0 clock gate enable); shift mode +690 ps | sign-off, release 1.0 run |
 | hold at FF, both modes | no negative slack | +2.9 ps | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over; worst slew 0.306 ns against 0.32 | same |
@@ -103,8 +103,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- Its layout run (`make signoff` from a clean checkout at a00a2e7) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst).
-- Two mutants of the new draw survive: 1 (bit 0 of `head_following` stuck at 1 in share 0's `after_head_next`, release 1.0 logic) and 7 (`ch_rsp_valid & ~ready_reg` stuck at 1 in lane 3's `waiting_reg`, the latency mend). Neither has a test that catches it yet.
+- Its layout run (`make signoff` from a clean checkout, stages up to the clock tree at a00a2e7 and from the global route at f47d5b6) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst).
 
 `signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database. Release 1.1 is open:
 
