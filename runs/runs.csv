@@ -63,3 +63,6 @@ signoff_error_capture_third,signoff run signoff/mou_error_capture.toml --record 
 function_mends,make function on the RTL with the load-latency and reload mends (commit 11e4406; lock design bench coverage mutants pass; load latency 7 cycles with no exception; random-queue response rate 3.997; survivors 1 and 7 new),,,,,,,function_checks.rst
 gatesim_synth_mends,signoff run --only gatesim on the synthesized netlist of the mended RTL (12 runs pass on it; check in ERROR for the missing final netlist),,,,,,,function_checks.rst
 synth_mends,synthesis of the mended RTL (79575 cells; 13847 flops; 165 clock gates; floorplan 54.0% of the core),,,,,,13774,release_1_0_1.rst
+function_final,make function on the mended RTL with the kept-entry and swapped-offer steps (commit 35e3520; lock design bench coverage mutants pass; mutants 100% and control 95%; survivor 97 only; load latency 7),,,,,,,function_checks.rst
+error_capture_function_final,make error-capture-function with the release 1.1 patches on the mended RTL and bench (commit 35e3520; lock design bench coverage mutants pass),,,,,,,function_checks.rst
+global_route_mends,global-route stage of the layout run at f47d5b6 (M4 and M6 reserve 0.15 and 0.10; 20 extra iterations; 0 overflow; the run at a00a2e7 with 0.25 did not converge in three passes of 30),,,,0,,,release_1_0_1.rst

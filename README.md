@@ -25,17 +25,17 @@ Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst s
 
 ## Targets and results
 
-The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 11e4406 (runs/function_checks.rst). The layout figures come from the release 1.0 run at commit df4490f, on the RTL before the mends: its sign-off run and the own checks that `make signoff` runs after it, recorded in runs/release.rst. They will be replaced by those of the current RTL's run when it ends. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 35e3520 (runs/function_checks.rst). The layout figures come from the release 1.0 run at commit df4490f, on the RTL before the mends: its sign-off run and the own checks that `make signoff` runs after it, recorded in runs/release.rst. They will be replaced by those of the current RTL's run when it ends. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, `make function`, 11e4406 |
+| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, `make function`, 35e3520 |
 | responses a cycle, workload run | at least 3.95 | 3.998 | same |
 | responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same |
 | token turnaround | at most 5 cycles | 4 | same |
 | load response to consumer port | at most 7 cycles | 7, every head measured from its first offer | same |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same |
-| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | sign-off's mutants, 46fff67 (runs/function_checks.rst) |
+| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | same |
 | core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +1.1 ps (`req6_valid` to ingress 6's entry-0 clock gate enable); shift mode +690 ps | sign-off, release 1.0 run |
 | hold at FF, both modes | no negative slack | +2.9 ps | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over; worst slew 0.306 ns against 0.32 | same |
@@ -49,7 +49,7 @@ The function figures (bench, coverage, mutants) are those of the current RTL, fr
 | static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.31% VDD, 1.30% VSS at 61.2 mW, register files 21.4 mW (estimate) | sign-off, release 1.0 run, runs/img/ir_map.svg |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers in 9 iterations of the ECO's route (2 h 22 min at 12 threads), DRC and LVS pass | release 1.0 run |
 | scan chains | every register but synchronizer first stages | 33 chains, 13,466 flops shift correctly | `make scan-shift`, release 1.0 run |
-| no control output unknown after reset | none | none in 5 runs | `make reset-x`, current RTL, 11e4406 |
+| no control output unknown after reset | none | none in 5 runs | `make reset-x`, current RTL, 11e4406 (the bench changes after it do not touch the reset testbench) |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
