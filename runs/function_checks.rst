@@ -596,3 +596,7 @@ mutants caught, control                     95%         95%
 The twelve-run figures are the sums of the simulators' wall times in the
 bench logs of ``mutants_check`` and ``swap_check``, taken on a shared machine.
 Gate-level simulation was not run with the new step.
+
+At 35e3520, with both steps above, ``make function`` passes with survivor 97
+alone, and ``make error-capture-function`` passes with survivor 98 alone, the
+same ``woken_won[2]`` case in the patched copy.

@@ -65,3 +65,26 @@ overflow::
    M4              766340        276590           36.09%             0 /  0 /  0
    M6              615907        211710           34.37%             0 /  0 /  0
    Total          4088950       1732376           42.37%             0 /  0 /  0
+
+After the global route
+----------------------
+
+.. image:: img/release_1_0_1_grt.png
+
+The picture is the ``grt`` stage's database, placed with its clock tree and
+without the supply wiring (``scripts/layout_image.tcl``, reduced to 1,200
+pixels).
+
+The ``grt`` stage (clock steps, then repair on fresh global-route estimates)
+ended with setup +15.0 ps and hold +3.8 ps at its estimate, and no slew or
+capacitance pin over its limit::
+
+   [INFO FLW-0701] before setup     2.0 ps (0 endpoints), hold    -9.2 ps (120 endpoints), slew 0 pins, capacitance 0 pins
+   [INFO FLW-0711] clock_steps.tcl: 4363 port registers, 0 over 40 ps early moved to 0 new buffers, 9 over 40 ps late behind 4 clock gates, 4 of which moved up one level
+   [INFO FLW-0701] clock  setup   -26.3 ps (1 endpoints), hold   -10.4 ps (63 endpoints), slew 0 pins, capacitance 0 pins
+   [INFO FLW-0701] round1 setup     4.9 ps (0 endpoints), hold     3.8 ps (0 endpoints), slew 0 pins, capacitance 0 pins
+   [INFO FLW-0701] after  setup    15.0 ps (0 endpoints), hold     3.8 ps (0 endpoints), slew 0 pins, capacitance 0 pins
+
+Synthesis to the end of the ``grt`` stage took 1 h 55 min of wall time, 57
+minutes of it in the global route that did not converge. The detailed route
+then started at 12 threads.
