@@ -88,3 +88,26 @@ capacitance pin over its limit::
 Synthesis to the end of the ``grt`` stage took 1 h 55 min of wall time, 57
 minutes of it in the global route that did not converge. The detailed route
 then started at 12 threads.
+
+Detailed route
+--------------
+
+The first detailed route (12 threads, 36.4 GB at its peak) converges more
+slowly than release 1.0's. Its markers went 60,016, 17,582, 15,787, 3,460,
+2,063, 1,658 and 1,106 over the initial route and the first six repair
+iterations in 2 h 40 min (release 1.0: 61,209, 14,892, 13,068, 765, 116, 15,
+5, 4, 4, 0 in 2 h 54 min). The iteration-5 report
+(``5_route_drc.rpt-5.rpt``) puts 1,477 of its 1,658 markers in one window
+of the centre band, x = 125 to 150 um and y = 60 to 80 um, and most of the
+rest just north of it, with the densest 4 um squares at x = 136 to 148 um, y
+= 72 to 80 um. They are shorts, end-of-line keep-outs and spacing on M2 to
+M4 (535 on M2, 434 on M3, 371 on M4, 95 on M5, 33 on M6). The window holds
+1,468 cells at 55% of its area, among them the ingress queues and launch
+registers of ports 5 to 7, share 0 of the write pool and the fill bus, so
+the fault is the routing demand of the nets that cross it rather than the
+cell density.
+
+The run ends with this session in its seventh repair iteration, before it
+writes ``5_2_route.odb``, so the route stage has to run again. Whether the
+reduced reserve on M4 and M6 moved this demand into the window has not been
+checked. The global route of this run reports no overflow anywhere.

@@ -103,7 +103,8 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- Its layout run (`make signoff` from a clean checkout, stages up to the clock tree at a00a2e7 and from the global route at f47d5b6) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst).
+- Its layout run (`make signoff` from a clean checkout, stages up to the clock tree at a00a2e7 and from the global route at f47d5b6) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). Its first detailed route converged slowly (1,106 markers after six repair iterations and 2 h 40 min, most of them in one 25 x 20 um window of the centre band on M2 to M4) and did not finish, so the route stage runs again.
+- The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
 
 `signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database. Release 1.1 is open:
 
