@@ -103,9 +103,13 @@ rest just north of it, with the densest 4 um squares at x = 136 to 148 um, y
 = 72 to 80 um. They are shorts, end-of-line keep-outs and spacing on M2 to
 M4 (535 on M2, 434 on M3, 371 on M4, 95 on M5, 33 on M6). The window holds
 1,468 cells at 55% of its area, among them the ingress queues and launch
-registers of ports 5 to 7, share 0 of the write pool and the fill bus, so
-the fault is the routing demand of the nets that cross it rather than the
-cell density.
+registers of ports 5 to 7, share 0 of the write pool and the fill bus. The
+nets named most often in its markers are select nets of fanout 35 to 61
+(``net15722``, ``net15781``, ``net15818``) that drive the ``AO221`` cells of
+the write pool's port data selects, which choose among the lane results
+(``result_data``) and pool entries for each reorder buffer. So the fault is
+the pin and wire demand of that select logic rather than the cell density of
+the window.
 
 The run ends with this session in its seventh repair iteration, before it
 writes ``5_2_route.odb``, so the route stage has to run again. Whether the
