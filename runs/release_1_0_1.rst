@@ -111,7 +111,9 @@ the write pool's port data selects, which choose among the lane results
 the pin and wire demand of that select logic rather than the cell density of
 the window.
 
-The run ends with this session in its seventh repair iteration, before it
-writes ``5_2_route.odb``, so the route stage has to run again. Whether the
+The seventh repair iteration left 989 markers, and the run was stopped in
+the eighth, before it wrote ``5_2_route.odb``, so the route stage has to run
+again. The databases of the finished stages, through ``5_1_grt.odb``, are
+kept in the clone's build folder. Whether the
 reduced reserve on M4 and M6 moved this demand into the window has not been
 checked. The global route of this run reports no overflow anywhere.

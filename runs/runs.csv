@@ -66,4 +66,4 @@ synth_mends,synthesis of the mended RTL (79575 cells; 13847 flops; 165 clock gat
 function_final,make function on the mended RTL with the kept-entry and swapped-offer steps (commit 35e3520; lock design bench coverage mutants pass; mutants 100% and control 95%; survivor 97 only; load latency 7),,,,,,,function_checks.rst
 error_capture_function_final,make error-capture-function with the release 1.1 patches on the mended RTL and bench (commit 35e3520; lock design bench coverage mutants pass),,,,,,,function_checks.rst
 global_route_mends,global-route stage of the layout run at f47d5b6 (M4 and M6 reserve 0.15 and 0.10; 20 extra iterations; 0 overflow; the run at a00a2e7 with 0.25 did not converge in three passes of 30),,,,0,,,release_1_0_1.rst
-route_mends_first,first detailed route of the layout run at f47d5b6 (12 threads; markers 60016 17582 15787 3460 2063 1658 1106 after the initial route and six repair iterations in 2 h 40 min; 1477 of the 1658 iteration-5 markers in x 125-150 y 60-80 um; stopped with the session before writing its database),,,,,1106,,release_1_0_1.rst
+route_mends_first,first detailed route of the layout run at f47d5b6 (12 threads; markers 60016 17582 15787 3460 2063 1658 1106 989 after the initial route and seven repair iterations in 2 h 42 min; 1477 of the 1658 iteration-5 markers in x 125-150 y 60-80 um; stopped in the eighth iteration before writing its database),,,,,989,,release_1_0_1.rst
