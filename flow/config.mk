@@ -51,6 +51,7 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan.tcl
 # nets (276 gcells after two rounds); at 0.56 it converged (runs/grt_repair.rst).
 # The lowest density that fits is 0.54.
 export PLACE_DENSITY        = 0.56
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 

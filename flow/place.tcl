@@ -1,3 +1,14 @@
+# The partial blockage of place_pre.tcl served global placement only.
+set partial 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr partial
+  }
+}
+if {$partial != 1} {
+  utl::error FLW 507 "place.tcl: removed $partial partial blockages, not 1"
+}
 source $::env(PROJECT_DIR)/flow/fill.tcl
 source $::env(PROJECT_DIR)/flow/scan.tcl
 
