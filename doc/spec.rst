@@ -1004,6 +1004,18 @@ Macro halos are set explicitly and kept below half the gap between
 neighbouring macros, which is (25 - 8.36) / 2 = 8.3 um in the north band. The
 platform default of 10 um does not fit a 25 um slice.
 
+Placement density
+-----------------
+
+The placer's target density is 0.56. After its timing-driven repair the
+movable cells fill 58% of the free area, so cells spread about evenly and the
+routability mode has almost no area to inflate. The mouth of the centre
+channel, where the channel between reorder buffers 3 and 4 meets the centre
+band just under the north macro row (x = 128 to 152 um, y = 62 to 79.8 um),
+carries the largest global-route demand of the die on M2 to M6. A partial
+blockage there leaves cells half of its sites during global placement, and is
+removed before detailed placement.
+
 Routing layers
 --------------
 

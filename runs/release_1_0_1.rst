@@ -7,10 +7,13 @@ repository with an empty ``build/``. The run started at commit a00a2e7 with
 ``make route`` (``THREADS`` 8, ``ROUTE_THREADS`` 12), which ran synthesis,
 floorplan, placement and the clock tree. The global route did not converge
 (below), and ``make route`` ran on at f47d5b6 from the global route, with
-every earlier stage up to date. The ECO stage, finishing, sign-off and the
-own checks follow in a later session from the finished stages, at a commit
-whose flow inputs (RTL, constraints, flow scripts and ``flow/config.mk``) are
-those of f47d5b6, so that every stage key is unchanged.
+every earlier stage up to date. That run's detailed route did not converge
+in one window of the centre band (below), and ``make route`` ran on at
+8d99c26 from global placement, with synthesis and floorplan up to date. The
+ECO stage, finishing, sign-off and the own checks follow from the finished
+stages, at a commit whose flow inputs (RTL, constraints, flow scripts and
+``flow/config.mk``) are those of 8d99c26, so that every stage key is
+unchanged.
 
 Synthesis and floorplan
 -----------------------
@@ -112,8 +115,91 @@ the pin and wire demand of that select logic rather than the cell density of
 the window.
 
 The seventh repair iteration left 989 markers, and the run was stopped in
-the eighth, before it wrote ``5_2_route.odb``, so the route stage has to run
-again. The databases of the finished stages, through ``5_1_grt.odb``, are
-kept in the clone's build folder. Whether the
-reduced reserve on M4 and M6 moved this demand into the window has not been
-checked. The global route of this run reports no overflow anywhere.
+the eighth, before it wrote ``5_2_route.odb``.
+
+Why the window does not route
+-----------------------------
+
+``scripts/guide_density.tcl`` counts the global route's guides per layer in
+5 um squares (a guide counts once in each 0.57 um gcell that it covers). On
+the global route of f47d5b6 (``5_1_grt_stock.odb``) the window x = 128 to
+152 um, y = 62 to 80 um holds the largest squares of the die on M3 to M7 and
+the second largest on M2, all at x = 130 to 155 um, y = 65 to 85 um::
+
+   M2 window 18327; largest (15,35) 1342, (145,70) 1323, (20,35) 1291, ...
+   M3 window 18927; largest (145,70) 1210, (135,80) 1200, (130,65) 1185, ...
+   M4 window 13427; largest (145,70) 925, (150,70) 876, (145,75) 876, ...
+   M5 window 10808; largest (145,70) 696, (145,75) 690, (115,70) 682, ...
+   M6 window 8316; largest (150,75) 577, (150,70) 562, (150,80) 559, ...
+
+That is the mouth of the centre channel, where the channel between reorder
+buffers 3 and 4 (x = 125 to 147 um) meets the centre band under the north
+macro row (y = 80.9 um), so no layer there had tracks to spare for the
+wires that the detailed route had to move. The window's cells are
+not denser than elsewhere, and their pins not more crowded: in a scratch
+count on the placement and ``grt`` databases of f47d5b6, they fill 55.0% of
+its area (54.9% in a window of the same height at x = 60 to 100 um), and no 5
+um square there has more than 468 signal pins, against 533 in the most
+pin-dense square of the die. The placer had no room to thin it: its timing-driven repair raised the
+target density to the movable cells' share of the free area (0.584), and the
+routability mode then inflated 0.3% of the cell area or less in each round,
+which was all the filler area left. Whether the reduced M4 and M6 reserve
+added to the demand there was not tested on its own; the reserve is kept,
+since the north band needs it.
+
+Second placement
+----------------
+
+At 8d99c26 global placement takes a partial blockage over the window
+(``flow/place_pre.tcl``: x = 128 to 152 um, y = 62 to 79.8 um, half of its
+sites free), which ``flow/place.tcl`` removes before detailed placement
+(specification, Placement density). Two trials ran from the floorplan of the
+run in a scratch build at ``THREADS`` 8, one with 65% of the sites free and
+one with 50%. The first was still in extra iteration 25 of 30 of the global
+route when it was stopped, the second converged after 9, so the second was
+taken. The run's own global placement repeated the second trial exactly
+(the same placement, clock-tree, global-route and repair figures in the
+logs).
+
+The window's cells fill 31.5% of its area after detailed placement and 35.2%
+after the global route's repair (55.0% before, the same scratch count on the
+trial's databases), and the global route converged after 9 extra iterations (20 before) with no
+overflow and 1,174,772 um of wire (1,184,943 before)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              635987        335356           52.73%             0 /  0 /  0
+   M3              889655        532043           59.80%             0 /  0 /  0
+   M4              766340        277776           36.25%             0 /  0 /  0
+   M5              694305        293897           42.33%             0 /  0 /  0
+   M6              615907        204997           33.28%             0 /  0 /  0
+   M7              486521         77822           16.00%             0 /  0 /  0
+   Total          4088715       1721891           42.11%             0 /  0 /  0
+
+The window's guides fell by 34% on M2, 26% on M3, 30% on M4, 20% on M5, 21%
+on M6 and 35% on M7. The largest squares are now spread over x = 150 to 180
+um and the west end, and none is above the old window's largest on the same
+layer::
+
+   M2 window 12065; largest (165,80) 1232, (170,45) 1214, (20,30) 1206, ...
+   M3 window 13996; largest (35,45) 1210, (165,80) 1189, (165,85) 1148, ...
+   M4 window 9368; largest (150,70) 825, (180,70) 821, (155,70) 820, ...
+   M5 window 8678; largest (125,80) 693, (125,85) 663, (155,80) 658, ...
+   M6 window 6534; largest (180,70) 567, (175,70) 544, (175,60) 538, ...
+
+.. image:: img/release_1_0_1_grt_mouth.png
+
+The picture is the ``grt`` stage's database of 8d99c26, without the supply
+wiring (``scripts/layout_image.tcl``, reduced to 1,200 pixels); the thinned
+window is below the fourth and fifth north macros from the west.
+
+The ``grt`` stage ended with setup +29.0 ps and hold +5.1 ps at its
+estimate, and no slew or capacitance pin over its limit. No port register
+was more than 40 ps early or late, so the clock steps changed nothing::
+
+   [INFO FLW-0701] before setup     1.6 ps (0 endpoints), hold    -2.5 ps (22 endpoints), slew 0 pins, capacitance 0 pins
+   [INFO FLW-0711] clock_steps.tcl: 4368 port registers, 0 over 40 ps early moved to 0 new buffers, 0 over 40 ps late behind 0 clock gates, 0 of which moved up one level
+   [INFO FLW-0701] round1 setup    -5.1 ps (1 endpoints), hold    -9.9 ps (1 endpoints), slew 3 pins, capacitance 0 pins
+   [INFO FLW-0701] after  setup    29.0 ps (0 endpoints), hold     5.1 ps (0 endpoints), slew 0 pins, capacitance 0 pins
+
+Global placement to the end of the ``grt`` stage took 46 minutes of wall
+time (17:56 to 18:42). The detailed route then started at 12 threads.

@@ -67,3 +67,6 @@ function_final,make function on the mended RTL with the kept-entry and swapped-o
 error_capture_function_final,make error-capture-function with the release 1.1 patches on the mended RTL and bench (commit 35e3520; lock design bench coverage mutants pass),,,,,,,function_checks.rst
 global_route_mends,global-route stage of the layout run at f47d5b6 (M4 and M6 reserve 0.15 and 0.10; 20 extra iterations; 0 overflow; the run at a00a2e7 with 0.25 did not converge in three passes of 30),,,,0,,,release_1_0_1.rst
 route_mends_first,first detailed route of the layout run at f47d5b6 (12 threads; markers 60016 17582 15787 3460 2063 1658 1106 989 after the initial route and seven repair iterations in 2 h 42 min; 1477 of the 1658 iteration-5 markers in x 125-150 y 60-80 um; stopped in the eighth iteration before writing its database),,,,,989,,release_1_0_1.rst
+place_mouth_trial65,global placement to global route in a scratch build from the floorplan of the layout run with a partial blockage at the centre channel's mouth (x 128-152 y 62-79.8 um; 65% of its sites free); still in extra iteration 25 of 30 of the global route when stopped,,,,,,,release_1_0_1.rst
+place_mouth,global placement to grt stage of the layout run at 8d99c26 (partial blockage at the centre channel's mouth with 50% of its sites free; window cell density 31.5% after detailed placement against 55.0%; global route 9 extra iterations; window guides -34% M2 -26% M3 -30% M4),,,,0,,,release_1_0_1.rst
+grt_mouth,grt stage of the layout run at 8d99c26 (estimate after repair; no slew or capacitance pin over),29.0,,5.1,0,,,release_1_0_1.rst

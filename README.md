@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7 and run on from the global route at f47d5b6, which has not finished (runs/release_1_0_1.rst). The mends:
+The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26, which has not finished (runs/release_1_0_1.rst). The mends:
 
 - A head load waiting in its channel while its lane's share of the write pool held later results reached its consumer port 8 or 9 cycles after its first offer, against the 7-cycle bound. The completion bank is now read at the offered tag, and an offered head raises its lane's `chN_rsp_ready` on its own credit one edge after its offer, with one entry of each share kept back for it (doc/spec.rst, Shared write pool and Latency bound). The bench measures every head from its first offer, with no exception.
 - `rst_n` falling just after the core answered the `INTERLEAVE` reload that follows `presetn` started a second reload, so reads changed from the reloaded value to 6 with no write. No reload now starts in the cycle of the reload finish.
@@ -103,7 +103,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- Its layout run (`make signoff` from a clean checkout, stages up to the clock tree at a00a2e7 and from the global route at f47d5b6) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). Its first detailed route converged slowly (1,106 markers after six repair iterations and 2 h 40 min, most of them in one 25 x 20 um window of the centre band on M2 to M4) and did not finish, so the route stage runs again.
+- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). The first detailed route, at f47d5b6, did not converge at the mouth of the centre channel, where the global route had its largest demand on M2 to M6 and the evenly spread cells left the router no room; global placement now thins that window with a partial blockage (doc/spec.rst, Placement density), and the detailed route runs again.
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
 
 `signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database. Release 1.1 is open:
