@@ -203,3 +203,45 @@ was more than 40 ps early or late, so the clock steps changed nothing::
 
 Global placement to the end of the ``grt`` stage took 46 minutes of wall
 time (17:56 to 18:42). The detailed route then started at 12 threads.
+
+Second detailed route
+---------------------
+
+The detailed route of 8d99c26 (12 threads) converged to no markers after 21
+repair iterations, in 3 h 13 min with a peak of 36.3 GB, 1,004,474 um of
+wire and 1,202,913 vias. ``make route`` then placed the fill cells and
+wrote ``5_route.odb`` (18:42 to 22:00 in all, a clean checkout's own
+``.ci/run`` running beside it for the first 36 minutes)::
+
+   [INFO DRT-0267] cpu time = 30:22:14, elapsed time = 03:12:42, memory = 28543.11 (MB), peak = 36329.45 (MB)
+
+==========  ===============  =================  ==============
+iteration   this route       first route        release 1.0
+==========  ===============  =================  ==============
+initial     56,216           60,016             61,209
+1           14,851           17,582             14,892
+2           12,361           15,787             13,068
+3           1,438            3,460              765
+4           553              2,063              116
+5           279              1,658              15
+6           136              1,106              5
+7           122              989                4
+8           104              stopped            4
+9           38                                  0
+10          11
+11          11
+12 to 20    1
+21          0
+==========  ===============  =================  ==============
+
+Of the 279 iteration-5 markers (``5_route_drc.rpt-5.rpt``), 239 lie at x =
+150 to 170 um, y = 60 to 80 um, just east of the thinned window, where the
+second placement's largest M2 to M4 squares are; they are end-of-line
+keep-outs, spacing and shorts on M2 to M4 as before, and the router cleared
+them in later iterations.
+
+.. image:: img/release_1_0_1_route.png
+
+The picture is ``5_2_route.odb`` (no fill) of this route, drawn by
+``scripts/layout_image.tcl`` without the supply wiring and reduced to 1,200
+pixels.

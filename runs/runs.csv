@@ -70,3 +70,4 @@ route_mends_first,first detailed route of the layout run at f47d5b6 (12 threads;
 place_mouth_trial65,global placement to global route in a scratch build from the floorplan of the layout run with a partial blockage at the centre channel's mouth (x 128-152 y 62-79.8 um; 65% of its sites free); still in extra iteration 25 of 30 of the global route when stopped,,,,,,,release_1_0_1.rst
 place_mouth,global placement to grt stage of the layout run at 8d99c26 (partial blockage at the centre channel's mouth with 50% of its sites free; window cell density 31.5% after detailed placement against 55.0%; global route 9 extra iterations; window guides -34% M2 -26% M3 -30% M4),,,,0,,,release_1_0_1.rst
 grt_mouth,grt stage of the layout run at 8d99c26 (estimate after repair; no slew or capacitance pin over),29.0,,5.1,0,,,release_1_0_1.rst
+route_mouth,detailed route of the layout run at 8d99c26 (12 threads; markers 56216 14851 12361 1438 553 279 136 122 104 38 11 11 then 1 to iteration 20 and 0 after iteration 21; 3 h 13 min; peak 36.3 GB; 1004474 um of wire),,,,,0,,release_1_0_1.rst

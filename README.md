@@ -103,7 +103,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). The first detailed route, at f47d5b6, did not converge at the mouth of the centre channel, where the global route had its largest demand on M2 to M6 and the evenly spread cells left the router no room; global placement now thins that window with a partial blockage (doc/spec.rst, Placement density), and the detailed route runs again.
+- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). The first detailed route, at f47d5b6, did not converge at the mouth of the centre channel, where the global route had its largest demand on M2 to M6 and the evenly spread cells left the router no room. Global placement now thins that window with a partial blockage (doc/spec.rst, Placement density), and the detailed route of 8d99c26 converged to no markers after 21 repair iterations in 3 h 13 min. The ECO stage (a second full route), finishing, sign-off and the own checks have not run on it.
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
 
 `signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database. Release 1.1 is open:
