@@ -245,3 +245,28 @@ them in later iterations.
 The picture is ``5_2_route.odb`` (no fill) of this route, drawn by
 ``scripts/layout_image.tcl`` without the supply wiring and reduced to 1,200
 pixels.
+
+Routed timing
+-------------
+
+``make eco`` was started on this route to read its timing and stopped in the
+stage's detailed route, which does not finish within the session; its stamp
+was not written, so the stage runs again in full. Its extraction and repair
+sessions, on the routed database at the slow and fast corners, read::
+
+   [INFO FLW-0701] before setup   -32.6 ps (3 endpoints), hold    -1.7 ps (1 endpoints), slew 3 pins, capacitance 0 pins
+   [INFO FLW-0701] repair setup     5.6 ps (0 endpoints), hold     5.3 ps (0 endpoints), slew 3 pins, capacitance 0 pins
+   [INFO FLW-0702] eco.tcl: 35 cells added, 4 resized (1 threshold swaps), 0 removed
+   [INFO FLW-0704] eco.tcl: 81 nets changed, 0 of them still had wires
+
+The setup misses before the repair are write data into the register files
+of reorder buffers 4 and 3, whose arrival rests on the register file's
+typical-only view and is an estimate::
+
+   u_reorder4.u_buffer.u_macro/wdata_in[46] (fakeregfile_128x64) 1496.25 1528.88  -32.63 (VIOLATED)
+   u_reorder4.u_buffer.u_macro/wdata_in[55] (fakeregfile_128x64) 1496.25 1526.06  -29.81 (VIOLATED)
+   u_reorder3.u_buffer.u_macro/wdata_in[37] (fakeregfile_128x64) 1476.17 1481.34   -5.17 (VIOLATED)
+   g_ingress[5].u_ingress.entry[57]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  283.76  282.11   -1.65 (VIOLATED)
+
+The last line is the one hold miss, at the fast corner. Three pins stay over
+the slew limit after ``repair_design``; which pins they are was not read.
