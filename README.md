@@ -103,14 +103,14 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). The first detailed route, at f47d5b6, did not converge at the mouth of the centre channel, where the global route had its largest demand on M2 to M6 and the evenly spread cells left the router no room. Global placement now thins that window with a partial blockage (doc/spec.rst, Placement density), and the detailed route of 8d99c26 converged to no markers after 21 repair iterations in 3 h 13 min. The ECO stage (a second full route), finishing, sign-off and the own checks have not run on it.
+- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). The first detailed route, at f47d5b6, did not converge at the mouth of the centre channel, where the global route had its largest demand on M2 to M6 and the evenly spread cells left the router no room. Global placement now thins that window with a partial blockage (doc/spec.rst, Placement density), and the detailed route of 8d99c26 converged to no markers after 21 repair iterations in 3 h 13 min. The ECO stage (a second full route), finishing, sign-off and the own checks have not run on it. A start of the ECO stage, stopped in its route, read setup -32.6 ps and hold -1.7 ps on the routed database before its repair and +5.6 and +5.3 ps after it, with three pins still over the slew limit, which have not been read (estimates: the worst paths end at a register file, whose view is typical-only).
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
 
-`signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database. Release 1.1 is open:
+`signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database (rows slack, electrical, clocks, routing and drc, below). Release 1.1 is open:
 
 - Setup: the token identity's priority select follows the release select stage in the same cycle and misses by 286.7 ps at SS. The identities must be registered and the priority resolved in the capture stage a cycle later, which changes the RTL patch, the bench and the model.
 - Hold, slew and clock-pin slew: the ECO stage has no repair step for the new logic, and `apb_psel` needs a buffer between port and new logic.
-- Routing: 844 corner-spacing markers between frozen and routed wires remain, because the router does not apply corner spacing against the frozen copy's special wiring.
+- Routing and DRC: 844 corner-spacing markers between frozen and routed wires remain, and the DRC deck sees the same faults (M2.S.6, M3.S.6), because the router does not apply corner spacing against the frozen copy's special wiring.
 - A frozen clock net keeps its wires but not its non-default rule's double spacing, so the clock arrives about 15 ps later at every register at SS.
 - The stage takes 2 h 11 min against an aim of one hour, and its tap table names release 1.0's instances, so it must be bound again to the current RTL's layout.
 
