@@ -237,9 +237,9 @@ error capture change of release 1.1.
      - The completion bank is read at the offered tag at every edge, and an
        offered head raises its lane's ready on its own credit one edge after
        its offer. One entry of each share is kept back so that this credit
-       always stands. The share grows to 8 entries, which puts the starting
-       utilization in the same die at 54.0%, and the exception is removed
-       from the bench.
+       stands while the bank keeps its offer. The share grows to 8 entries,
+       which puts the starting utilization in the same die at 54.0%, and the
+       exception is removed from the bench.
      - latency, a head after another lane's flood (six rounds) and one queue
        on every lane (four rounds), worst 7 cycles; 9 and 8 before the fix
        (runs/function_checks.rst)

@@ -701,7 +701,8 @@ testbench must accept both.
        ``chN_rsp_ready`` of those lanes may fall in later cycles, and no lane
        holds. A lane whose results never lose their write port keeps its
        ``chN_rsp_ready`` high, and a head offered on any lane raises its
-       lane's ready at the next edge.
+       lane's ready at the next edge, while the lane's bank keeps its offers
+       until they are taken.
    * - Read of a reorder slot in the cycle it is written
      - Does not occur. The drain reads a slot one cycle after its write at the
        earliest. The macro model would return the old word.

@@ -403,9 +403,10 @@ the response on offer holds its queue's head and the free entries cover the
 demand. The completion bank is read at the offered tag at every edge with
 ``chN_rsp_valid`` high, so the entry of a response that waits for the ready is
 known in the next cycle, and a head raises the ready one edge after its offer.
-The kept entry makes this safe: a lane that the first rule holds always has
-the head's credit, and a source that swaps its offer after the read still
-finds an entry.
+The kept entry makes this safe: a lane that the first rule holds has the
+head's credit, and a source that swaps its offer after the read still finds
+an entry, although that swap uses the credit of the next head until the share
+drains.
 
 An entry is free when it is empty, or when it is offered and leaves at this
 edge for certain, which holds for a head and for an entry of a queue that no
@@ -458,7 +459,11 @@ A wait for ``chN_rsp_ready`` ahead of E0 is part of the latency. A head result
 always wins its write port, and a head on offer raises its lane's ready one
 edge after its first offer on its own credit (Shared write pool), so it is
 accepted at the second edge and reaches ``rspN`` within 7 cycles whatever
-the other lanes and the lane's own share hold. A load that is still a later
+the other lanes and the lane's own share hold. This holds while the bank
+keeps each response on offer until it is taken. Each offer that a bank
+changes after the ready has risen for a head adds a result to the lane's
+share, and a later head of that lane may then wait longer for the ready. No
+result is lost. A load that is still a later
 result when its response is offered is read at every edge, so it raises the
 ready one edge after it becomes the head.
 
