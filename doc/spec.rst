@@ -1325,13 +1325,19 @@ the *MOU design review* that each one covers.
        order, four rounds. Lane 3's ready at an edge where its share's free
        entries equal the demand. A channel that swaps or withdraws a waiting
        offer once the head's credit has raised the ready, so that a later
-       load lands in the kept entry, 20 rounds. Latency of every head
+       load lands in the kept entry, 20 rounds, and the same for the head of
+       every queue on every lane, at reorder slots 40 + N and 87 - N on lane
+       N, whose bits are complements, 64 rounds. Latency of every head
        response.
      - R2, C5, R11, R12, R16, R17
    * - ``+test=tokens``
      - Every same-cycle token rule: two heads on one present token, set and
        consume together, double release, double token message, message and
-       release together, release within one queue.
+       release together, release within one queue. All eight ports reaching
+       their heads at one edge on present tokens one bit apart, with one
+       port granted at its first select edge and the other seven without a
+       credit, which must keep their tokens, for every pair of ports and
+       every bit.
      - R8
    * - ``+test=errors``
      - Illegal load masks, bad tags, responses to free slots. Data, dropping,
@@ -1340,8 +1346,10 @@ the *MOU design review* that each one covers.
    * - ``+test=backpressure``
      - ``chN_req_ready`` low for many cycles, ``rspN_ready`` low, four lanes
        flooding one queue until the credit rule lowers ``chN_rsp_ready``,
-       every slot of a completion bank or a reorder buffer in use. Nothing
-       lost or duplicated.
+       every slot of a completion bank or a reorder buffer in use. Every
+       reorder buffer full while its consumer takes one result at a time, so
+       that each slot is read while the other 127 hold results. Nothing lost
+       or duplicated.
      - R1
    * - ``+test=apb``
      - Register map, reset values, ``pslverr`` cases, wait states, and an
@@ -1392,6 +1400,23 @@ which the plain class did not win a woken head always did. A SAT run of
 Yosys on ``mou_issue`` with every register free found no state that tells
 the two apart, and the same run found one for a property that does not hold.
 The draw on the release 1.1 RTL leaves the same mutant, and no other.
+
+The control draw with seed 2 leaves one more equivalent mutant, which drops
+the reset of ``align_valid_reg`` in response lane 0. At the first edge of a
+reset the register then takes the input stage's valid bit, which the same edge
+clears, so the second reset edge clears the register as well. In the cycle
+between those edges the completion bank's hit register is already clear, so
+the lane loads no result. Outside the lane the bit reaches only the write
+pool, where the same hit bit masks it or it adds to the demand of lane 0, and
+that demand reaches only the lane's ready register, which the second reset
+edge clears. A SAT induction of Yosys on the design's lane and the mutant's
+lane side by side, with every reset at least two edges long, found that all
+outputs agree, and ``align_valid`` in every cycle outside reset. It assumed
+two facts that were read from the RTL and not proved: the completion bank's
+hit bit is low in the cycle after a reset edge, and the write pool's credits
+for the two lanes differ only under reset. The same run with a reset of one
+edge finds the stray ``align_valid``. ``rst_n`` must be
+low for at least 40 ``clk`` cycles, so no legal input tells the two apart.
 
 Release 1.1 bench
 ~~~~~~~~~~~~~~~~~

@@ -600,3 +600,135 @@ Gate-level simulation was not run with the new step.
 At 35e3520, with both steps above, ``make function`` passes with survivor 97
 alone, and ``make error-capture-function`` passes with survivor 98 alone, the
 same ``woken_won[2]`` case in the patched copy.
+
+Mutant draw with seed 2
+-----------------------
+
+``signoff run signoff/mou.toml --only mutants --seed 2 -j 3`` at ca1b21d
+caught 27 of 30 mutants over all modules (90.0%) and 19 of 20 in control
+logic (95.0%). Both bars held, and four mutants survived:
+
+======  =======  =============================================================
+number  draw     change
+======  =======  =============================================================
+3       all      ``u_reorder4.head_reg[1]`` stuck at 0 in the compare of slot
+                 32 in ``drained``
+14      all      bit 1 of queue 0's ``head_slot`` stuck at 1 in
+                 ``u_response3.head_offered``
+20      all      bit 5 of port 2's ``next_wait_token`` inverted in
+                 ``match_next[2][3]``
+107     control  reset of ``u_response0.align_valid_reg`` lost
+======  =======  =============================================================
+
+Each one was applied by hand to a scratch copy of the RTL (for 3, 14 and 107
+a copy of the module for that instance alone) and the bench was built there
+with the commands of sign-off's bench build. All twelve runs passed on each
+copy with the old bench.
+
+Mutant 3 clears slot 32 of reorder buffer 4 also when the head reads slot 34.
+That matters only while slot 32 of the next lap already holds a result, 126
+slots ahead of the head, which no run reached. The backpressure run now fills
+every reorder buffer with its consumer stalled and then lets each consumer
+take one result at a time, 128 times. Each result taken lets the buffer read
+one slot and admit one more load, and the next result is taken only after
+that load's result is written, so every slot is read while the other 127 hold
+results. On the mutated copy the head of queue 4 stops at slot 32::
+
+   ERROR at 18283.0 ns, cycle 16457: op 7927 (port 4 load addr 8412c42ebc mask c0): head result due since cycle 16448 (response offered at cycle 14195) has not reached rsp4 after 8 cycles
+   ERROR at 19475.0 ns, cycle 17529: op 8007 (port 4 load addr b42f135f8c mask 40) not delivered in 1000 cycles:
+   BENCH FAIL: 2 errors in test backpressure
+
+Mutant 14 keeps lane 3 from seeing a head of queue 0 whose slot has bit 1
+clear, so the ready waits for a free entry of its share instead of rising on
+the head's own credit. A first attempt repeated the lane 3 flood rounds of
+the latency run for every queue with the head at slots 42 and 85. It did not
+separate the mutant, because the share freed an entry within a cycle in every
+round and the head was taken two cycles after its offer in both versions. The
+kept-entry rounds of ``latency_swapped_head`` do hold the share at its last
+free entry, but they draw the head's queue from 2 to 7. The step now takes
+the head's queue as an input, with the two lowest other queues streaming, and
+the latency run adds 64 rounds: the head of every queue on every lane, at
+slots 40 + N and 87 - N on lane N, whose bits are complements. On the
+mutated copy the round of queue 0 at slot 84 on lane 3 fails::
+
+   ERROR at 10603.0 ns, cycle 9544: op 2675 (port 0 load addr 30af7961e8 mask 80): head result due since cycle 9535 (response offered at cycle 9535) has not reached rsp0 after 8 cycles
+   ERROR at 10620.0 ns, cycle 9559: swapped head case on ch3: queue 0 offered at cycle 9535, replaced 1, queue 5 oldest and later taken at 9537 and 9557, planned 9535, 9537 and 9537
+   BENCH FAIL: 3 errors in test latency
+
+Mutant 20 takes two heads that arrive at one edge as waiting on one token when
+their tokens differ in bit 5. It matters only when port 3's head consumes its
+token at the first select edge while port 2's head keeps waiting, which then
+loses its token bit. The tokens run now has every port enter an empty queue
+at one edge, each on its own present token. One port has a credit and must be
+granted at its first select edge, and the other seven wait on a channel with
+no credit, each on a token one bit from the taker's. The bit of each port
+rotates over eight rounds, and every port takes the taker's place, so each
+ordered pair of ports meets each bit once. On the mutated copy (143 and 175
+differ in bit 5)::
+
+   ERROR at 9337.0 ns, cycle 8404: op 591 (port 2 store addr 72e73c91a2 mask c5 waits 143) still waits after op 588 (port 3 store addr 538198550b mask ff waits 175) consumed token 175, one bit from its own
+   BENCH FAIL: 2 errors in test tokens
+
+The second error of that run is a ``TOKEN_ERRORS`` count, from the message
+that the step sends again to let the stuck head go.
+
+Mutant 107 is equivalent under the minimum reset lengths, on two assumptions
+that were read from the RTL and not proved, as the MOU specification, section
+Test plan, now records. The proof ran in Yosys on a
+scratch copy of ``mou_response`` with each clock gate taken as the enable of
+its flops. A wrapper put the design's lane and the mutant's lane side by side
+on the same inputs, assumed that the completion's hit bit is low in the cycle
+after a reset edge and that the pool's credits differ only under reset, and
+asserted equal outputs, ``align_valid`` outside reset, and equal registers but
+``align_valid_reg``, which may differ only after a reset edge while the input
+stage is empty. ``sat -tempinduct -prove-asserts -set-assumes
+-set-init-zero`` gave::
+
+   Base case for induction length 2 proven.
+   Induction step proven: SUCCESS!
+
+With resets of one edge allowed, the same run found a trace in which a
+response is taken, ``reset`` is high at one edge and ``align_valid`` differs
+in the next cycle::
+
+   SAT temporal induction proof finished - model found for base case: FAIL!
+
+The proof's model and scripts were scratch files and are not kept in the
+repository, so the run cannot be repeated from the checkout.
+
+The new steps lengthen three runs, and the others run the same cycles as
+before. Wall times are from one machine, one run each, while other jobs ran
+on it.
+
+=========================================  ==========  ==========
+run or figure                              before      after
+=========================================  ==========  ==========
+``clk`` cycles of the tokens run           6,992       11,762
+``clk`` cycles of the latency run          43,579      54,605
+``clk`` cycles of the backpressure run     13,130      17,099
+wall time of the twelve runs, own build    10.9 s      11.5 s
+mutants caught, all, seed 2                90.0%       100%
+mutants caught, control, seed 2            95.0%       95%
+mutants caught, all, default draw          100% (a)    100%
+mutants caught, control, default draw      95% (a)     95%
+=========================================  ==========  ==========
+
+(a) From the record of the swapped offer step above, at 35e3520.
+
+The latency run now takes 60.7 us of simulated time with ``+flood``, so its
+watchdog is 60 us without the flood step and 80 us with it, as for the other
+long runs.
+
+The whole function group ran on the working tree with
+``signoff run signoff/mou.toml --only lock,design,bench,coverage,mutants -j 3``
+and gave ``SIGNOFF PARTIAL``, with lock not applicable because this checkout
+has no lock folder beside it. Coverage is 100% of lines and 99.54% of branches,
+the twelve runs simulate in 12.8 s, and the only survivor of the default draw
+is 97. The draw with seed 2 on the working tree caught all 30 mutants over
+all modules, 3, 14 and 20 in the backpressure, latency and tokens runs, and
+19 of 20 in control logic, with 107 left (``SIGNOFF PARTIAL``).
+
+Both patches of release 1.1 still apply, with the same offsets and fuzz as
+before, and on a scratch copy the patched bench passes all twelve runs on the
+patched RTL. ``make error-capture-function`` and gate-level simulation were
+not run with the new steps.

@@ -199,6 +199,7 @@ module mou_tb;
   int tok_accept_cycle [2];
   int tok_gap_percent = 20;
   int sink_ready_percent [PORTS];
+  bit sink_pulse [PORTS];                   // rspN_ready high for one edge
 
   // TRAFFIC GENERATOR
   int store_percent = 40;
@@ -469,6 +470,20 @@ module mou_tb;
       token = token_free.pop_front();
       token_set_cycle[token] = -1;
       return token;
+    endfunction
+
+    static function bit token_in_pool(int token);
+      foreach (token_free[index]) if (token_free[index] == token) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function void take_token(int token);
+      foreach (token_free[index])
+        if (token_free[index] == token) begin
+          token_free.delete(index);
+          break;
+        end
+      token_set_cycle[token] = -1;
     endfunction
 
     // OPERATION BUILDING
@@ -1120,8 +1135,10 @@ module mou_tb;
     endfunction
 
     static function void drive_sinks();
-      for (int port = 0; port < PORTS; port++)
-        rsp_ready[port] <= sink_ready_percent[port] >= 100 || chance(sink_ready_percent[port]);
+      for (int port = 0; port < PORTS; port++) begin
+        rsp_ready[port] <= sink_pulse[port] || sink_ready_percent[port] >= 100 || chance(sink_ready_percent[port]);
+        sink_pulse[port] = 1'b0;
+      end
     endfunction
 
     static function void drive_fill();
@@ -2605,6 +2622,15 @@ module mou_tb;
              worst, measured, ROUNDS);
   endtask
 
+  // Loads of one port until its next load takes the given reorder slot
+  task automatic pad_to_slot(input int port, input int slot);
+    int pad;
+    wait_idle(1000);
+    pad = (slot - loads_taken[port] % SLOTS + SLOTS) % SLOTS;
+    for (int index = 0; index < pad; index++) bench::queue_op(bench::directed_op(port, bench::random_below(CHANNELS), 1'b0));
+    wait_idle(1000);
+  endtask
+
   // Queue q sends 96 loads, its oldest to channel 3, and queue q + 1 sends 48 to channels 1
   // and 2. Lanes 1 to 3 return later loads of q for flood_cycles, then lanes 1 and 2 turn to
   // later loads of q + 1 for 8 cycles while lane 3 goes on with q, and lane 3 then offers the
@@ -2802,23 +2828,27 @@ module mou_tb;
     wait_idle(1000);
   endtask
 
-  // Share N is filled to its kept entry. Lane S returns the heads of queues 0 and 1 in turn, and
+  // Share N is filled to its kept entry. Lane S returns the heads of queues A and B in turn, and
   // lane N one later load of each beside the first two, which stay because each is offered in a
   // cycle in which a head of its queue takes the port. Lane N then returns five later loads of
-  // queues C and D beside their heads on lanes U and V. The share always has an entry of queue 0
-  // or 1 to offer ahead of them, so it keeps all five and its ready falls with one entry free.
+  // queues C and D beside their heads on lanes U and V. The share always has an entry of queue A
+  // or B to offer ahead of them, so it keeps all five and its ready falls with one entry free.
   // Lane N then offers the only load of queue R, and when its own credit raises the ready the
   // channel replaces it by a later load of queue Q, taken at the edge that takes the oldest load
   // of Q on lane U. The later load loses its port and takes the eighth entry. With distance 1 it
   // becomes the head two edges later and must leave rspQ within STALL_LIMIT cycles of the load
   // before it. With distance 2 a held load of Q lies between them. A withdrawal round drops the
-  // offer of R for one edge instead. Lanes S, U and V follow N (lanes), and queues C, D, Q and R
-  // are drawn from 2 to 7 (queues).
+  // offer of R for one edge instead. Lanes S, U and V follow N (lanes). A and B are queues 0 and
+  // 1, and C, D, Q and R are drawn from 2 to 7 (queues). A given R (head_queue) leaves A and B
+  // the two lowest other queues, because a share offers its lowest queue first.
   task automatic latency_swapped_head(input int share, input int distance, input int parity, input bit withdraw,
-                                      output int gap);
+                                      input int head_queue, output int gap);
     localparam int STREAM = 16;
     int lanes [3];
+    int streams [2];
     int queues [4];
+    int rest [$];
+    int pick;
     logic [31:0] order;
     int stream [$];
     int later [2];
@@ -2832,16 +2862,28 @@ module mou_tb;
     int base;
     bit planned;
     for (int index = 0; index < 3; index++) lanes[index] = (share + 1 + index) % CHANNELS;
-    order = bench::permutation(6);
-    for (int index = 0; index < 4; index++) queues[index] = 2 + int'(order[4*index +: 4]);
+    if (head_queue < 0) begin
+      streams = '{0, 1};
+      order = bench::permutation(6);
+      for (int index = 0; index < 4; index++) queues[index] = 2 + int'(order[4*index +: 4]);
+    end else begin
+      for (int queue = 0; queue < PORTS; queue++) if (queue != head_queue) rest.push_back(queue);
+      streams = '{rest[0], rest[1]};
+      order = bench::permutation(5);
+      for (int index = 0; index < 3; index++) begin
+        pick = 2 + int'(order[4*index +: 4]);
+        queues[index] = rest[pick];
+      end
+      queues[3] = head_queue;
+    end
     if (loads_taken[queues[2]] % 2 != parity)
       bench::queue_op(bench::directed_op(queues[2], bench::random_below(CHANNELS), 1'b0));
     wait_idle(1000);
 
     // Loads of each port in slot order
     for (int channel = 0; channel < CHANNELS; channel++) channel_scripted[channel] = 1'b1;
-    for (int index = 0; index < 2 * STREAM; index++) stream.push_back(bench::directed_op(index % 2, lanes[0], 1'b0));
-    foreach (later[queue]) later[queue] = bench::directed_op(queue, share, 1'b0);
+    for (int index = 0; index < 2 * STREAM; index++) stream.push_back(bench::directed_op(streams[index % 2], lanes[0], 1'b0));
+    foreach (later[queue]) later[queue] = bench::directed_op(streams[queue], share, 1'b0);
     for (int index = 0; index < 3; index++) heads[0].push_back(bench::directed_op(queues[0], lanes[1], 1'b0));
     for (int index = 0; index < 2; index++) heads[1].push_back(bench::directed_op(queues[1], lanes[2], 1'b0));
     for (int index = 0; index < 2; index++) held.push_back(bench::directed_op(queues[index], lanes[index + 1], 1'b0));
@@ -2925,12 +2967,30 @@ module mou_tb;
     for (int share = 0; share < CHANNELS; share++) begin
       for (int distance = 1; distance <= 2; distance++)
         for (int parity = 0; parity < 2; parity++) begin
-          latency_swapped_head(share, distance, parity, 1'b0, gap);
+          latency_swapped_head(share, distance, parity, 1'b0, -1, gap);
           if (gap > longest) longest = gap;
         end
-      latency_swapped_head(share, 1, 1, 1'b1, gap);
+      latency_swapped_head(share, 1, 1, 1'b1, -1, gap);
     end
     $display("heads swapped out at a share's kept entry: longest gap %0d cycles before a load from the eighth entry", longest);
+
+    // The head of every queue raises the ready at the kept entry of every share on its own
+    // credit. Share N takes the head at slots 40 + N and 87 - N, whose bits are complements.
+    longest = 0;
+    for (int queue = 0; queue < PORTS; queue++) begin
+      pad_to_slot(queue, 40);
+      for (int share = 0; share < CHANNELS; share++) begin
+        latency_swapped_head(share, 1 + bench::random_below(2), bench::random_below(2), 1'b0, queue, gap);
+        if (gap > longest) longest = gap;
+      end
+      pad_to_slot(queue, 84);
+      for (int share = CHANNELS - 1; share >= 0; share--) begin
+        latency_swapped_head(share, 1 + bench::random_below(2), bench::random_below(2), 1'b0, queue, gap);
+        if (gap > longest) longest = gap;
+      end
+    end
+    $display("heads of every queue at complementary slots swapped out at each share's kept entry: longest gap %0d cycles",
+             longest);
     for (int share = 0; share < CHANNELS; share++)
       for (int bit_index = 1; bit_index < 7; bit_index++) latency_pool_offer(share, bit_index);
     longest = 0;
@@ -3276,6 +3336,78 @@ module mou_tb;
     end
   endtask
 
+  // Every port enters an empty queue at one edge, each waiting on its own present token. The
+  // taker's token differs from each holder's in one bit, and only the taker has a credit, so it
+  // consumes its token at the first select edge while the holders must keep theirs. The bit of
+  // each holder rotates, so that every port holds a token one bit from every other port's.
+  task automatic tokens_one_bit_apart();
+    int blocked_channel;
+    int filler;
+    int base;
+    int token;
+    int taker;
+    int holders [PORTS];
+    bit found;
+    for (int taker_port = 0; taker_port < PORTS; taker_port++)
+      for (int rotation = 0; rotation < 8; rotation++) begin
+        blocked_channel = bench::random_below(CHANNELS);
+        channel_ready_percent[blocked_channel] = 0;
+        filler = bench::directed_op(taker_port, blocked_channel, 1'b1);
+        bench::queue_op(filler);
+        for (int index = 1; index < 3; index++) bench::queue_op(bench::directed_op(taker_port, blocked_channel, 1'b1));
+        wait_until_seen(filler, 100);
+
+        do begin
+          base = bench::random_below(TOKENS);
+          found = bench::token_in_pool(base);
+          for (int port = 0; port < PORTS; port++)
+            if (port != taker_port && !bench::token_in_pool(base ^ (1 << ((port + rotation) % 8)))) found = 1'b0;
+        end while (!found);
+        bench::take_token(base);
+        send_message(0, base);
+        taker = bench::directed_op(taker_port, (blocked_channel + 1 + bench::random_below(CHANNELS - 1)) % CHANNELS,
+                                   bench::chance(50));
+        bench::set_wait(taker, base, 1'b1);
+        for (int port = 0; port < PORTS; port++) begin
+          if (port == taker_port) continue;
+          token = base ^ (1 << ((port + rotation) % 8));
+          bench::take_token(token);
+          send_message(1 - port % 2, token);
+          holders[port] = bench::directed_op(port, blocked_channel, bench::chance(50));
+          bench::set_wait(holders[port], token, 1'b1);
+        end
+        while ((tok_pending[0].size() > 0 || tok_pending[1].size() > 0) && !stop_requested) cycles(1);
+        cycles(3);
+
+        bench::queue_op(taker);
+        for (int port = 0; port < PORTS; port++) if (port != taker_port) bench::queue_op(holders[port]);
+        wait_until_seen(taker, 50);
+
+        // An operation that enters an empty queue at edge E is its head after E + 1, and one
+        // granted at E + 2 is seen at E + 4.
+        if (op_seen[taker] != op_ingress[taker] + 4)
+          bench::error($sformatf("%s was not granted at its first select edge", bench::op_text(taker)));
+        for (int port = 0; port < PORTS; port++)
+          if (port != taker_port && op_ingress[holders[port]] != op_ingress[taker])
+            bench::error($sformatf("%s did not enter its queue at the edge of %s", bench::op_text(holders[port]),
+                                   bench::op_text(taker)));
+        cycles(4);
+        for (int port = 0; port < PORTS; port++)
+          if (port != taker_port && op_seen[holders[port]] >= 0)
+            bench::error($sformatf("%s issued on ch%0d, which had no credit", bench::op_text(holders[port]), blocked_channel));
+
+        channel_ready_percent[blocked_channel] = 100;
+        cycles(30);
+        for (int port = 0; port < PORTS; port++)
+          if (port != taker_port && op_seen[holders[port]] < 0) begin
+            bench::error($sformatf("%s still waits after %s consumed token %0d, one bit from its own", bench::op_text(holders[port]),
+                                   bench::op_text(taker), base));
+            send_message(0, op_wait_token[holders[port]]);
+          end
+        wait_idle(300);
+      end
+  endtask
+
   task automatic run_tokens();
     set_channels(100);
     set_sinks(100);
@@ -3291,6 +3423,7 @@ module mou_tb;
     tokens_message_and_release();
     tokens_same_queue();
     tokens_wait_and_release();
+    tokens_one_bit_apart();
     check_counters();
     clear_status(STATUS_TOKEN_ERROR);
     check_status();
@@ -3469,6 +3602,51 @@ module mou_tb;
     wait_idle(2000);
   endtask
 
+  // Every reorder buffer full behind a consumer that takes one result at a time. Each result
+  // taken lets the buffer read one slot and admit one more load, whose result is written before
+  // the next is taken, so each slot of the ring is read while the other 127 hold results.
+  task automatic backpressure_full_ring();
+    localparam int HELD = SLOTS + 3;        // the buffer and its output FIFO
+    int loads [PORTS][$];
+    int answered [PORTS];
+    int waited;
+    bit behind;
+    for (int port = 0; port < PORTS; port++) begin
+      sink_ready_percent[port] = 0;
+      answered[port] = 0;
+      loads[port].delete();
+      for (int index = 0; index < HELD + SLOTS; index++) begin
+        loads[port].push_back(bench::directed_op(port, index % CHANNELS, 1'b0));
+        bench::queue_op(loads[port][index]);
+      end
+    end
+
+    for (int step = 0; step <= SLOTS && !stop_requested; step++) begin
+      waited = 0;
+      do begin
+        cycles(1);
+        waited++;
+        behind = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          while (answered[port] < HELD + step && op_response[loads[port][answered[port]]] >= 0) answered[port]++;
+          if (answered[port] < HELD + step) behind = 1'b1;
+        end
+      end while (behind && waited < 400 && !stop_requested);
+      for (int port = 0; port < PORTS; port++)
+        if (answered[port] < HELD + step) begin
+          bench::fatal($sformatf("reorder buffer %0d admitted no load for %s after %0d results were taken one at a time",
+                                 port, bench::op_text(loads[port][answered[port]]), step));
+          break;
+        end
+      cycles(5);
+      if (step < SLOTS) for (int port = 0; port < PORTS; port++) sink_pulse[port] = 1'b1;
+    end
+
+    set_sinks(100);
+    for (int port = 0; port < PORTS && !stop_requested; port++) wait_delivered(loads[port][HELD+SLOTS-1], 1000);
+    wait_idle(2000);
+  endtask
+
   task automatic run_backpressure();
     int channel;
     int port;
@@ -3529,6 +3707,7 @@ module mou_tb;
 
     for (int channel = 0; channel < CHANNELS; channel++) backpressure_full_bank(channel);
     for (int port = 0; port < PORTS; port++) backpressure_full_reorder(port);
+    backpressure_full_ring();
     finish_traffic();
   endtask
 
@@ -4206,7 +4385,7 @@ module mou_tb;
 
     case (test_name)
       "reset_min": watchdog_ns = 200000.0;
-      "random", "backpressure", "core_reset", "apb_reset", "errors": watchdog_ns = 60000.0;
+      "random", "latency", "backpressure", "core_reset", "apb_reset", "errors": watchdog_ns = 60000.0;
       default: watchdog_ns = 40000.0;
     endcase
     // The flood step lengthens the latency run by about 11,000 cycles.
