@@ -732,3 +732,9 @@ Both patches of release 1.1 still apply, with the same offsets and fuzz as
 before, and on a scratch copy the patched bench passes all twelve runs on the
 patched RTL. ``make error-capture-function`` and gate-level simulation were
 not run with the new steps.
+
+At 800a89a, which holds these steps, ``make function`` passed in the clean
+clone of ``.ci/run``: coverage 100% of lines and 99.54% of branches, mutants
+100% and control mutants 95% with survivor 97 alone, load latency 7 cycles,
+and the twelve runs simulated in 11.3 s. ``make error-capture-function``
+passed in the same run, with survivor 98 alone.

@@ -25,17 +25,17 @@ Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst s
 
 ## Targets and results
 
-The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 35e3520 (runs/function_checks.rst). The layout figures come from the release 1.0 run at commit df4490f, on the RTL before the mends: its sign-off run and the own checks that `make signoff` runs after it, recorded in runs/release.rst. They will be replaced by those of the current RTL's run when it ends. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 800a89a, run by `.ci/run` in a clean clone (runs/function_checks.rst). The layout figures come from the release 1.0 run at commit df4490f, on the RTL before the mends: its sign-off run and the own checks that `make signoff` runs after it, recorded in runs/release.rst. They will be replaced by those of the current RTL's run when it ends. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, `make function`, 35e3520 |
+| issues a cycle, workload run | at least 3.95 | 4.00 | sign-off's bench, `make function`, 800a89a |
 | responses a cycle, workload run | at least 3.95 | 3.998 | same |
 | responses a cycle, loads to consecutive channels | at least 3.95 | 3.997 | same |
 | token turnaround | at most 5 cycles | 4 | same |
 | load response to consumer port | at most 7 cycles | 7, every head measured from its first offer | same |
 | RTL line and branch coverage | 90% each | 100% lines, 99.54% branches | same |
-| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan) | same |
+| mutants caught | sign-off's bars | 100%, and 95% of control mutants (survivor 97 is equivalent, doc/spec.rst, Test plan); a second draw (`--seed 2`, at ca1b21d with the new bench steps) 100% and 95%, with control survivor 107 equivalent under the minimum reset lengths on two assumptions that were not proved | same |
 | core clock at SS with 5% OCV, func | 1.111 ns, no negative slack | +1.1 ps (`req6_valid` to ingress 6's entry-0 clock gate enable); shift mode +690 ps | sign-off, release 1.0 run |
 | hold at FF, both modes | no negative slack | +2.9 ps | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over; worst slew 0.306 ns against 0.32 | same |
