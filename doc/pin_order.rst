@@ -4,7 +4,7 @@ MOU pin order
 
 The block is 250.00 x 116.64 um with 3,720 signal pins on its edges and its supply pins on M9. Each row gives the centre of the pin shape in um from the lower-left corner of the die. Pins are counted from 1 along each edge, from the west on the north and south edges and from the south on the west and east edges. The supply pins (edge "above") are the M9 straps that the bumps reach from above, counted from the west.
 
-This table was written by ``scripts/pin_order.tcl`` from the routed database 6_final.odb (SHA-256 e6ada4467768bcc0).
+This table was written by ``scripts/pin_order.tcl`` from the routed database 6_final.odb (SHA-256 678227d5ae49a144).
 
 .. list-table::
    :header-rows: 1

@@ -270,3 +270,103 @@ typical-only view and is an estimate::
 
 The last line is the one hold miss, at the fast corner. Three pins stay over
 the slew limit after ``repair_design``; which pins they are was not read.
+
+ECO stage
+---------
+
+``make signoff`` then ran in the clean clone at 7331586, whose flow inputs
+are those of 8d99c26, so every stage up to the route was up to date and the
+ECO stage ran in full (23:50 to 04:12, 12 threads). Its extraction and
+repair repeated the stopped start exactly. The three pins over the slew limit
+after its repair were not read, and none was left after its route. With 81
+nets changed, the stage removed every wire and routed the whole design again
+within the new guides::
+
+   [INFO FLW-0701] before setup   -32.6 ps (3 endpoints), hold    -1.7 ps (1 endpoints), slew 3 pins, capacitance 0 pins
+   [INFO FLW-0701] repair setup     5.6 ps (0 endpoints), hold     5.3 ps (0 endpoints), slew 3 pins, capacitance 0 pins
+   [INFO FLW-0705] eco_route.tcl: 0 router markers
+   [INFO FLW-0701] after  setup     7.5 ps (0 endpoints), hold     4.4 ps (0 endpoints), slew 0 pins, capacitance 0 pins
+   [INFO FLW-0707] eco_check.tcl: no router marker and no timing loss
+
+The route converged to no markers after 21 repair iterations, as the first
+route of 8d99c26 did, in 3 h 55 min with a peak of 35.8 GB and 1,004,113 um
+of wire. Iterations 2 and 3 took 6 min longer each than in the first route,
+while the clean-clone CI and bench work ran beside them, and iterations 8 and
+9 took 14 min each with about 80 markers left. The reports of iterations 5
+and 10 put 205 of 230 and 31 of 33 markers at x = 150 to 170 um, y = 60 to
+80 um, where the first route's iteration-5 markers were too:
+
+==========  ===============  =================
+iteration   ECO route        first route
+==========  ===============  =================
+initial     56,534           56,216
+1           14,146           14,851
+2           11,845           12,361
+3           1,373            1,438
+4           583              553
+5           230              279
+6 to 10     153 to 33        136 to 11
+11 to 15    18 to 10         11 to 1
+16 to 21    2 to 0           1 to 0
+==========  ===============  =================
+
+The worst setup endpoint after the route is again register-file write data
+(an estimate, on the typical-only view), and the ingress gate enables, the
+tightest paths of release 1.0, come next::
+
+   u_reorder1.u_buffer.u_macro/wdata_in[42] (fakeregfile_128x64) 1476.40 1468.90    7.51 (MET)
+   g_ingress[7].u_ingress.u_head_gate.u_icg_clone33/ENA (ICGx1_ASAP7_75t_R) 1294.97 1281.21   13.76 (MET)
+   u_completion.g_bank[2].u_bank.u_macro/raddr_in[0] (fakeregfile_128x64)  340.08  344.47    4.39 (MET)
+
+The last line is the worst hold endpoint, at the fast corner.
+
+.. image:: img/release_1_0_1_final.png
+
+The picture is ``6_final.odb`` of this run, drawn by
+``scripts/layout_image.tcl`` without the supply wiring and reduced to 1,200
+pixels.
+
+Finishing and sign-off
+----------------------
+
+Finishing wrote ``6_final.odb`` and the GDS at 04:18. ``make signoff`` then
+started ``signoff run signoff/mou.toml`` on it, and a run with ``--record``
+(``--out build/signoff/mou-record``) started beside it on the same database,
+because ``runs/signoff.csv`` still holds release 1.0's figures (load latency
+6 cycles in place of 7), which the record check of the plain run compares
+against. The plain run had printed these groups when the session stopped::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  bench        16 of 16 items passed, 139 s
+   PASS  grid         7 of 7 items passed, 148 s
+   PASS  crossings    6 of 6 items passed, 205 s
+   PASS  coverage     3 of 3 items passed, 233 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  macros       7 of 7 items passed, 380 s
+   PASS  parasitics   3 of 3 items passed, 592 s
+   PASS  electrical   13 of 13 items passed, 593 s
+   PASS  slack        36 of 36 items passed, 601 s
+   PASS  corners      11 of 11 items passed, 606 s
+   PASS  lvs          7 of 7 items passed, 678 s
+   PASS  rtl          6 of 6 items passed, 1092 s
+   PASS  gatesim      24 of 24 items passed, 1444 s
+   PASS  drc          3 of 3 items passed, 1529 s
+   PASS  power        4 of 4 items passed, 1564 s
+   PASS  mutants      2 of 2 items passed, 1591 s
+   PASS  ir           2 of 2 items passed, 1758 s
+   PASS  routing      6 of 6 items passed, 1942 s
+
+The record run had passed the same groups. Neither run had printed the
+groups clocks, sdc, constrained, exceptions, goals, levels, faults and record,
+or a verdict, and the own checks that ``make signoff`` runs after sign-off had
+not started. Both runs took the bench of 7331586, without the steps that
+800a89a adds (runs/function_checks.rst, Mutant draw with seed 2). ``make pin-order`` on the final
+database changed only the SHA-256 line of the pin table, so every pin stands
+where it stood in release 1.0.

@@ -9,7 +9,7 @@ run.
 release  run commit  records commit   record                        verdict
 =======  ==========  ===============  ============================  ==========================
 1.0      df4490f     55a4d1b          runs/release.rst              SIGNOFF PASS for ``mou``
-1.0.1    8d99c26     none yet         runs/release_1_0_1.rst        run not finished
+1.0.1    8d99c26     none yet         runs/release_1_0_1.rst        no verdict yet
 1.1      none yet    none yet         runs/error_capture_eco.rst    not signed off
 =======  ==========  ===============  ============================  ==========================
 
@@ -18,7 +18,10 @@ boundaries at commits eff6115, b589af4, f2c5438 and df4490f; its sign-off
 stage and the own checks ran at df4490f (runs/release.rst). Release 1.0.1 is
 release 1.0 with the load-latency and ``INTERLEAVE`` reload mends, laid out by
 a new run of the whole flow that started at a00a2e7, ran on from the global
-route at f47d5b6 and runs on from global placement at 8d99c26. Release 1.1
+route at f47d5b6 and from global placement at 8d99c26. Its ECO stage,
+finishing and sign-off ran in a clean clone at 7331586, whose flow inputs are
+those of 8d99c26, and the sign-off had not ended when the session stopped.
+Release 1.1
 adds
 the ``ERROR_CAPTURE`` register as a functional ECO on the release 1.0
 database; its ``make signoff`` has not run at one commit, and its ECO level

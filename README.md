@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26, which has not finished (runs/release_1_0_1.rst). The mends:
+The current RTL, release 1.0.1, is **not signed off yet**. It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26. It has reached GDS with no router marker, and its sign-off has no verdict yet (runs/release_1_0_1.rst and Open items below). The mends:
 
 - A head load waiting in its channel while its lane's share of the write pool held later results reached its consumer port 8 or 9 cycles after its first offer, against the 7-cycle bound. The completion bank is now read at the offered tag, and an offered head raises its lane's `chN_rsp_ready` on its own credit one edge after its offer while the bank keeps its offers, with one entry of each share kept back for it (doc/spec.rst, Shared write pool and Latency bound). The bench measures every head from its first offer, with no exception.
 - `rst_n` falling just after the core answered the `INTERLEAVE` reload that follows `presetn` started a second reload, so reads changed from the reloaded value to 6 with no write. No reload now starts in the cycle of the reload finish.
@@ -103,7 +103,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26) has not finished, so it has no sign-off verdict, and none of the layout figures above are its own (runs/release_1_0_1.rst). The first detailed route, at f47d5b6, did not converge at the mouth of the centre channel, where the global route had its largest demand on M2 to M6 and the evenly spread cells left the router no room. Global placement now thins that window with a partial blockage (doc/spec.rst, Placement density), and the detailed route of 8d99c26 converged to no markers after 21 repair iterations in 3 h 13 min. The ECO stage (a second full route), finishing, sign-off and the own checks have not run on it. A start of the ECO stage, stopped in its route, read setup -32.6 ps and hold -1.7 ps on the routed database before its repair and +5.6 and +5.3 ps after it, with three pins still over the slew limit, which have not been read (estimates: the worst paths end at a register file, whose view is typical-only).
+- Its layout run (`make signoff` from a clean checkout: stages up to the clock tree at a00a2e7, the global route at f47d5b6, and from global placement at 8d99c26, with the ECO stage, finishing and sign-off in a clean clone at 7331586, whose flow inputs are those of 8d99c26) has no sign-off verdict yet, so none of the layout figures above are its own (runs/release_1_0_1.rst). Global placement thins the mouth of the centre channel with a partial blockage (doc/spec.rst, Placement density), and both detailed routes converged to no markers after 21 repair iterations (3 h 13 min, and 3 h 55 min in the ECO stage, at 12 threads). The ECO stage's own extraction after its route read setup +7.5 ps and hold +4.4 ps with no slew or capacitance pin over (estimates: the worst setup path ends at a register file, whose view is typical-only). The sign-off run on the final database passed every group that had ended when the session stopped, DRC, LVS, routing, slack, electrical, IR and gate-level simulation among them; the clocks group and the verdict had not been reached, and the own checks had not run.
 - The 7-cycle load latency holds while each bank keeps a response on offer until it is taken. A bank may change its offer (doc/interface.rst, Handshakes), and each offer that it changes after the ready has risen for a head adds a result to the lane's share, so a later head of that lane may then wait longer for the ready (doc/spec.rst, Latency bound); no result is lost. The bench changes an offer once per round (`+test=latency`), not twice or more.
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
 
