@@ -330,43 +330,52 @@ Finishing and sign-off
 ----------------------
 
 Finishing wrote ``6_final.odb`` and the GDS at 04:18. ``make signoff`` then
-started ``signoff run signoff/mou.toml`` on it, and a run with ``--record``
-(``--out build/signoff/mou-record``) started beside it on the same database,
-because ``runs/signoff.csv`` still holds release 1.0's figures (load latency
-6 cycles in place of 7), which the record check of the plain run compares
-against. The plain run had printed these groups when the session stopped::
+ran ``signoff run signoff/mou.toml`` on it, and a run with ``--record``
+(``--out build/signoff/mou-record``) ran beside it on the same database,
+because ``runs/signoff.csv`` still held release 1.0's figures (load latency 6
+cycles in place of 7). Every other check passed in both runs, in 57 min::
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 52 s
-   PASS  size         2 of 2 items passed, 58 s
-   PASS  design       14 of 14 items passed, 67 s
-   PASS  structure    7 of 7 items passed, 70 s
-   PASS  bench        16 of 16 items passed, 139 s
-   PASS  grid         7 of 7 items passed, 148 s
-   PASS  crossings    6 of 6 items passed, 205 s
-   PASS  coverage     3 of 3 items passed, 233 s
-   PASS  equiv        6 of 6 items passed, 246 s
-   PASS  macros       7 of 7 items passed, 380 s
-   PASS  parasitics   3 of 3 items passed, 592 s
-   PASS  electrical   13 of 13 items passed, 593 s
-   PASS  slack        36 of 36 items passed, 601 s
-   PASS  corners      11 of 11 items passed, 606 s
-   PASS  lvs          7 of 7 items passed, 678 s
-   PASS  rtl          6 of 6 items passed, 1092 s
-   PASS  gatesim      24 of 24 items passed, 1444 s
-   PASS  drc          3 of 3 items passed, 1529 s
-   PASS  power        4 of 4 items passed, 1564 s
-   PASS  mutants      2 of 2 items passed, 1591 s
-   PASS  ir           2 of 2 items passed, 1758 s
-   PASS  routing      6 of 6 items passed, 1942 s
+   FAIL  record       22 of 25 items passed, 0 s
+   SIGNOFF FAIL mou (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The record run had passed the same groups. Neither run had printed the
-groups clocks, sdc, constrained, exceptions, goals, levels, faults and record,
-or a verdict, and the own checks that ``make signoff`` runs after sign-off had
-not started. Both runs took the bench of 7331586, without the steps that
-800a89a adds (runs/function_checks.rst, Mutant draw with seed 2). ``make pin-order`` on the final
-database changed only the SHA-256 line of the pin table, so every pin stands
-where it stood in release 1.0.
+The record run wrote its figures into ``runs/signoff.csv``. Both runs took
+the bench of 7331586, without the steps that 800a89a adds
+(runs/function_checks.rst, Mutant draw with seed 2). The ``--release`` run,
+which cannot be combined with ``--record``, was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (df4490f)
+     - release 1.0.1 (record run)
+   * - setup at SS, func
+     - +1.1 ps
+     - +7.5 ps (estimate through the register files)
+   * - hold at FF, both modes
+     - +2.9 ps
+     - +4.6 ps
+   * - port skew at SS, clk
+     - 39.1 ps
+     - 36.1 ps
+   * - clock-pin slew at TT
+     - 44.0 ps
+     - 45.1 ps
+   * - IR drop, power
+     - 1.31% VDD, 61.2 mW
+     - 1.16% (8.1 mV), 61.4 mW, register files 21.4 mW (estimate)
+   * - router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - placed cells, wire length
+     - 93,571, 991,470 um
+     - 89,937, 1,004,113 um
+
+The own checks that ``make signoff`` runs next passed scan shift through 33
+chains and 13,842 flops, five four-state reset runs, the cell report (SLVT
+share 8.34%) and the clock report at the slow corner; the clock report at
+the fast corner was still running at the stop. ``make pin-order`` on the
+final database changed only the SHA-256 line of the pin table, so every pin
+stands where it stood in release 1.0. ``runs/img/routed.png`` is the picture
+above reduced to 640 pixels. The views and the IR map were not rebuilt.

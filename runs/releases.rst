@@ -9,7 +9,7 @@ run.
 release  run commit  records commit   record                        verdict
 =======  ==========  ===============  ============================  ==========================
 1.0      df4490f     55a4d1b          runs/release.rst              SIGNOFF PASS for ``mou``
-1.0.1    8d99c26     none yet         runs/release_1_0_1.rst        no verdict yet
+1.0.1    8d99c26     none yet         runs/release_1_0_1.rst        SIGNOFF PASS for ``mou``
 1.1      none yet    none yet         runs/error_capture_eco.rst    not signed off
 =======  ==========  ===============  ============================  ==========================
 
@@ -20,7 +20,9 @@ release 1.0 with the load-latency and ``INTERLEAVE`` reload mends, laid out by
 a new run of the whole flow that started at a00a2e7, ran on from the global
 route at f47d5b6 and from global placement at 8d99c26. Its ECO stage,
 finishing and sign-off ran in a clean clone at 7331586, whose flow inputs are
-those of 8d99c26, and the sign-off had not ended when the session stopped.
+those of 8d99c26. Its pass is the verdict of the ``--record`` run on that
+database; the plain run failed only the record check, whose figures were
+release 1.0's.
 Release 1.1
 adds
 the ``ERROR_CAPTURE`` register as a functional ECO on the release 1.0

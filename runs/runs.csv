@@ -73,3 +73,4 @@ grt_mouth,grt stage of the layout run at 8d99c26 (estimate after repair; no slew
 route_mouth,detailed route of the layout run at 8d99c26 (12 threads; markers 56216 14851 12361 1438 553 279 136 122 104 38 11 11 then 1 to iteration 20 and 0 after iteration 21; 3 h 13 min; peak 36.3 GB; 1004474 um of wire),,,,,0,,release_1_0_1.rst
 eco_mouth_partial,start of the ECO stage on the route of 8d99c26 stopped in its detailed route (its own extraction before repair; after repair +5.6 setup +5.3 hold; 35 cells added; 81 nets changed; 3 slew pins left; estimate through the register files),-32.6,,-1.7,,,,release_1_0_1.rst
 eco_mouth,ECO stage of the layout run on the route of 8d99c26 (12 threads; repair +5.6 setup +5.3 hold; 35 cells added; 81 nets changed; whole design routed again: markers 56534 14146 11845 1373 583 230 153 82 79 77 33 18 14 11 10 10 2 2 1 1 1 then 0 after iteration 21; 3 h 55 min; peak 35.8 GB; 1004113 um of wire; after the route no slew or capacitance pin over; estimate through the register files),7.5,,4.4,,0,,release_1_0_1.rst
+signoff_mouth,sign-off of release 1.0.1 (--record run on the final database of make signoff; stage keys of 8d99c26; SIGNOFF PASS 28 passed; plain run failed only record; IR 1.16%; 61.4 mW; 89937 placed cells; 1004113 um; estimate through the register files),7.5,,4.6,,0,,release_1_0_1.rst
