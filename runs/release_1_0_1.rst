@@ -374,8 +374,8 @@ which cannot be combined with ``--record``, was not made.
 
 The own checks that ``make signoff`` runs next passed scan shift through 33
 chains and 13,842 flops, five four-state reset runs, the cell report (SLVT
-share 8.34%) and the clock report at the slow corner; the clock report at
-the fast corner was still running at the stop. ``make pin-order`` on the
+share 8.34%) and the clock report at both corners. ``make signoff`` exited
+with status 2, from its plain sign-off run's record check. ``make pin-order`` on the
 final database changed only the SHA-256 line of the pin table, so every pin
 stands where it stood in release 1.0. ``runs/img/routed.png`` is the picture
 above reduced to 640 pixels. The views and the IR map were not rebuilt.
