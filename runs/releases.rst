@@ -9,7 +9,7 @@ run.
 release  run commit  records commit   record                        verdict
 =======  ==========  ===============  ============================  ==========================
 1.0      df4490f     55a4d1b          runs/release.rst              SIGNOFF PASS for ``mou``
-1.0.1    7331586     bd764ac          runs/release_1_0_1.rst        SIGNOFF PASS for ``mou``
+1.0.1    7331586     2a25229          runs/release_1_0_1.rst        SIGNOFF PASS for ``mou``
 1.1      none yet    none yet         runs/error_capture_eco.rst    not signed off
 =======  ==========  ===============  ============================  ==========================
 
