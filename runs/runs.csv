@@ -74,3 +74,5 @@ route_mouth,detailed route of the layout run at 8d99c26 (12 threads; markers 562
 eco_mouth_partial,start of the ECO stage on the route of 8d99c26 stopped in its detailed route (its own extraction before repair; after repair +5.6 setup +5.3 hold; 35 cells added; 81 nets changed; 3 slew pins left; estimate through the register files),-32.6,,-1.7,,,,release_1_0_1.rst
 eco_mouth,ECO stage of the layout run on the route of 8d99c26 (12 threads; repair +5.6 setup +5.3 hold; 35 cells added; 81 nets changed; whole design routed again: markers 56534 14146 11845 1373 583 230 153 82 79 77 33 18 14 11 10 10 2 2 1 1 1 then 0 after iteration 21; 3 h 55 min; peak 35.8 GB; 1004113 um of wire; after the route no slew or capacitance pin over; estimate through the register files),7.5,,4.4,,0,,release_1_0_1.rst
 signoff_mouth,sign-off of release 1.0.1 (--record run on the final database of make signoff; stage keys of 8d99c26; SIGNOFF PASS 28 passed; plain run failed only record; IR 1.16%; 61.4 mW; 89937 placed cells; 1004113 um; estimate through the register files),7.5,,4.6,,0,,release_1_0_1.rst
+mutants_seed2,second mutant draw on the current RTL (commit ca1b21d; signoff --only mutants --seed 2; 27 of 30 and 19 of 20 caught; survivors 3 14 20 and control 107),,,,,,,function_checks.rst
+function_seed2_steps,make function with the bench steps for the seed-2 survivors (commit 800a89a in the clean clone of .ci/run; lock design bench coverage mutants pass; lines 100%; branches 99.54%; mutants 100% and control 95%; survivor 97 only; seed-2 draw on the same bench 30 of 30 and 19 of 20 with 107 left; load latency 7),,,,,,,function_checks.rst
