@@ -31,21 +31,23 @@ assertion and release. The logic enters reset at the third ``clk`` edge after
 ``rst_n`` falls (R3), and a transfer completed at any of the first three edges
 is lost. After the pin rises, R3 is the first edge at which the logic runs.
 
-Each reset must be held low for both counts of its row:
+Each reset must be held low for every term of its row:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 80
 
    * - Reset
-     - ``clk`` cycles
-     - ``pclk`` cycles
+     - Minimum length
    * - ``rst_n``
-     - at least 40
-     - at least 4
+     - 40 ``clk`` cycles, and 4 ``pclk`` cycles
    * - ``presetn``
-     - at least 4
-     - at least 4
+     - 4 ``pclk`` cycles, and 3 ``pclk`` cycles plus 5 ``clk`` cycles
+
+The sum in the ``presetn`` row lets a command cut by the reset be
+acknowledged before the APB side leaves reset (*MOU specification*, section
+Minimum reset lengths). At the rated clocks ``presetn`` needs 4 ``pclk``
+cycles, and in the ``shift`` mode, with both clocks at 10 ns, 8 cycles.
 
 The quadrant must reset the cache-bank side of all four channels with
 ``rst_n`` as well, because the unit cannot tell a response to a request sent

@@ -698,8 +698,9 @@ buffering at the macro pins.
 The function holds at any ratio of the two clocks with neither faster than
 its rated clock, because every crossing is a handshake on levels whose words
 are held until the other side has taken them (see Crossings). Cycle counts in
-these documents are for the rated clocks, and at other clocks the minimum
-reset lengths must be worked out again by the rules of Minimum reset lengths.
+these documents are for the rated clocks. The ``presetn`` row of Minimum reset
+lengths is stated for any such ratio; at other clocks the ``rst_n`` row must
+be worked out again by the rules of that section.
 
 Clock tree
 ----------
@@ -807,20 +808,17 @@ Minimum reset lengths
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 80
 
    * - Reset
-     - ``clk`` cycles
-     - ``pclk`` cycles
+     - Minimum length
    * - ``rst_n``
-     - at least 40
-     - at least 4
+     - 40 ``clk`` cycles, and 4 ``pclk`` cycles
    * - ``presetn``
-     - at least 4
-     - at least 4
+     - 4 ``pclk`` cycles, and 3 ``pclk`` cycles plus 5 ``clk`` cycles
 
-Both counts of a row must hold. They come from the synchronizers that see
-each reset:
+Every term of a row must hold. They come from the synchronizers that see
+each reset and from the handshake between the clocks:
 
 - A synchronizer needs the pin low at two edges in a row to be sure of
   asserting its output for one edge. Four cycles of its own clock cover that
@@ -834,9 +832,27 @@ each reset:
   nominal clocks. The forced levels follow the pin through the ``clk``
   synchronizer, which can shorten them by one cycle at each end. We add those
   two cycles and two of margin, which gives 40 ``clk`` cycles.
-- For ``presetn`` the ``pclk`` count already gives 36 ``clk`` cycles at the
-  nominal clocks. The ``clk`` count of 4 binds in the ``shift`` mode, where
-  both clocks run at 10 ns.
+- A command that the APB side starts at R1 or R2 of ``presetn`` can still
+  reach the core, which accepts it and raises its acknowledge. The APB side
+  waits for an acknowledge that it has seen to fall before it sends again, so
+  that acknowledge must reach the second flop of its ``pclk`` synchronizer by
+  the second ``pclk`` edge after the pin rises, the last edge before the APB
+  side's logic runs. Otherwise it ends the reload that follows the reset with
+  the cut command's snapshot. R2 comes at most 2 ``pclk`` cycles after the pin
+  falls; the core's request synchronizer takes the request within one ``clk``
+  cycle of R2, and its second flop, the accept and the acknowledge take one
+  ``clk`` cycle each; the acknowledge's synchronizer takes it within 2
+  ``pclk`` cycles; and the second edge after the pin rises can come 1 ``pclk``
+  cycle after it. The pin must therefore stay low for 3 ``pclk`` cycles plus 4
+  ``clk`` cycles, and one ``clk`` cycle of margin gives 5. That sum also holds
+  the forced levels of ``presetn`` for more than 4 ``clk`` cycles.
+- At the rated clocks the 4 ``pclk`` cycles bind (40 ns against 35.6 ns for
+  the sum). In the ``shift`` mode, where both clocks run at 10 ns, the sum
+  binds: 80 ns, 8 cycles of either clock.
+
+The sum binds when a ``clk`` cycle is longer than a fifth of a ``pclk``
+cycle. The bench runs at the rated clocks only, so it tests ``presetn`` at 4
+``pclk`` cycles; the sum is derived here and not simulated.
 
 The ``clk`` pipelines need only one edge in reset, because every stage
 resets at the same edge.

@@ -105,6 +105,7 @@ The current RTL:
 
 - The `--release` run has not been made on release 1.0.1's database. The own checks that `make signoff` ran after sign-off all passed (scan shift, reset, cell report, clock report at both corners); `make signoff` itself exits 2 because its plain sign-off run failed the record check. The hand-off views (`make views`) and the IR map have not been rebuilt from this database; the views in earlier records are release 1.0's.
 - The 7-cycle load latency holds while each bank keeps a response on offer until it is taken. A bank may change its offer (doc/interface.rst, Handshakes), and each offer that it changes after the ready has risen for a head adds a result to the lane's share, so a later head of that lane may then wait longer for the ready (doc/spec.rst, Latency bound); no result is lost. The bench changes an offer once per round (`+test=latency`), not twice or more.
+- The `presetn` minimum of 3 `pclk` cycles plus 5 `clk` cycles, which binds when a `clk` cycle is longer than a fifth of a `pclk` cycle (the `shift` mode's clocks, for instance), is derived and not simulated: the bench runs at the rated clocks, where 4 `pclk` cycles bind (doc/spec.rst, Minimum reset lengths).
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
 
 `signoff/pending` lists the checks that the ECO level `mou_error_capture` failed in its third trial on release 1.0's database (rows slack, electrical, clocks, routing and drc, below). Release 1.1 is open:
