@@ -88,6 +88,8 @@ def draw(rails, width, height, supply, limit_pct, caption, path):
     total_height = top + len(rails) * (panel + gap)
     out = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{total_width:.0f}" height="{total_height:.0f}" '
            f'font-family="sans-serif" font-size="13">',
+           '<!-- Written by scripts/ir_map.py (make ir-map) from the static IR voltages and the report of a '
+           'sign-off run; not edited by hand. -->',
            f'<rect width="100%" height="100%" fill="white"/>',
            f'<text x="{left}" y="22" font-size="15">Static IR drop at the peak workload, estimate</text>',
            f'<text x="{left}" y="42">{caption}. Grey squares hold no cell.</text>']

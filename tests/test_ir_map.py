@@ -28,6 +28,7 @@ def test_worst_points_and_picture(tmp_path):
     # i2 of VDD shares i1's 5 um square, so it is not listed
     assert [row["instance"] for row in vdd] == ["i1", "macro0", "i4", "i3", "i0"]
     assert "Estimate: Register files at 5.0 mW of 20.0 mW in all" in result.stdout
+    assert "<!-- Written by scripts/ir_map.py" in (output / "ir_map.svg").read_text()
     picture = ElementTree.parse(output / "ir_map.svg").getroot()
     text = " ".join(element.text or "" for element in picture.iter("{http://www.w3.org/2000/svg}text"))
     assert "estimate" in text and "Register files at 5.0 mW" in text and "limit 2.4%" in text
