@@ -342,7 +342,7 @@ cycles in place of 7). Every other check passed in both runs, in 57 min::
 The record run wrote its figures into ``runs/signoff.csv``. Both runs took
 the bench of 7331586, without the steps that 800a89a adds
 (runs/function_checks.rst, Mutant draw with seed 2). The ``--release`` run,
-which cannot be combined with ``--record``, was not made.
+which cannot be combined with ``--record``, followed (Release run, below).
 
 .. list-table::
    :header-rows: 1
@@ -378,4 +378,37 @@ share 8.34%) and the clock report at both corners. ``make signoff`` exited
 with status 2, from its plain sign-off run's record check. ``make pin-order`` on the
 final database changed only the SHA-256 line of the pin table, so every pin
 stands where it stood in release 1.0. ``runs/img/routed.png`` is the picture
-above reduced to 640 pixels. The views and the IR map were not rebuilt.
+above reduced to 640 pixels.
+
+Release run and hand-off views
+------------------------------
+
+In the same clone, brought to commit f14489d (its RTL, constraints and flow
+inputs are those of 7331586; the bench has the steps of 800a89a), ``signoff
+run signoff/mou.toml --release --out build/signoff/mou-release`` ran on the
+same final database, with ``runs/signoff.csv`` as the record run wrote it. It
+took 46 min and ended::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS mou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the record run (setup +7.5 ps at SS, hold +4.6 ps,
+port skew 36.1 ps, clock-pin slew 45.1 ps, IR 1.16% at 61.4 mW, 89,937
+placed cells, 1,004,113 um, 0 router markers). The plain run of ``make
+signoff`` has not been repeated with the new record.
+
+Beside it, ``make views VIEWS_ONLY=1`` wrote the hand-off views of the same
+database in 11 min: Liberty models and SPEF at SS, TT and FF, the mode SDCs,
+netlists, abstract, pin table and GDS. Its abstract check passed, and the IR
+map, drawn by ``scripts/ir_map.py`` from the plain sign-off run on this
+database (``build/signoff/mou``), is ``runs/img/ir_map.svg`` with its worst
+points in ``runs/ir_worst.csv``::
+
+   PASS abstract: 3720 signal pins and 88 supply shapes on M9 agree with the database and the GDS, outline 250.000 x 116.640 um obstructed on M1 to M8 and around the supply pins
+   VDD: 195944 nodes, worst 8.12 mV, 1.16% against the limit of 2.4%
+   VSS: 195944 nodes, worst 7.88 mV, 1.13% against the limit of 2.4%
+
+The worst VDD point is ``output3777`` at (127.4, 111.0) um, below the north
+edge, and the worst VSS point is a filler at (96.9, 105.8) um. The drop rests on the
+typical-only register-file view for 21.4 mW of the 61.4 mW and is an
+estimate.

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0.1, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The current RTL is release 1.0.1, signed off with `SIGNOFF PASS` for `mou` (28 passed). It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26. Its sign-off run failed only the record check, because `runs/signoff.csv` still held release 1.0's figures, and a run with `--record` on the same database ended with `SIGNOFF PASS` and wrote them (runs/release_1_0_1.rst). The mends:
+The current RTL is release 1.0.1, signed off with `SIGNOFF PASS` for `mou` (28 passed). It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26. Its sign-off run failed only the record check, because `runs/signoff.csv` still held release 1.0's figures, and a run with `--record` on the same database ended with `SIGNOFF PASS` and wrote them. A `--release` run on that database, at commit f14489d with the current bench, then ended with `SIGNOFF PASS mou: 29 passed` under the release bars (runs/release_1_0_1.rst, Release run and hand-off views). The mends:
 
 - A head load waiting in its channel while its lane's share of the write pool held later results reached its consumer port 8 or 9 cycles after its first offer, against the 7-cycle bound. The completion bank is now read at the offered tag, and an offered head raises its lane's `chN_rsp_ready` on its own credit one edge after its offer while the bank keeps its offers, with one entry of each share kept back for it (doc/spec.rst, Shared write pool and Latency bound). The bench measures every head from its first offer, with no exception.
 - `rst_n` falling just after the core answered the `INTERLEAVE` reload that follows `presetn` started a second reload, so reads changed from the reloaded value to 6 with no write. No reload now starts in the cycle of the reload finish.
@@ -25,7 +25,7 @@ Release 1.1 adds the `ERROR_CAPTURE` register (doc/interface.rst, doc/spec.rst s
 
 ## Targets and results
 
-The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 800a89a, run by `.ci/run` in a clean clone (runs/function_checks.rst). The layout figures are those of release 1.0.1: the sign-off run with `--record` on the final database of `make signoff` (stage keys of 8d99c26, sign-off in a clean clone at 7331586) and the own checks that `make signoff` ran after it (runs/release_1_0_1.rst). The outline and signal-layer rows are still those of release 1.0, whose run had the same die. Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
+The function figures (bench, coverage, mutants) are those of the current RTL, from `make function` at commit 800a89a, run by `.ci/run` in a clean clone (runs/function_checks.rst). The layout figures are those of release 1.0.1: the sign-off run with `--record` on the final database of `make signoff` (stage keys of 8d99c26, sign-off in a clean clone at 7331586) and the own checks that `make signoff` ran after it (runs/release_1_0_1.rst). Figures that pass through the register file rest on its typical-only Liberty view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,9 +43,9 @@ The function figures (bench, coverage, mutants) are those of the current RTL, fr
 | clock-pin slew | 60 ps at TT | 45.1 ps | same |
 | SLVT share | at most 32% | 8.34% | `make cell-report` in `make signoff`, release 1.0.1 |
 | starting utilization | 53% | 54.0% of the core at the floorplan of the current RTL: the die is at its 29,160 um2 limit, and the write pool's eighth entries, which the latency bound needs, take the rest | `make floorplan`, a00a2e7; doc/spec.rst, Outline |
-| outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | sign-off's goals, release 1.0 run |
+| outline | about 2:1, long edges north and south; die at most 29,160 um2 | die 250.00 x 116.64 um (2.14:1), 29,160 um2 | sign-off `--record` run, release 1.0.1 |
 | cells | about 95,000 placed | 79,563 synthesized; 89,937 placed | sign-off `--record` run, release 1.0.1 |
-| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | sign-off, release 1.0 run |
+| signal layers | M1 to M7, M8 and M9 power only | signal nets M2 to M7, none above M7 | same |
 | static IR drop at peak | at most 2.4% of VDD (3% at 1.25 times peak) | 1.16% (8.1 mV) at 61.4 mW, register files 21.4 mW (estimate) | sign-off `--record` run, release 1.0.1 |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers after 21 iterations of the ECO's route (3 h 55 min at 12 threads), DRC and LVS pass | sign-off `--record` run, release 1.0.1 |
 | scan chains | every register but synchronizer first stages | 33 chains, 13,842 flops shift correctly | `make scan-shift` in `make signoff`, release 1.0.1 |
@@ -103,7 +103,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- The `--release` run has not been made on release 1.0.1's database. The own checks that `make signoff` ran after sign-off all passed (scan shift, reset, cell report, clock report at both corners); `make signoff` itself exits 2 because its plain sign-off run failed the record check. The hand-off views (`make views`) and the IR map have not been rebuilt from this database; the views in earlier records are release 1.0's.
+- `make signoff` as run for release 1.0.1 exits 2, because its plain sign-off run failed the record check before the record run wrote `runs/signoff.csv`; the plain run has not been repeated with the new record. The own checks that it ran after sign-off all passed (scan shift, reset, cell report, clock report at both corners), and the `--release` run on the same database passed.
 - The 7-cycle load latency holds while each bank keeps a response on offer until it is taken. A bank may change its offer (doc/interface.rst, Handshakes), and each offer that it changes after the ready has risen for a head adds a result to the lane's share, so a later head of that lane may then wait longer for the ready (doc/spec.rst, Latency bound); no result is lost. The bench changes an offer once per round (`+test=latency`), not twice or more.
 - The `presetn` minimum of 3 `pclk` cycles plus 5 `clk` cycles, which binds when a `clk` cycle is longer than a fifth of a `pclk` cycle (the `shift` mode's clocks, for instance), is derived and not simulated: the bench runs at the rated clocks, where 4 `pclk` cycles bind (doc/spec.rst, Minimum reset lengths).
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
