@@ -699,8 +699,8 @@ The function holds at any ratio of the two clocks with neither faster than
 its rated clock, because every crossing is a handshake on levels whose words
 are held until the other side has taken them (see Crossings). Cycle counts in
 these documents are for the rated clocks. The ``presetn`` row of Minimum reset
-lengths is stated for any such ratio; at other clocks the ``rst_n`` row must
-be worked out again by the rules of that section.
+lengths is stated for any such ratio, and at other clocks the ``rst_n`` row
+must be worked out again by the rules of that section.
 
 Clock tree
 ----------
@@ -839,20 +839,21 @@ each reset and from the handshake between the clocks:
   the second ``pclk`` edge after the pin rises, the last edge before the APB
   side's logic runs. Otherwise it ends the reload that follows the reset with
   the cut command's snapshot. R2 comes at most 2 ``pclk`` cycles after the pin
-  falls; the core's request synchronizer takes the request within one ``clk``
+  falls. The core's request synchronizer takes the request within one ``clk``
   cycle of R2, and its second flop, the accept and the acknowledge take one
-  ``clk`` cycle each; the acknowledge's synchronizer takes it within 2
-  ``pclk`` cycles; and the second edge after the pin rises can come 1 ``pclk``
-  cycle after it. The pin must therefore stay low for 3 ``pclk`` cycles plus 4
-  ``clk`` cycles, and one ``clk`` cycle of margin gives 5. That sum also holds
-  the forced levels of ``presetn`` for more than 4 ``clk`` cycles.
+  ``clk`` cycle each. The acknowledge's synchronizer takes it within 2
+  ``pclk`` cycles, and the second edge after the pin rises can come 1
+  ``pclk`` cycle after it. The pin must therefore stay low for 3 ``pclk``
+  cycles plus 4 ``clk`` cycles, and we add one ``clk`` cycle of margin. The
+  sum also holds the forced levels of ``presetn`` for more than 4 ``clk``
+  cycles.
 - At the rated clocks the 4 ``pclk`` cycles bind (40 ns against 35.6 ns for
   the sum). In the ``shift`` mode, where both clocks run at 10 ns, the sum
-  binds: 80 ns, 8 cycles of either clock.
+  binds at 80 ns, which is 8 cycles of either clock.
 
 The sum binds when a ``clk`` cycle is longer than a fifth of a ``pclk``
-cycle. The bench runs at the rated clocks only, so it tests ``presetn`` at 4
-``pclk`` cycles; the sum is derived here and not simulated.
+cycle. The bench runs at the rated clocks only and tests ``presetn`` at 4
+``pclk`` cycles, so the sum is derived here and not simulated.
 
 The ``clk`` pipelines need only one edge in reset, because every stage
 resets at the same edge.

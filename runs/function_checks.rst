@@ -212,8 +212,8 @@ The reads racing a capture found the core edge 4 ``clk`` edges after the
 access's second ``pclk`` edge. A first version took its times from
 ``$realtime`` inside an integer cast, which Verilator truncates to whole
 nanoseconds, and planned the timed accesses one ``clk`` edge off on some
-seeds. It passed the twelve listed runs. We found it with seeds 21 to 40 of
-the errors run, and the bench now takes the time through a real variable.
+seeds. It passed the twelve listed runs. Seeds 21 to 40 of the errors run
+found it, and the bench now takes the time through a real variable.
 Seeds 21 to 40 of the errors, core_reset, apb_reset, random, apb and tokens
 runs, and 21 to 24 of reset_min, backpressure, turnaround and workload, then
 passed on the patched RTL. They are not among the listed runs.
@@ -221,8 +221,11 @@ passed on the patched RTL. They are not among the listed runs.
 A second mutant draw (``--seed 2``) caught all five mutants in the new logic.
 It left two survivors in release 1.0 logic, ``head_reg[1]`` stuck at 0 in
 ``drained`` (``mou_reorder.sv`` line 105) and ``next_wait_token[5]``
-inverted in ``match_next`` (``mou_issue.sv`` line 237). We have not analysed
-them yet. Sign-off's ``gatesim`` check was not run with the new bench.
+inverted in ``match_next`` (``mou_issue.sv`` line 237). Changes with the
+same descriptions survived the draw at ca1b21d as mutants 3 and 20, which
+names line 226 for the second; they are analysed in section Mutant draw with
+seed 2, and the bench steps of 800a89a catch them. Sign-off's ``gatesim``
+check was not run with the new bench.
 
 Core reset just after the reload answer
 ---------------------------------------
