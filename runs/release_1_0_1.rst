@@ -394,8 +394,19 @@ took 46 min and ended::
 
 Its figures are those of the record run (setup +7.5 ps at SS, hold +4.6 ps,
 port skew 36.1 ps, clock-pin slew 45.1 ps, IR 1.16% at 61.4 mW, 89,937
-placed cells, 1,004,113 um, 0 router markers). The plain run of ``make
-signoff`` has not been repeated with the new record.
+placed cells, 1,004,113 um, 0 router markers).
+
+After it, ``make signoff`` ran in the same clone at a032694. Every stage key
+matched its stamp, so it ran the plain sign-off run and the own checks on the
+same database, in 48 min, and exited 0::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS mou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS 33 chains, 13,842 flops
+   RESET X PASS 5 runs
+   PASS cell report: SLVT share 8.34%, limit 32%
+   PASS clock report at slow
+   PASS clock report at fast
 
 Beside it, ``make views VIEWS_ONLY=1`` wrote the hand-off views of the same
 database in 11 min: Liberty models and SPEF at SS, TT and FF, the mode SDCs,

@@ -23,7 +23,8 @@ finishing and sign-off ran in a clean clone at 7331586, whose flow inputs are
 those of 8d99c26. Its pass is the verdict of the ``--record`` run on that
 database; the plain run failed only the record check, whose figures were
 release 1.0's. A ``--release`` run on the same database, at f14489d with the
-current bench and that record, also ended with ``SIGNOFF PASS`` for ``mou``.
+current bench and that record, also ended with ``SIGNOFF PASS`` for ``mou``,
+and ``make signoff`` at a032694, with every stage up to date, exited 0.
 Release 1.1
 adds
 the ``ERROR_CAPTURE`` register as a functional ECO on the release 1.0

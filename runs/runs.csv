@@ -78,3 +78,4 @@ mutants_seed2,second mutant draw on the current RTL (commit ca1b21d; signoff --o
 function_seed2_steps,make function with the bench steps for the seed-2 survivors (commit 800a89a in the clean clone of .ci/run; lock design bench coverage mutants pass; lines 100%; branches 99.54%; mutants 100% and control 95%; survivor 97 only; seed-2 draw on the same bench 30 of 30 and 19 of 20 with 107 left; load latency 7),,,,,,,function_checks.rst
 signoff_release_mouth,sign-off of release 1.0.1 under the release bars (signoff run --release at commit f14489d on the final database of make signoff; stage keys of 8d99c26; current bench; SIGNOFF PASS 29 passed; record 25 of 25; 46 min; figures as the record run; estimate through the register files),7.5,,4.6,,0,,release_1_0_1.rst
 views_mouth,hand-off views of release 1.0.1 (make views VIEWS_ONLY=1 at commit f14489d on the same database; 11 min; abstract check pass; IR map from the plain sign-off run: VDD 8.12 mV 1.16% and VSS 7.88 mV 1.13%; estimate),,,,,,,release_1_0_1.rst
+make_signoff_mouth,make signoff on release 1.0.1 (commit a032694 in the release clone; every stage key matched its stamp; plain sign-off run SIGNOFF PASS 29 passed with record 25 of 25; scan shift 33 chains 13842 flops; reset-x 5 runs; SLVT 8.34%; clock report both corners; exit 0; 48 min; estimate through the register files),7.5,,4.6,,0,,release_1_0_1.rst

@@ -6,7 +6,7 @@ The memory ordering unit (MOU) of a spatial dataflow accelerator, one at the sou
 
 The picture is the routed layout of release 1.0.1, made by `scripts/layout_image.tcl` without the supply wiring.
 
-The current RTL is release 1.0.1, signed off with `SIGNOFF PASS` for `mou` (28 passed). It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26. Its sign-off run failed only the record check, because `runs/signoff.csv` still held release 1.0's figures, and a run with `--record` on the same database ended with `SIGNOFF PASS` and wrote them. A `--release` run on that database, at commit f14489d with the current bench, then ended with `SIGNOFF PASS mou: 29 passed` under the release bars (runs/release_1_0_1.rst, Release run and hand-off views). The mends:
+The current RTL is release 1.0.1, signed off with `SIGNOFF PASS` for `mou` (28 passed). It is release 1.0 with two mends, and its layout is a new run of the whole flow, `make signoff` from a clean checkout, started at commit a00a2e7, run on from the global route at f47d5b6 and from global placement at 8d99c26. Its sign-off run failed only the record check, because `runs/signoff.csv` still held release 1.0's figures, and a run with `--record` on the same database ended with `SIGNOFF PASS` and wrote them. A `--release` run on that database, at commit f14489d with the current bench, then ended with `SIGNOFF PASS mou: 29 passed` under the release bars, and `make signoff` at a032694, every stage up to date, passed its plain sign-off run (`SIGNOFF PASS mou: 29 passed`) and its own checks and exited 0 (runs/release_1_0_1.rst, Release run and hand-off views). The mends:
 
 - A head load waiting in its channel while its lane's share of the write pool held later results reached its consumer port 8 or 9 cycles after its first offer, against the 7-cycle bound. The completion bank is now read at the offered tag, and an offered head raises its lane's `chN_rsp_ready` on its own credit one edge after its offer while the bank keeps its offers, with one entry of each share kept back for it (doc/spec.rst, Shared write pool and Latency bound). The bench measures every head from its first offer, with no exception.
 - `rst_n` falling just after the core answered the `INTERLEAVE` reload that follows `presetn` started a second reload, so reads changed from the reloaded value to 6 with no write. No reload now starts in the cycle of the reload finish.
@@ -103,7 +103,6 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 The current RTL:
 
-- `make signoff` as run for release 1.0.1 exits 2, because its plain sign-off run failed the record check before the record run wrote `runs/signoff.csv`; the plain run has not been repeated with the new record. The own checks that it ran after sign-off all passed (scan shift, reset, cell report, clock report at both corners), and the `--release` run on the same database passed.
 - The 7-cycle load latency holds while each bank keeps a response on offer until it is taken. A bank may change its offer (doc/interface.rst, Handshakes), and each offer that it changes after the ready has risen for a head adds a result to the lane's share, so a later head of that lane may then wait longer for the ready (doc/spec.rst, Latency bound); no result is lost. The bench changes an offer once per round (`+test=latency`), not twice or more.
 - The `presetn` minimum of 3 `pclk` cycles plus 5 `clk` cycles, which binds when a `clk` cycle is longer than a fifth of a `pclk` cycle (the `shift` mode's clocks, for instance), is derived and not simulated: the bench runs at the rated clocks, where 4 `pclk` cycles bind (doc/spec.rst, Minimum reset lengths).
 - The starting utilization is 54.0% against the plan's 53%, because the die is at its area limit and the write pool's eighth entries are needed for the latency bound.
